@@ -1,0 +1,348 @@
+==========================
+Meiningen-TRK specification
+==========================
+
+Meiningen-TRK is the fine-tracking correlator of the pointing ASIC. It takes a
+64x64-pixel region of interest as an AXI4-Stream, splits it into four 32x32
+tiles, correlates each tile against a running template of that tile in the
+frequency domain, and reports one tracking error per frame: the offset of the
+scene against the template in 1/256 pixel and a confidence. It is built in IHP
+SG13G2 for a core clock of 117.6 MHz (8.5 ns).
+
+The block has two levels. ``trk_lane`` is one correlation lane, hardened once
+and placed four times. ``trk_top`` holds the spine logic (pixel port,
+centroid, register ring node, memory BIST sequencer, TAP) and the four lanes
+``u_lane0`` (north-west tile), ``u_lane1`` (north-east), ``u_lane2``
+(south-west) and ``u_lane3`` (south-east). Ports and registers are in
+the interface document (Meiningen-TRK interfaces).
+
+Normal operation
+================
+
+A frame is 1024 beats of four 12-bit pixels, in raster order: 16 beats a row,
+64 rows. Beat ``n`` holds row ``n / 16`` and columns ``4 * (n % 16)`` to
+``4 * (n % 16) + 3``, the lowest column in ``pix_tdata[11:0]``. ``pix_tuser``
+marks the first beat. The beat goes to lane
+``2 * (row >= 32) + (n % 16 >= 8)`` and is written at word
+``(row % 32) * 8 + (n % 8)`` of that lane's tile buffer ``P``.
+
+The pixel port accepts a frame's first beat only when all four tile buffers
+are free, the settings have arrived from the register ring after the last
+reset, ``TRACK_ENABLE`` is set and memory BIST is neither pending nor running.
+From then on it accepts the whole frame without stalling. On the 1024th beat
+the frame is committed: every lane receives the commit with the frame number
+(8 bits, counting committed frames from 0 after core reset) and marks its tile
+buffer as holding an unread tile. A lane starts a frame when it holds a
+committed tile, its last result has been taken and it is not in BIST. Its
+tile buffer is free again once the frame's first pass has read it.
+
+Each lane then runs the schedule below on one complex multiplier. The centroid
+takes the four lane results of one frame and drives one tracking result on the
+``trk_`` port.
+
+Frame schedule
+--------------
+
+===========================================  ========  =================
+step                                         passes    cycles
+===========================================  ========  =================
+forward 2D FFT, rows then columns            10 x 512  5120
+product with the conjugate template          1 x 1024  1024
+inverse 2D FFT, peak search in its last pass 10 x 512  5120
+template update, parabolic fit beside it     1 x 1024  1024
+===========================================  ========  =================
+
+Each pass boundary takes at most 16 cycles (pipeline drain and the block
+exponent decision), 23 boundaries in all, so a frame takes at most
+12,288 + 368 = 12,656 cycles at ``MULTIPLIERS`` of 3 or 4. The throughput
+target is one frame every 13,000 cycles, measured by the testbench's
+sustained run. With ``MULTIPLIERS = 2`` every product takes two cycles and a
+frame takes about 25,000.
+
+Memories
+--------
+
+Each lane has five single-port macros, each behind a wrapper with its capture
+register. ``A_DLY`` is tied high.
+
+====  ===============================  =========================================
+name  macro                            use
+====  ===============================  =========================================
+W0    RM_IHPSG13_1P_512x64_c2_bm_bist  working bank
+W1    RM_IHPSG13_1P_512x64_c2_bm_bist  working bank
+W2    RM_IHPSG13_1P_512x64_c2_bm_bist  working bank, holds F until the update
+T     RM_IHPSG13_1P_512x64_c2_bm_bist  template spectrum
+P     RM_IHPSG13_1P_256x48_c2_bm_bist  tile buffer, four pixels a word
+====  ===============================  =========================================
+
+A 64-bit word holds two complex points, each as 16-bit I (real) and Q
+(imaginary) in two's complement. The word layout and the order of points in
+the working banks are free to the implementation; the arithmetic below is not.
+The forward transform ping-pongs between two banks and ends in ``W2``, which
+holds F until the template update. The product and the inverse transform
+ping-pong between ``W0`` and ``W1``; the bank that the last inverse pass
+writes holds the correlation surface for the fit.
+
+Arithmetic
+==========
+
+Every result below is bit-exact; the reference model in ``model/`` computes
+exactly this. Notation: ``>>`` is an arithmetic shift right (floor),
+``sat16(x)`` clamps to [-32768, 32767], ``rnd(x, s)`` is
+``(x + 2**(s-1)) >> s`` for ``s > 0`` and ``x`` for ``s = 0``.
+``bitrev(k)`` reverses the five bits of ``k``.
+
+Twiddle table
+-------------
+
+Thirty-two entries, ``W[n] = exp(-j 2 pi n / 32)`` in Q2.14 (1.0 is 16384)::
+
+    Wr[n] = floor(16384 * cos(2 pi n / 32) + 0.5)
+    Wi[n] = floor(-16384 * sin(2 pi n / 32) + 0.5)
+
+A complex product with a table entry is ``(a * W)`` with 33-bit real and
+imaginary sums, before any rounding. The conjugate entry negates ``Wi``.
+
+Input
+-----
+
+Pixel ``p`` (12 bits, unsigned) enters as the complex point ``(8 * p, 0)``.
+
+Forward transform
+-----------------
+
+Each 32-point transform is radix-2 decimation in frequency, natural order in,
+bit-reversed order out. Stage ``s`` = 0 to 4 has half span ``h = 16 >> s``.
+For every ``i`` with ``(i & h) == 0``, ``j = i % h``, ``a = x[i]`` and
+``b = x[i + h]``::
+
+    x'[i]     = sat16((a + b + 1) >> 1)                       (I and Q apart)
+    x'[i + h] = sat16(rnd((a - b) * W[j << s], 15))
+
+The 2D transform runs the five row stages on every row (index along a row is
+the column), then the five column stages on every column. The forward scaling
+is fixed at 1/2 a stage, 1/1024 in all, so F and the template keep one scale
+from frame to frame. At the end, position (row ``r``, column ``c``) holds
+frequency ``v = bitrev(r)``, ``u = bitrev(c)``.
+
+During the last forward pass the lane records ``mF``, the largest of
+``|I|`` and ``|Q|`` over all 1024 outputs.
+
+Product
+-------
+
+With the template valid, each point is ``P = F * conj(T)``::
+
+    Pr = Fr * Tr + Fi * Ti
+    Pi = Fi * Tr - Fr * Ti
+
+With the template not valid (after core reset or memory BIST), ``F`` stands in
+for ``T``, and the template memory is not read. The product is normalized by
+a block exponent ``S`` known before the pass: with ``len(m)`` the bit length of
+``m`` (``len(0) = 0``) and ``mT`` the largest component of the template
+(recorded when it was written), ``S = len(mF) + len(mT) - 14``, or
+``len(mF) + len(mF) - 14`` with the template not valid. Then both components
+are ``sat16(rnd(Pr, S))`` for ``S > 0`` and ``sat16(Pr << -S)`` for
+``S <= 0``. Since ``|Pr| < 2 ** (len(mF) + len(mT) + 1)``, the result uses the
+16-bit range without overflowing.
+
+Inverse transform
+-----------------
+
+Each 32-point transform is radix-2 decimation in time, bit-reversed order in,
+natural order out, with conjugate twiddles. Stage ``s`` = 0 to 4 has half span
+``h = 1 << s``. For every ``i`` with ``(i & h) == 0`` and ``j = i % h``::
+
+    t         = rnd(x[i + h] * conj(W[j << (4 - s)]), 14)      (no saturation)
+    x'[i]     = sat16(rnd(x[i] + t, e))
+    x'[i + h] = sat16(rnd(x[i] - t, e))
+
+The 2D inverse runs the five column stages on every column, then the five row
+stages on every row, so that the surface comes out in natural order. The shift
+``e`` of each pass is a block exponent chosen at the pass boundary from ``m``,
+the largest ``|I|`` or ``|Q|`` among the pass's inputs (for the first pass,
+the product's outputs; otherwise the previous pass's outputs)::
+
+    e = 2 if m >= 16384, 1 if m >= 8192, else 0
+
+A butterfly grows a component by at most 1 + sqrt(2), so no output exceeds
+19,776 and the saturation never acts on a valid input. The exponent of the
+surface is ``E = S + e0 + ... + e9``.
+
+Correlation value and peak search
+---------------------------------
+
+The correlation value of a point is its real part, sign-extended to 24 bits.
+The last inverse pass delivers two values a cycle. A pipeline stage keeps the
+larger of the pair with its index, and a single-cycle 24-bit compare and select
+then takes one candidate a cycle against the running maximum. The index is
+``32 * row + column`` in natural order. Ties keep the lower index, whatever
+order the pass writes in.
+
+Parabolic fit
+-------------
+
+The fit reads the peak ``p`` at (row ``rp``, column ``cp``) and its four
+neighbours from the surface, wrapping at the tile edges: ``l`` at column
+``(cp - 1) % 32``, ``r`` at ``(cp + 1) % 32``, ``u`` at row ``(rp - 1) % 32``,
+``d`` at ``(rp + 1) % 32``. On each axis, with ``den = l - 2 p + r``::
+
+    frac_x = 0                             if den >= 0
+    frac_x = trunc(128 * (l - r) / den)    otherwise (quotient rounded toward zero)
+
+and ``frac_y`` likewise from ``u`` and ``d``. Because ``p`` is the maximum,
+``|l - r| <= -den`` and ``|frac| <= 128``. The integer shift is
+``sx = cp`` for ``cp < 16``, else ``cp - 32``, and ``sy`` likewise from ``rp``.
+The lane's offsets, in 1/256 pixel, are::
+
+    dx = 256 * sx + frac_x
+    dy = 256 * sy + frac_y
+
+A positive ``dx`` means the scene has moved toward higher columns since the
+template was formed.
+
+Lane peak
+---------
+
+The lane reports a 24-bit peak at a scale common to all lanes and frames::
+
+    peak = min(2**24 - 1, max(p, 0) * 2**(E - 18))     for E >= 18
+    peak = max(p, 0) >> (18 - E)                         for E < 18
+
+A lane whose template was not valid at the start of the frame reports
+``dx = dy = 0`` and ``peak = 0``.
+
+Template update
+---------------
+
+The update removes the integer shift with a phase ramp and blends the aligned
+spectrum into the template. For the point at frequency (``u``, ``v``)::
+
+    n  = -(u * sx + v * sy) mod 32
+    Fa = sat16(rnd(F * W[n], 14))
+    Tn = sat16(T + ((Fa - T + rq) >> k))                   (I and Q apart)
+
+``k`` is ``GAIN_K`` (0 to 7). ``rq`` is a dither that makes the mean update
+over frames equal ``(Fa - T) / 2**k`` instead of rounding small differences
+away. It depends only on the frame and the point, so the order in which the
+points are updated is free. The lane keeps a 16-bit Fibonacci LFSR
+(``next = {state[14:0], state[15] ^ state[13] ^ state[12] ^ state[10]}``),
+set to 16'hACE1 by core reset and stepped once at the end of every template
+update pass. With ``q = 32 * v + u``::
+
+    rq_I = (state[7:0] ^ q[7:0]) mod 2**k
+    rq_Q = (state[15:8] ^ q[9:2]) mod 2**k
+
+With the template not valid, the update writes ``Tn = F`` and sets the
+template-valid flag at the end of the pass. With ``TEMPLATE_FREEZE`` set and
+the template valid, the template is left as it is. The largest component of
+the template written, ``mT``, is recorded for the next product.
+
+Centroid
+--------
+
+The centroid waits for one result of each lane. The four results carry the
+same frame number by construction; a result whose frame number differs from
+the others is a fault that the centroid counts and drops until four agree.
+With ``sum = peak0 + peak1 + peak2 + peak3``::
+
+    dx = trunc(sum(peak_i * dx_i) / sum)      dy likewise
+    confidence = min(2**24 - 1, sum >> 2)
+
+and ``dx = dy = confidence = 0`` when ``sum`` is 0. ``trk_data`` is
+``{dx[19:0], dy[19:0], confidence[23:0]}``. One shared sequential divider
+serves both axes.
+
+Errors and special cases
+========================
+
+- A frame is exactly 1024 beats. A ``pix_tuser`` before the 1024th beat
+  discards the partial frame, counts one frame error, and starts a new frame
+  with that beat. The partial tiles are never committed, so the lanes and
+  their templates never see them.
+- Beats outside a frame (after the 1024th beat and before the next
+  ``pix_tuser``) are accepted and dropped. Each run of such beats counts one
+  frame error.
+- When memory BIST is requested, the pixel port stops accepting beats,
+  discards a partial frame (one frame error), and waits until every lane is
+  idle. After BIST, beats are dropped until the next ``pix_tuser``.
+- Back-pressure: a lane holds its result until the centroid takes it, and
+  starts no new frame before then. The centroid holds its output until
+  ``trk_ready``. Back-pressure on ``trk_ready`` therefore reaches the lanes,
+  the tile buffers and ``pix_tready``, and no result is lost or repeated.
+- A flat or all-zero tile gives a flat surface. The peak is then the lowest
+  index among the equal maxima, ``den`` is 0 and the sub-pixel terms are 0.
+
+Clocks and resets
+=================
+
+=========  ======================  =======  =================
+clock      domain                  period   in shift mode
+=========  ======================  =======  =================
+clk        lanes and spine         8.5 ns   40 ns
+ring_clk   register ring node      40 ns    40 ns
+tck        TAP                     50 ns    40 ns
+=========  ======================  =======  =================
+
+The three clocks are asynchronous to each other in every mode but scan shift,
+where the tester drives all three with one 25 MHz waveform.
+
+``rst_n`` and ``ring_rst_n`` are asserted asynchronously and released through
+two-stage synchronizers on their own clocks. ``trst_n`` resets the TAP
+directly. The lanes' ``rst_n`` comes from the spine's core synchronizer. Every
+reset must be held low for at least 200 ns, which covers three periods of the
+slowest clock and every synchronizer and handshake it must clear.
+
+Core reset alone (``rst_n``)
+  Clears the lanes, pixel port, centroid, BIST sequencer, BIST fail bits and
+  frame counters, and clears every template-valid flag. ``pix_tready`` and
+  ``trk_valid`` stay low during reset. After it ends, the core receives a
+  fresh copy of the ring registers through the settings handshake before
+  ``pix_tready`` can rise, so the lanes always run with the values that the
+  ring reads back.
+
+Ring reset alone (``ring_rst_n``)
+  Returns the ring registers to their reset values and stops the ring output.
+  The settings handshake then carries the reset values to the core within
+  about eight ring clock periods; a frame already committed finishes with the
+  settings it started with.
+
+TAP reset (``trst_n``, or five TCK cycles with TMS high)
+  Returns the TAP controller to Test-Logic-Reset and loads IDCODE, which also
+  clears ``test_mode``. It does not stop a running memory BIST.
+
+Settings and status cross between ``ring_clk`` and ``clk`` through two
+toggle handshakes that run continuously: each side sends its
+latest copy again as soon as the previous one is acknowledged. A reset of
+either side therefore resynchronizes without a new write.
+
+Modes
+=====
+
+=========  ==========================================================
+mode       description
+=========  ==========================================================
+func       normal operation, three asynchronous clocks
+shift      scan shift at 25 MHz, ``test_mode`` and ``scan_en`` high
+capture    at-speed scan capture, ``test_mode`` high, ``scan_en`` low
+mbist      at-speed March C- on all 20 macros
+tap        TAP access with the core running
+=========  ==========================================================
+
+Test
+====
+
+Memory BIST runs March C- (10N, N = 512) on all 20 macros at once through
+their own BIST ports at 117.6 MHz. ``P`` takes part only at addresses below
+256. The elements are ``up(w0) up(r0,w1) up(r1,w0) down(r0,w1) down(r1,w0)
+up(r0)``, with all-zero and all-one words. ``A_MEN`` and ``A_BIST_MEN`` are low
+for one cycle before and after every change of ``A_BIST_EN``. Each lane
+compares its own reads and keeps a sticky fail bit per macro. The 20 fail bits
+and a done flag are read through the TAP (MBIST_STATUS) or the ring.
+
+Full scan covers every flip-flop except the TAP controller, instruction
+register, mode decode and ``tdo`` flip-flop. There are 16 chains: chains 0 to
+11 run three through each lane, chains 12 to 15 are the spine's, and chain
+12 + i also threads a short segment of lane i. In ``test_mode`` the core and
+ring resets come from their pins, the reset of scanned TCK-domain flip-flops
+is held inactive, and ``scan_en`` acts only with ``test_mode`` set.
