@@ -346,3 +346,85 @@ register, mode decode and ``tdo`` flip-flop. There are 16 chains: chains 0 to
 12 + i also threads a short segment of lane i. In ``test_mode`` the core and
 ring resets come from their pins, the reset of scanned TCK-domain flip-flops
 is held inactive, and ``scan_en`` acts only with ``test_mode`` set.
+
+Floorplan and clocking
+======================
+
+Lane
+----
+
+The lane is drawn as the north-west copy (R0), with the spine to its south.
+Its size follows from 53% utilization of standard cells and macros over the
+core, at an aspect ratio of 1.6:1. The five macros take 671,259 um2
+(four 784.48 x 191.34 um banks and one 596.48 x 118.78 um tile buffer). With
+the planned 350,000 um2 of standard cells, the core comes to
+(671,259 + 350,000) / 0.53 = 1.93 mm2, or 1.76 x 1.10 mm at 1.6:1. The outline
+is fixed from the counted cell area at RTL freeze.
+
+- North row: ``W0`` and ``W1`` flush with the north edge, one at each end.
+  Their capture registers and write drivers sit in a band of about 170 um
+  below them.
+- South row: ``W2`` and ``T``, one at each end, with a gap of about 200 um at
+  the centre through which the north row's buses reach the datapath
+  (2 x 784.48 + 200 = 1,769 um, which sets the lane's width).
+- South band, about 550 um tall, between the south row and the lane's south
+  edge: the south row's capture registers, the multiplier and butterfly below
+  the central gap, ``P`` with its pins facing south, the sequencer, the peak,
+  fit and update logic, and the port registers.
+- Every macro is in R0, so its pin edge (the bottom) faces the spine. Lane pins
+  lie on the south edge in its east third, the end nearest the die centre,
+  grouped by interface.
+- Signals use Metal1 to Metal5. The grid has Metal1 rails, Metal5 horizontal
+  straps across the bands and over every macro (crossing the macros' Metal4
+  supply pins, with ``VDDARRAY!`` tied to ``VDD``), and TopMetal1 vertical
+  straps over the whole lane, which are also its supply pins.
+
+Top
+---
+
+The top is square, with side 2 x lane width + 40 um (about 3.58 mm). The lanes
+sit in the four corners, flush with the die's outer edges and mirrored so that
+their pins lie next to the die's vertical centre line: ``u_lane0`` R0,
+``u_lane1`` MY, ``u_lane2`` MX, ``u_lane3`` R180. The north-south arm of the
+spine is a plain 40 um channel that carries only ring, TAP, scan and supply
+wires. The east-west arm, 3.58 - 2 x 1.10 = about 1.36 mm tall, holds all
+spine logic, with rows only where cells go.
+
+- Pins: pixels, ``clk`` and ``rst_n`` west, ``trk_`` east, ring north, TAP,
+  boundary register and scan south.
+- Signals use Metal1 to TopMetal1. The grid is TopMetal2 alone, as two
+  interleaved combs: north-south straps directly over every lane TopMetal1
+  pin of their net, the full height of the die. The ``VDD`` straps join a
+  bar along the north edge, which takes the five ``VDD`` taps, and the ``VSS``
+  straps a bar along the south edge with the five ``VSS`` taps. In the arm,
+  Metal1 rails reach the straps through via stacks. TopMetal2 lines wider than
+  5 um keep 5 um apart where they run side by side for more than 50 um (the
+  kit's TM2.bR).
+
+Static IR drop
+--------------
+
+The limit is 2% at 1.25 times the power of at-speed BIST on all macros. Since
+the drop scales with current, that is 1.6% at the BIST power itself, shared
+as 0.8% in the lane and 0.8% at the top. The estimate is about 9 mW a macro at
+117.6 MHz, about 0.2 W for the block. Each comb is fed from one edge, so a
+strap drops half its current times its resistance: about 47 straps a net at
+20 um width carry about 4 mA each and drop about 5.5 mV (0.46%), and a 30 um
+bar fed at five points adds about 2 mV. These are estimates from the plan's
+power figure, to be replaced by the sign-off's figures.
+
+Clock trees
+-----------
+
+SRAM timing binds the lane. At the slow corner a 512x64 read takes 6.4 to
+6.6 ns from ``A_CLK``, and the macro's inputs need up to 1.05 ns of hold. Every
+macro output therefore goes straight into a capture register placed against
+the macro's pin edge, and a second register moves the word to the multiplier.
+The SRAM clock pins (``A_CLK`` and ``A_BIST_CLK``) are taken from the lane's
+tree 0.5 to 0.7 ns ahead of the mean register arrival. That adds the same to
+the read path and covers most of the input hold without delay cells.
+
+At the top, ``clk`` enters at the west, runs in one trunk to the spine centre
+and branches to the four lane clock pins and the spine registers, balanced to
+the lanes' own insertion delay from their timing views. ``ring_clk`` and
+``tck`` have small trees in the arm near their pins.

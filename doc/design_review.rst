@@ -1,0 +1,73 @@
+=============
+Design review
+=============
+
+The plan was reviewed against the customer's requirements before design work,
+by working concrete cases through it: area and pin counts against the
+floorplan, timing budgets across boundaries and corners, the clock and power
+plans, and the design's own hazards. A second round took six more cases from
+the plan and the requirements. Every finding below is fixed in the
+specification (Meiningen-TRK specification) or the interface document
+(Meiningen-TRK interfaces), and the last column names the testbench run
+(``+test=...``), model test or flow check that covers it.
+
+First round
+===========
+
+== ====================================================== ======== ============================================================ ==========================================
+#  failing case                                           severity fix                                                          covered by
+== ====================================================== ======== ============================================================ ==========================================
+1  The last inverse pass gives two values a cycle, so a   high     A register stage keeps the larger of each pair with its      ``+test=corners`` (peaks at even and odd
+   one-a-cycle peak search sees half the surface, and              index, then the single-cycle 24-bit compare and select takes columns and rows, a tie); model test of
+   slowing the pass breaks 13,000 cycles.                          one candidate a cycle. Ties keep the lower index.            the tie rule
+2  Lane chains of L/3 flops against top chains of T/4     high     Chain 12 + i threads a segment of (4L - 3T)/16 flops of      own chain-balance check; shift simulation
+   run 13 to 16% over the mean at the planned sizes.               lane i, so all 16 chains come to (4L + T)/16.
+3  30 cycles at 23 pass boundaries and a 40-cycle fit     medium   The fit runs beside the template update with its own         ``+test=workload`` (``FIGURE
+   exceed the 712 spare cycles of a frame.                         divider, and a pass boundary takes at most 16 cycles.        frame_cycles``, goal 13,000)
+4  With ``trk_ready`` low for two frame intervals, lane   medium   Lane results leave under valid/ready, a lane starts no new   ``+test=backpressure``
+   results overwrite the single output register.                   frame before its result is taken, and back-pressure reaches
+                                                                   the tile buffers and ``pix_tready``.
+5  Shifting a 0 through a reset synchronizer clears the   high     The TAP controller, IR, mode decode and ``tdo`` flop stay    shift simulation (``test_mode`` high, no
+   core, or the TAP, in the middle of a scan shift.                off the chains; in test mode the core and ring resets come   internal reset)
+                                                                   from their pins and scanned TCK-domain resets are held off.
+6  ``T`` is unknown after reset and all zero after BIST,  medium   A template-valid flag, cleared by reset and BIST; while it   ``+test=workload`` and ``+test=mbist``
+   so outputs are unknown or divisors are zero.                    is clear F stands in for T, the update loads T and the lane  (first frame after reset and after BIST),
+                                                                   reports zeros. Zero or wrong-signed denominators give a      ``+test=corners`` (all-zero and flat
+                                                                   sub-pixel term of 0; a zero peak sum gives zeros.            frames); four-state reset simulation
+7  A 700-beat frame fills two lanes only, after which     medium   Frames are numbered and exactly 1024 beats; partial frames   ``+test=framing``
+   the centroid mixes frames or the stream deadlocks.              are discarded and counted.
+8  The plan put the top grid on TopMetal1, where the      high     A TopMetal2-only grid of two interleaved combs over every    sign-off grid and ir; own TM2.bR check;
+   top's grid belongs on TopMetal2.                                lane TopMetal1 pin, fed by five taps a rail.                 own layer check
+9  ``tdo`` launched on the falling edge of a 40 ns        medium   In shift mode the TAP stays in Run-Test/Idle with ``tdo_en`` shift constraints; shift simulation
+   ``tck`` misses a 20 ns output budget in shift mode.             low, and the shift constraints remove the ``tdo`` check      assertion on ``tdo_en``
+                                                                   with that reason.
+10 Mirrored south-row SRAMs put their pins away from the  medium   All five macros in R0 with their pin edges toward the        own floorplan check (macro orientation
+   spine.                                                          lane's spine edge.                                           and pin sides)
+== ====================================================== ======== ============================================================ ==========================================
+
+Second round
+============
+
+== ====================================================== ======== ============================================================ ==========================================
+#  failing case                                           severity fix                                                          covered by
+== ====================================================== ======== ============================================================ ==========================================
+11 A frame cut after beat 600 has already started lanes   high     The spine commits a frame on its 1024th beat and every lane  ``+test=framing``
+   0 and 1 (their last words are beats 503 and 511), so            starts only on the commit. A frame's first beat needs all
+   the centroid waits forever for four results of one              four tile buffers free, after which the whole frame is
+   frame, and starting only after beat 1023 deadlocks on           accepted.
+   ``pix_tready``.
+12 Multiplying F by the ramp at index +(u sx + v sy)      high     The ramp index is -(u sx + v sy) mod 32 for the forward      model test against an independently
+   doubles the shift instead of removing it, so every              table.                                                       shifted image; ``+test=workload``
+   moving frame smears the template.
+13 With fixed 16-bit scaling a 3-pixel spot gives a       medium   The product is normalized by a block exponent from the       model test of sub-pixel offsets;
+   correlation peak of 54 LSB, and the fit moves in                largest F and T components, the inverse transform uses a     ``+test=workload``
+   steps of about 1/6 pixel.                                       block exponent a pass, and the lane peak is restored to one
+                                                                   common scale.
+14 BIST started 300 beats into a frame leaves March data  medium   BIST discards a partial frame and counts it, and beats are   ``+test=framing`` (BIST in mid-frame)
+   in the tile buffers, which then become the template.            dropped until the next ``pix_tuser``.
+15 A template bin 31 below the frame's never moves at     medium   A dither from an LFSR and the point's index is added before  model test (T = 100, Fa = 131, k = 5)
+   k = 5, because the update shift truncates.                      the shift, so the mean update equals the formula.
+16 A core reset alone leaves the lanes on default         medium   Settings and status cross in handshakes that run             ``+test=reset_core``,
+   settings while the ring reads back programmed ones.             continuously, so each side receives the other's current      ``+test=reset_ring``
+                                                                   values after any reset, and ``pix_tready`` waits for them.
+== ====================================================== ======== ============================================================ ==========================================
