@@ -228,7 +228,8 @@ away. It depends only on the frame and the point, so the order in which the
 points are updated is free. The lane keeps a 16-bit Fibonacci LFSR
 (``next = {state[14:0], state[15] ^ state[13] ^ state[12] ^ state[10]}``),
 set to 16'hACE1 by core reset and stepped once at the end of every template
-update pass. With ``q = 32 * v + u``::
+update pass, including a pass that loads the template or leaves it frozen.
+With ``q = 32 * v + u``::
 
     rq_I = (state[7:0] ^ q[7:0]) mod 2**k
     rq_Q = (state[15:8] ^ q[9:2]) mod 2**k
@@ -236,7 +237,8 @@ update pass. With ``q = 32 * v + u``::
 With the template not valid, the update writes ``Tn = F`` and sets the
 template-valid flag at the end of the pass. With ``TEMPLATE_FREEZE`` set and
 the template valid, the template is left as it is. The largest component of
-the template written, ``mT``, is recorded for the next product.
+the template written, ``mT``, is recorded for the next product. After a load
+``mT`` equals ``mF``, and a frozen template keeps its ``mT``.
 
 Centroid
 --------
@@ -260,12 +262,13 @@ Errors and special cases
   discards the partial frame, counts one frame error, and starts a new frame
   with that beat. The partial tiles are never committed, so the lanes and
   their templates never see them.
-- Beats outside a frame (after the 1024th beat and before the next
-  ``pix_tuser``) are accepted and dropped. Each run of such beats counts one
-  frame error.
+- Beats outside a frame (after the 1024th beat, or after core reset, and
+  before the next ``pix_tuser``) are accepted and dropped. Each run of such
+  beats counts one frame error.
 - When memory BIST is requested, the pixel port stops accepting beats,
   discards a partial frame (one frame error), and waits until every lane is
-  idle. After BIST, beats are dropped until the next ``pix_tuser``.
+  idle. After BIST, beats are dropped until the next ``pix_tuser`` without a
+  further error, since the partial frame has been counted already.
 - Back-pressure: a lane holds its result until the centroid takes it, and
   starts no new frame before then. The centroid holds its output until
   ``trk_ready``. Back-pressure on ``trk_ready`` therefore reaches the lanes,
