@@ -1,0 +1,134 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+BUILD ?= build
+SYNTH_DIR := $(BUILD)/synth
+LANE_DIR := $(BUILD)/lane
+TOP_DIR := $(BUILD)/top
+
+include tools/tools.mk
+
+# SOURCES
+# Each level's RTL files are those of its design description.
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+LANE_RTL ?= $(call design_files,designs/trk_lane.json)
+TOP_RTL ?= $(call design_files,designs/trk_top.json)
+LANE_SDC ?= constraints/trk_lane_func.sdc
+TOP_SDC ?= constraints/trk_top_func.sdc
+LANE_NETLIST := $(LANE_DIR)/synth.v
+TOP_NETLIST := $(TOP_DIR)/synth.v
+
+# Views of the hardened lane, read by the top once the lane has them
+LANE_LEF := $(LANE_DIR)/trk_lane.lef
+LANE_LIB ?= $(wildcard $(LANE_DIR)/trk_lane_slow.lib)
+
+export LANE_NETLIST TOP_NETLIST
+
+.PHONY: all synth synth-lane synth-top floorplan-lane place-lane picture-lane ci-flow bench clean-lane clean-synth FORCE
+FORCE:
+
+all: place-lane
+
+# INPUT STAMPS
+# A stage runs again only when the hash of its inputs changes: the files it
+# reads, the commands and the settings given as the first argument.
+define stamp
+	@mkdir -p $(@D)
+	@{ echo '$(1)'; echo '$(filter-out FORCE,$^)'; cat $(filter-out FORCE,$^); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# A layout stage reads the database of the stage before and writes its own.
+define layout_stage
+	@mkdir -p $(@D)
+	LEVEL_DIR=$(@D) LEVEL_SDC=$(2) $(LAYOUT) $(1) 2>&1 | tee $(basename $@).log
+endef
+
+# SYNTHESIS
+synth: synth-lane synth-top
+synth-lane: $(LANE_NETLIST)
+synth-top: $(TOP_NETLIST)
+
+# The netlist goes to the level's folder, the reports to the synthesis folder.
+export SYNTH_REPORTS = $(SYNTH_DIR)
+
+$(SYNTH_DIR)/trk_lane.inputs: $(LANE_RTL) $(LANE_SDC) tools/synth.tcl tools/tools.mk FORCE
+	$(call stamp,$(SYNTHESIS_VERSION) $(LIBS_SLOW))
+
+$(LANE_NETLIST): $(SYNTH_DIR)/trk_lane.inputs
+	@mkdir -p $(@D)
+	$(SYNTHESIS) 2>&1 | tee $(SYNTH_DIR)/$(SYNTH_TOP).log
+
+$(LANE_NETLIST): export SYNTH_TOP = trk_lane
+$(LANE_NETLIST): export SYNTH_RTL = $(LANE_RTL)
+$(LANE_NETLIST): export SYNTH_SDC = $(LANE_SDC)
+$(LANE_NETLIST): export SYNTH_BLACKBOXES =
+$(LANE_NETLIST): export SYNTH_MACRO_LIBS =
+$(LANE_NETLIST): export SYNTH_MACRO_LEFS =
+
+# The top sees each lane as a black box, timed by the lane's view once it exists.
+$(SYNTH_DIR)/trk_top.inputs: $(TOP_RTL) $(TOP_SDC) $(LANE_LIB) tools/synth.tcl tools/tools.mk FORCE
+	$(call stamp,$(SYNTHESIS_VERSION) $(LIBS_SLOW))
+
+$(TOP_NETLIST): $(SYNTH_DIR)/trk_top.inputs
+	@mkdir -p $(@D)
+	$(SYNTHESIS) 2>&1 | tee $(SYNTH_DIR)/$(SYNTH_TOP).log
+
+$(TOP_NETLIST): export SYNTH_TOP = trk_top
+$(TOP_NETLIST): export SYNTH_RTL = $(TOP_RTL)
+$(TOP_NETLIST): export SYNTH_SDC = $(TOP_SDC)
+$(TOP_NETLIST): export SYNTH_BLACKBOXES = trk_lane
+$(TOP_NETLIST): export SYNTH_MACRO_LIBS = $(LANE_LIB)
+$(TOP_NETLIST): export SYNTH_MACRO_LEFS = $(if $(LANE_LIB),$(LANE_LEF))
+
+# LANE LAYOUT
+floorplan-lane: $(LANE_DIR)/pdn.odb
+place-lane: $(LANE_DIR)/place.odb
+picture-lane: $(LANE_DIR)/place.png
+
+$(LANE_DIR)/floorplan.inputs: $(LANE_NETLIST) $(LANE_SDC) flow/common.tcl flow/lane/floorplan.tcl FORCE
+	$(call stamp,$(LAYOUT_VERSION) $(LIBS_SLOW) $(LIBS_FAST))
+
+$(LANE_DIR)/floorplan.odb: $(LANE_DIR)/floorplan.inputs
+	$(call layout_stage,flow/lane/floorplan.tcl,$(LANE_SDC))
+
+$(LANE_DIR)/scan.inputs: $(LANE_DIR)/floorplan.odb flow/common.tcl flow/lane/scan.tcl FORCE
+	$(call stamp,$(LAYOUT_VERSION))
+
+$(LANE_DIR)/scan.odb: $(LANE_DIR)/scan.inputs
+	$(call layout_stage,flow/lane/scan.tcl)
+
+$(LANE_DIR)/pdn.inputs: $(LANE_DIR)/scan.odb flow/common.tcl flow/lane/pdn.tcl FORCE
+	$(call stamp,$(LAYOUT_VERSION))
+
+$(LANE_DIR)/pdn.odb: $(LANE_DIR)/pdn.inputs
+	$(call layout_stage,flow/lane/pdn.tcl)
+
+$(LANE_DIR)/place.inputs: $(LANE_DIR)/pdn.odb $(LANE_SDC) flow/common.tcl flow/lane/place.tcl FORCE
+	$(call stamp,$(LAYOUT_VERSION) $(LIBS_SLOW) $(LIBS_FAST))
+
+$(LANE_DIR)/place.odb: $(LANE_DIR)/place.inputs
+	$(call layout_stage,flow/lane/place.tcl,$(LANE_SDC))
+
+$(LANE_DIR)/place.png: $(LANE_DIR)/place.odb scripts/picture.tcl
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(LANE_DIR)/place.def PICTURE=$@ $(VIEWER) scripts/picture.tcl 2>&1 | tee $(basename $@).picture.log
+
+# The stage scripts stop on an unconstrained endpoint, an SDC line that
+# matches nothing, an illegal macro or an unconnected supply.
+ci-flow: $(LANE_DIR)/place.odb
+	@grep -h "^CHECK" $(foreach stage,floorplan scan pdn place,$(LANE_DIR)/$(stage).log)
+
+# TOP LAYOUT
+-include flow/top.mk
+
+# TESTBENCH
+bench:
+	tools/bench.sh
+
+clean-lane:
+	rm -rf $(LANE_DIR)
+
+clean-synth:
+	rm -rf $(SYNTH_DIR)
