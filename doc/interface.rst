@@ -178,7 +178,10 @@ Lane ports
 ==========
 
 Every lane input is registered in the lane before it reaches logic or a macro
-pin, and every lane output comes from a lane register.
+pin, and every lane output comes from a lane register. The exceptions are
+``rst_n``, which comes from the spine's synchronizer, and the test inputs
+``scan_en``, ``scan_in`` and ``test_mode``, which are static during functional
+operation.
 
 ===============  ===  =====  ============================================================
 port             dir  width  use
@@ -217,7 +220,14 @@ scan_in          in   4      chains 0 to 2 of the lane and the top chain's segme
 scan_out         out  4      likewise
 ===============  ===  =====  ============================================================
 
-A ``pix_commit`` is only sent while ``sts_tile_free`` is high. The BIST
+A ``pix_commit`` is only sent while ``sts_tile_free`` is high.
+
+Because ``res_ready`` is registered in the lane like every other input, the
+result handshake acts one cycle late. A result is taken in a cycle in which
+``res_valid`` and ``res_ready`` are both high, and ``res_valid`` falls two
+cycles later. The spine therefore holds ``res_ready`` high for one cycle per
+result and then low until ``res_valid`` has fallen, so that no result is
+taken twice. The BIST
 command is a broadcast from the spine: the lane applies each command to its
 macros a fixed number of cycles after it arrives, and compares the read data
 when ``bist_check`` is high in the cycle of the read.
