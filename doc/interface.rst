@@ -87,8 +87,10 @@ byte  content
 3     data[7:0]
 ====  ===========================================================
 
-A cycle with ``ring_in_valid`` low ends a packet early; such a fragment is
-forwarded unchanged and acts on nothing. Packets may follow each other
+A cycle with ``ring_in_valid`` low ends a packet early. Such a fragment acts
+on nothing and is forwarded with its bytes unchanged, except that a header
+naming node 3 leaves with its served bit set, because it leaves before the
+node can know that the packet will be cut short. Packets may follow each other
 without a gap. This node's address is 4'h3.
 
 Every byte leaves on ``ring_out_data`` exactly two ``ring_clk`` cycles after
