@@ -1,0 +1,74 @@
+{
+  "top": "trk_lane",
+  "files": [
+    "rtl/trk_pkg.sv",
+    "rtl/trk_lane_pkg.sv",
+    "rtl/trk_butterfly.sv",
+    "rtl/trk_clock_gate.sv",
+    "rtl/trk_cmul.sv",
+    "rtl/trk_divider.sv",
+    "rtl/trk_fit.sv",
+    "rtl/trk_lane.sv",
+    "rtl/trk_lane_bist.sv",
+    "rtl/trk_lane_exponent.sv",
+    "rtl/trk_lane_fetch.sv",
+    "rtl/trk_lane_pixels.sv",
+    "rtl/trk_lane_sequencer.sv",
+    "rtl/trk_lane_writer.sv",
+    "rtl/trk_lockup.sv",
+    "rtl/trk_peak.sv",
+    "rtl/trk_sram_256x48.sv",
+    "rtl/trk_sram_512x64.sv",
+    "rtl/trk_twiddle.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 8.5, "target_ns": 8.5}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "bench": {
+    "top": "trk_tb",
+    "files": [
+      "rtl/trk_centroid.sv",
+      "rtl/trk_handshake.sv",
+      "rtl/trk_mbist.sv",
+      "rtl/trk_pixel_port.sv",
+      "rtl/trk_reset_sync.sv",
+      "rtl/trk_ring_node.sv",
+      "rtl/trk_sync.sv",
+      "rtl/trk_tap.sv",
+      "rtl/trk_tap_control.sv",
+      "rtl/trk_top.sv",
+      "tb/trk_tb_pkg.sv",
+      "tb/trk_tb_boundary.sv",
+      "tb/trk_tb_pixel.sv",
+      "tb/trk_tb_result.sv",
+      "tb/trk_tb_ring.sv",
+      "tb/trk_tb_tap.sv",
+      "tb/trk_tb.sv"
+    ],
+    "instance": "dut.u_lane0",
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=mbist",
+      "+test=tap",
+      "+test=ring",
+      "+test=reset_core",
+      "+test=reset_ring",
+      "+test=reset_tap",
+      "+test=reset_all",
+      "+test=backpressure",
+      "+test=framing",
+      "+test=corners"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/trk_model.py",
+  "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_256x48_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "Makefile", "sdc": ["constraints/trk_lane_func.sdc"]},
+  "goal": {"figure": "bench_frame_cycles", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,106 @@
+include = "signoff/trk_lane.limits.toml"
+design = "designs/trk_lane.json"
+
+[files]
+synth = "build/lane/synth.v"
+def = "build/lane/final.def"
+gds = "build/lane/final.gds"
+
+# KIT VIEWS
+# The layout is built on the kit's own technology LEF, whose via rules and TopMetal2
+# rules differ from the flow platform's copy.
+[platform]
+lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
+
+# PORT BUDGETS
+# The spine's registers beside the lane pins get 3 ns to an input, and its logic in the
+# arm 5 ns from an output. The reset comes from the arm like an output, and the scan
+# outputs, which leave through lockup latches, keep 2 ns. The figures are derived in the
+# lane's functional constraints.
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "pix_*"
+input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "res_*"
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "cfg_*"
+input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "sts_*"
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "bist_*"
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "scan_in*"
+input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "scan_out*"
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 5.0]
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/trk_lane_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/trk_lane_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/trk_lane_capture.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/trk_lane_mbist.sdc"]
+
+# MEMORIES
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped for scan flops after the floorplan and stitched after global placement"
+
+[[allow]]
+what = "latch"
+names = ["*lockup*"]
+reason = "lockup latches where a chain leaves the lane's clock tree"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the lane's scan and clock gates act on scan_en alone; test_mode stays on the lane's ports as its interface defines them"
+
+# POWER
+# The lane is fed over its TopMetal1 supply pins, which the top's straps cover.
+
+# FAULTS
+[[fault]]
+patch = "tests/faults/sram_read_bit.patch"
+fails = "bench:run/test=mbist"

@@ -1,0 +1,171 @@
+include = "signoff/trk_top.limits.toml"
+design = "designs/trk_top.json"
+
+[files]
+synth = "build/top/synth.v"
+def = "build/top/final.def"
+gds = "build/top/final.gds"
+
+# KIT VIEWS
+# The layout is built on the kit's own technology LEF, whose via rules and TopMetal2
+# rules differ from the flow platform's copy.
+[platform]
+lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
+
+# PORT BUDGETS
+# The specification's budgets hold in the scan modes too. The boundary register, tdo_en
+# and the scan ports have the budgets of the top's constraints.
+[[timing.port]]
+name = "pix_t*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 5.5]
+output_ns = [0.0, 5.5]
+
+[[timing.port]]
+name = "trk_*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 3.8]
+output_ns = [0.0, 3.8]
+
+[[timing.port]]
+name = "ring_in_*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 16.0]
+
+[[timing.port]]
+name = "ring_out_*"
+modes = ["shift", "capture"]
+output_ns = [0.0, 16.0]
+
+[[timing.port]]
+name = "tdi"
+modes = ["shift", "capture"]
+input_ns = [0.0, 20.0]
+
+[[timing.port]]
+name = "tms"
+modes = ["shift", "capture"]
+input_ns = [0.0, 20.0]
+
+[[timing.port]]
+name = "tdo"
+modes = ["shift", "capture"]
+output_ns = [0.0, 20.0]
+
+[[timing.port]]
+name = "tdo_en"
+output_ns = [0.0, 20.0]
+
+[[timing.port]]
+name = "bsr_*"
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "scan_in*"
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "scan_out*"
+output_ns = [0.0, 1.0]
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/trk_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/trk_top_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/trk_top_capture.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/trk_top_mbist.sdc"]
+
+[[mode]]
+name = "tap"
+sdc = ["constraints/trk_top_tap.sdc"]
+
+# MEMORIES AND LANES
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[macro]]
+name = "trk_lane"
+lef = "build/lane/trk_lane.lef"
+gds = "build/lane/final.gds"
+lib = { slow = "build/lane/trk_lane_slow.lib", typical = "build/lane/trk_lane_typ.lib", fast = "build/lane/trk_lane_fast.lib" }
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func", "mbist", "tap"]
+reason = "asserted at once and released through the two-stage synchronizer of its own clock"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift", "capture"]
+reason = "in test mode the pins reset the registers directly, and the tester moves them only while the clocks stand still"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+reason = "resets the TAP controller directly, and TMS is held high while it is released, so the controller stays in Test-Logic-Reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_settings.request", "u_status.request", "u_settings.acknowledge", "u_status.acknowledge"]
+reason = "toggles of the settings and status handshakes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_settings.held", "u_status.held"]
+reason = "held still from the request toggle until its acknowledge returns"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.mbist_run"]
+reason = "MBIST_RUN level from the TAP, whose rising edge starts the BIST sequencer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mbist.done"]
+reason = "BIST done flag into the TAP"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_lane*.bist_fail"]
+reason = "the lanes' fail bits stand still once the done flag is set, and MBIST_STATUS captures them only then"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped for scan flops after the floorplan and stitched after global placement"
+
+[[allow]]
+what = "latch"
+names = ["*lockup*"]
+reason = "lockup latches where a chain changes clock or crosses a lane edge"
+
+# POWER
+# Five taps a rail from the chip's ring, at the middles of five equal lengths of the
+# 30 um TopMetal2 bars along the north (VDD) and south (VSS) edges of the 3580 um die.
+[power.sources]
+VDD = [["TopMetal2", 358.0, 3565.32], ["TopMetal2", 1074.0, 3565.32], ["TopMetal2", 1790.0, 3565.32], ["TopMetal2", 2506.0, 3565.32], ["TopMetal2", 3222.0, 3565.32]]
+VSS = [["TopMetal2", 358.0, 15.0], ["TopMetal2", 1074.0, 15.0], ["TopMetal2", 1790.0, 15.0], ["TopMetal2", 2506.0, 15.0], ["TopMetal2", 3222.0, 15.0]]
+
+# FAULTS
+[[fault]]
+patch = "tests/faults/sram_read_bit.patch"
+fails = "bench:run/test=mbist"
