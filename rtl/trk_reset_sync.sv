@@ -17,6 +17,13 @@ module trk_reset_sync (
   end
 
   // In scan the pin drives the reset directly, so no shift pattern can reset logic.
-  assign rst_sync_n = test_mode ? rst_n : stages[1];
+  // A kit mux keeps synthesis from adding a consensus term that lets the raw
+  // pin past the synchronizer in functional mode.
+  sg13g2_mux2_1 u_bypass (
+    .A0 (stages[1]),
+    .A1 (rst_n),
+    .S  (test_mode),
+    .X  (rst_sync_n)
+  );
 
 endmodule
