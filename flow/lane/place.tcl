@@ -19,6 +19,14 @@ pass endpoints "every endpoint constrained, every register clocked"
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density 0.6
 
+# SCAN CHAINS
+# The segment that each top chain threads through the lane was sized at the
+# first synthesis from L = 2682 lane and T = 1510 top scan flops:
+# (4 L - 3 T) / 16 = 387.
+set scan_level lane
+set scan_segment 387
+source [file dirname [info script]]/../scan/stitch.tcl
+
 # REPAIR AND LEGALIZATION
 estimate_parasitics -placement
 repair_design
