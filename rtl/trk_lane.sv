@@ -188,12 +188,17 @@ module trk_lane
   end
 
   // DATAPATH CLOCK
-  // Registers that only carry a running frame's data take a gated clock.
+  // Registers that only carry a running frame's data take a gated clock. It
+  // also runs in reset, so that the gated valid flags are cleared on a clock
+  // edge even where the reset starts low and never falls.
   logic datapath_clk;
+  logic datapath_enable;
+
+  assign datapath_enable = running || !rst_n;
 
   trk_clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (running),
+    .enable      (datapath_enable),
     .test_enable (scan_en),
     .gated_clk   (datapath_clk)
   );
