@@ -61,7 +61,8 @@ A beat transfers when ``pix_tvalid`` and ``pix_tready`` are both high.
 after it. Between frames it is high only while all four tile buffers are free,
 ``TRACK_ENABLE`` is set and memory BIST is neither pending nor running. Within
 a frame it stays high, unless memory BIST is requested, which discards the
-partial frame. Framing rules are in the specification (Errors and special
+partial frame. It can drop for a cycle or two at a frame's start while beats
+that were already held in the port's skid buffer drain. Framing rules are in the specification (Errors and special
 cases). ``pix_tvalid`` may drop at any beat.
 
 Tracking output
@@ -89,8 +90,10 @@ byte  content
 
 A cycle with ``ring_in_valid`` low ends a packet early. Such a fragment acts
 on nothing and is forwarded with its bytes unchanged, except that a header
-naming node 3 leaves with its served bit set, because it leaves before the
-node can know that the packet will be cut short. Packets may follow each other
+naming node 3 that is followed by at least one more byte leaves with its
+served bit set, because it leaves before the node can know that the packet
+will be cut short. Read data replaces the data bytes only once the fourth byte
+has arrived, and a write needs the complete packet. Packets may follow each other
 without a gap. This node's address is 4'h3.
 
 Every byte leaves on ``ring_out_data`` exactly two ``ring_clk`` cycles after
@@ -101,7 +104,10 @@ cases the served bit is set in the forwarded header. Any other packet passes
 unchanged. A write to a read-only or unused address changes nothing, and a
 read of an unused address returns zero; both are still marked served.
 
-During ring reset ``ring_out_valid`` is low and input bytes are dropped.
+During ring reset ``ring_out_valid`` is low and input bytes are dropped. The
+node leaves reset two ``ring_clk`` edges after ``ring_rst_n`` rises, through
+its synchronizer; bytes arriving before then are dropped, and framing starts
+at the next valid byte.
 
 Registers
 ---------
@@ -170,7 +176,11 @@ run, it captures done 0 and all fail bits 0. Reading it from the TAP and
 reading BIST_FAIL from the ring at the same time is allowed; both give the
 same values.
 
-MBIST_RUN while BIST is running is ignored. MBIST_RUN during a frame stops
+MBIST_RUN crosses to the core as a level, set at Update-IR and cleared at
+the next Capture-IR or Test-Logic-Reset, and BIST starts on its rising edge
+in the core. A level rather than a toggle is used because a toggle cleared by
+``trst_n`` would look like a new request. MBIST_RUN while BIST is running is
+ignored. MBIST_RUN during a frame stops
 the pixel port, discards the partial frame, and waits for every lane to
 finish its frame and hand over its result, so back-pressure on ``trk_ready``
 delays BIST. A core reset aborts BIST, clears done and the fail bits. BIST
@@ -227,9 +237,9 @@ A ``pix_commit`` is only sent while ``sts_tile_free`` is high.
 Because ``res_ready`` is registered in the lane like every other input, the
 result handshake acts one cycle late. A result is taken in a cycle in which
 ``res_valid`` and ``res_ready`` are both high, and ``res_valid`` falls two
-cycles later. The spine therefore holds ``res_ready`` high for one cycle per
-result and then low until ``res_valid`` has fallen, so that no result is
-taken twice. The BIST
+cycles later. The spine therefore holds ``res_ready`` high while its slot for that lane
+is empty, and low for at least one cycle after each transfer, so that no
+result is taken twice. The BIST
 command is a broadcast from the spine: the lane applies each command to its
 macros a fixed number of cycles after it arrives, and compares the read data
 when ``bist_check`` is high in the cycle of the read.

@@ -244,8 +244,9 @@ Centroid
 --------
 
 The centroid waits for one result of each lane. The four results carry the
-same frame number by construction; a result whose frame number differs from
-the others is a fault that the centroid counts and drops until four agree.
+same frame number by construction. Should they differ, a result older than
+another (by an 8-bit wrap-around compare) is dropped, all four are dropped if
+no order can be told, and each such mismatch counts one frame error.
 With ``sum = peak0 + peak1 + peak2 + peak3``::
 
     dx = trunc(sum(peak_i * dx_i) / sum)      dy likewise
@@ -302,7 +303,9 @@ Core reset alone (``rst_n``)
   ``trk_valid`` stay low during reset. After it ends, the core receives a
   fresh copy of the ring registers through the settings handshake before
   ``pix_tready`` can rise, so the lanes always run with the values that the
-  ring reads back.
+  ring reads back. The core counts its settings as loaded at the third word
+  captured after its reset, because the first can have been taken during the
+  reset and the second can come from a ring reset.
 
 Ring reset alone (``ring_rst_n``)
   Returns the ring registers to their reset values and stops the ring output.
@@ -344,7 +347,8 @@ compares its own reads and keeps a sticky fail bit per macro. The 20 fail bits
 and a done flag are read through the TAP (MBIST_STATUS) or the ring.
 
 Full scan covers every flip-flop except the TAP controller, instruction
-register, mode decode and ``tdo`` flip-flop. There are 16 chains: chains 0 to
+register, mode decode, boundary-register strobes and the ``tdo`` and
+``tdo_en`` flip-flops. There are 16 chains: chains 0 to
 11 run three through each lane, chains 12 to 15 are the spine's, and chain
 12 + i also threads a short segment of lane i. In ``test_mode`` the core and
 ring resets come from their pins, the reset of scanned TCK-domain flip-flops
