@@ -1,4 +1,4 @@
-include = "signoff/trk_top.limits.toml"
+include = ["signoff/trk_top.limits.toml", "flow/top/power_sources.toml"]
 design = "designs/trk_top.json"
 
 [files]
@@ -157,13 +157,6 @@ reason = "flops are swapped for scan flops after the floorplan and stitched afte
 what = "latch"
 names = ["*lockup*"]
 reason = "lockup latches where a chain changes clock or crosses a lane edge"
-
-# POWER
-# Five taps a rail from the chip's ring, at the middles of five equal lengths of the
-# 30 um TopMetal2 bars along the north (VDD) and south (VSS) edges of the 3580 um die.
-[power.sources]
-VDD = [["TopMetal2", 358.0, 3565.32], ["TopMetal2", 1074.0, 3565.32], ["TopMetal2", 1790.0, 3565.32], ["TopMetal2", 2506.0, 3565.32], ["TopMetal2", 3222.0, 3565.32]]
-VSS = [["TopMetal2", 358.0, 15.0], ["TopMetal2", 1074.0, 15.0], ["TopMetal2", 1790.0, 15.0], ["TopMetal2", 2506.0, 15.0], ["TopMetal2", 3222.0, 15.0]]
 
 # FAULTS
 [[fault]]
