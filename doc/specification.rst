@@ -365,8 +365,10 @@ Its size follows from 53% utilization of standard cells and macros over the
 core, at an aspect ratio of 1.6:1. The five macros take 671,259 um2
 (four 784.48 x 191.34 um banks and one 596.48 x 118.78 um tile buffer). With
 the planned 350,000 um2 of standard cells, the core comes to
-(671,259 + 350,000) / 0.53 = 1.93 mm2, or 1.76 x 1.10 mm at 1.6:1. The outline
-is fixed from the counted cell area at RTL freeze.
+(671,259 + 350,000) / 0.53 = 1.93 mm2, or 1.76 x 1.10 mm at 1.6:1. The first
+synthesis counted 337,988 um2 of cells with scan flip-flops, which gives a
+core of 1,904,241 um2 and an outline of 1745.76 x 1092.42 um (52.9%). The
+outline is fixed from the counted cell area at RTL freeze.
 
 - North row: ``W0`` and ``W1`` flush with the north edge, one at each end.
   Their capture registers and write drivers sit in a band of about 170 um
@@ -389,12 +391,14 @@ is fixed from the counted cell area at RTL freeze.
 Top
 ---
 
-The top is square, with side 2 x lane width + 40 um (about 3.58 mm). The lanes
+The top is square, with side 2 x lane width + 40 um. With the lane at
+1745.76 um the die is 3531.36 um, the channel 39.84 um so that the mirrored
+lanes' pins stay on the routing tracks. The lanes
 sit in the four corners, flush with the die's outer edges and mirrored so that
 their pins lie next to the die's vertical centre line: ``u_lane0`` R0,
 ``u_lane1`` MY, ``u_lane2`` MX, ``u_lane3`` R180. The north-south arm of the
 spine is a plain 40 um channel that carries only ring, TAP, scan and supply
-wires. The east-west arm, 3.58 - 2 x 1.10 = about 1.36 mm tall, holds all
+wires. The east-west arm, 3531.36 - 2 x 1092.42 = 1346.52 um tall, holds all
 spine logic, with rows only where cells go.
 
 - Pins: pixels, ``clk`` and ``rst_n`` west, ``trk_`` east, ring north, TAP,
@@ -416,7 +420,7 @@ the drop scales with current, that is 1.6% at the BIST power itself, shared
 as 0.8% in the lane and 0.8% at the top. The estimate is about 9 mW a macro at
 117.6 MHz, about 0.2 W for the block. Each comb is fed from one edge, so a
 strap drops half its current times its resistance: about 47 straps a net at
-20 um width carry about 4 mA each and drop about 5.5 mV (0.46%), and a 30 um
+20 um width (the grid has 46) carry about 4 mA each and drop about 5.5 mV (0.46%), and a 30 um
 bar fed at five points adds about 2 mV. These are estimates from the plan's
 power figure, to be replaced by the sign-off's figures.
 

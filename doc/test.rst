@@ -1,0 +1,319 @@
+========================
+Meiningen-TRK test note
+========================
+
+Meiningen-TRK is tested by full scan over 16 chains and by a March C- memory
+BIST on its 20 SRAM macros. Both are reached through the block's IEEE 1149.1
+TAP, which selects scan mode, starts BIST and reads its result. The boundary
+register of the pad ring also hangs off the TAP. Its hookup, the timing of the
+test ports and the constraints of the test modes are in the integration notes
+(Meiningen-TRK integration notes, Boundary register and Modes and
+constraints).
+
+TAP
+===
+
+The instruction register is four bits. It captures 4'b0001 in Capture-IR and
+loads IDCODE in Test-Logic-Reset. Instructions and data shift in at ``tdi``
+least significant bit first, and ``tdo`` changes on the falling edge of
+``tck``.
+
+============  ======  ========================  ======  ==============================================
+instruction   code    data register             length  effect
+============  ======  ========================  ======  ==============================================
+EXTEST        0000    boundary, in the pad      chip's  ``bsr_extest`` high, pads driven from the
+                      ring                              boundary register
+IDCODE        0001    IDCODE                    32      reads 32'h14D5_4001
+SAMPLE        0010    boundary, in the pad      chip's  SAMPLE/PRELOAD
+                      ring
+SCAN_MODE     1000    BYPASS                    1       ``test_mode`` high while current
+MBIST_RUN     1001    BYPASS                    1       Update-IR starts memory BIST
+MBIST_STATUS  1010    STATUS                    21      ``{done, fail[19:0]}``, ``fail[0]`` first out
+BYPASS        1111    BYPASS                    1       also selected by every other code
+============  ======  ========================  ======  ==============================================
+
+From Run-Test/Idle, with one ``tms`` value a rising edge of ``tck``, the two
+scans below end in Run-Test/Idle again.
+
+=================  ==============================================================
+scan               ``tms`` sequence
+=================  ==============================================================
+IR scan            1, 1, 0, 0, then the four bits with 0, 0, 0, 1, then 1, 0
+DR scan of n bits  1, 0, 0, then the n bits with 1 on the last only, then 1, 0
+=================  ==============================================================
+
+Scan
+====
+
+Every flip-flop of the block is a scan flip-flop except the 19 of the TAP
+controller block ``u_tap.u_control``: the state register, the instruction
+shift register, the instruction and its mode decode, the three boundary
+strobes, and the ``tdo`` and ``tdo_en`` flip-flops. They hold SCAN_MODE while
+the chains shift. The rest of the TAP (BYPASS, IDCODE, the status register, the
+BIST run level and the done synchronizer) is on the chains, with its reset held
+off in test mode.
+
+==========  =================  ==================================================================
+chains      ports              path
+==========  =================  ==================================================================
+0 to 11     3i to 3i + 2,      three chains through lane i alone, each ending in the lane's own
+            for lane i         lockup latch
+12 to 15    12 + i             a segment of lane i on its fourth scan port, the lane's latch, a
+                               quarter of the spine's flip-flops, then a spine latch on ``clk``
+                               (``u_scan_lockup0`` to ``u_scan_lockup3``)
+==========  =================  ==================================================================
+
+The flip-flops shift on ``scan_en`` gated by ``test_mode``, and the clock
+gates of the lanes take the same net as their test enable, so every gated
+clock runs during the shift. In test mode the core and ring resets come
+straight from their pins, and the reset of the scanned ``tck`` flip-flops is
+held inactive, so no shift pattern can reset logic.
+
+Chain plan
+----------
+
+With L scan flip-flops in a lane and T in the spine, chain 12 + i threads a
+segment of S flip-flops of lane i, and the lane's other L - S form its three
+chains. The chains come out equal when (L - S) / 3 = S + T / 4, which gives::
+
+    S = (4L - 3T) / 16
+    every chain = (4L + T) / 16
+
+The figures below are from the trial stitching of the current placements, and
+will be replaced by the chain report of the final netlists.
+
+===================================  ========================================
+figure                               trial stitching
+===================================  ========================================
+L, scan flip-flops a lane            2682
+T, scan flip-flops in the spine      1510 (19 TAP flip-flops unscanned)
+S = (4L - 3T) / 16                   387
+chains 0 to 11                       765 each, lane flip-flops alone
+chains 12 and 13                     765 (387 in the lane, 378 in the spine)
+chains 14 and 15                     764 (387 in the lane, 377 in the spine)
+scan flip-flops in all               12,238
+mean chain                           764.875
+longest chain over the mean          0.02% (limit 5%)
+===================================  ========================================
+
+A chain that changes clock domain needs a lockup latch on the clock of the
+launching flip-flop. The stitching walks each domain on its own, with the domain
+of the chain-end latches (``clk``) last, so few latches are needed.
+
+- Every lane chain leaves the lane through its own output latch, which
+  is transparent while ``clk`` is low. The crossing from lane to spine in
+  chains 12 to 15 uses that latch, and no latch is added at the lane edge.
+- In the trial, chain 12 alone changes domain and takes two added latches:
+  ``scan_lockup_12_0`` on ``ring_clk`` (from ``ring_clk`` to ``tck``
+  flip-flops) and ``scan_lockup_12_1`` on ``tck`` (from ``tck`` to ``clk``).
+- The trial found nine synchronizer first stages. No chain ends on one and no
+  lockup latch follows one, because the crossing check would see the output of
+  the stage leave the synchronizer. Where a first stage would stand before a
+  latch, the stitching swaps it with the nearest earlier flip-flop of its
+  domain.
+
+The figures will change as follows.
+
+- Any new synthesis changes L or T. The segment is fixed at 387 in the lane
+  placement script. With the lane as stitched, its chains stay at 765 and the
+  spine's are 387 + T / 4, which keeps the longest within 5% of the mean for
+  T from 930 to 1716. Outside that range, or with a new L, the segment must be
+  sized again and the lane stitched again.
+- Which chain takes the domain changes, and so where the lockup latches go,
+  follows from the placement of the top.
+- The final lengths come from the stitch reports beside the final netlists
+  (``build/lane/chains.rpt`` and ``build/top/chains.rpt``) and from the chain
+  check of the shift simulation.
+
+Entering scan mode
+------------------
+
+1. Drive ``clk``, ``ring_clk`` and ``tck`` from one 25 MHz waveform.
+2. Hold ``trst_n`` low for at least 200 ns and release it with ``tms`` high.
+3. From Run-Test/Idle, load SCAN_MODE (1000) by an IR scan. ``test_mode`` rises
+   on the falling edge of ``tck`` in Update-IR.
+4. Release ``rst_n`` and ``ring_rst_n``, which in test mode reach the registers
+   directly. Move them only while the clocks stand still.
+5. Hold ``tms`` low from here on, so that the TAP stays in Run-Test/Idle with
+   ``tdo_en`` low.
+6. Shift with ``scan_en`` high. Capture with ``scan_en`` low, with the clocks
+   pulsed at their functional periods for an at-speed capture.
+7. Leave scan mode by loading another instruction or by a TAP reset, either of
+   which clears ``test_mode``.
+
+Shift simulation
+----------------
+
+``tools/shift_sim.sh`` shifts a random pattern through all 16 chains of the
+top and lane netlists (by default ``build/top/final.v`` and
+``build/lane/final.v``, or those given by ``--top`` and ``--lane``). It runs in
+three steps.
+
+1. The chain check (``scripts/check_scan.py``) traces every chain through both
+   netlists and writes the chain lengths and the reset and ``test_mode`` nets
+   that the testbench watches. It fails on an unscanned flip-flop, a scanned TAP
+   controller flip-flop, a shift enable other than ``scan_en`` gated by
+   ``test_mode``, a broken, forked, looping or inverting chain, a missing or
+   wrongly clocked lockup latch at a clock change or lane edge, a chain that ends on a synchronizer first stage, a flip-flop on
+   two chains or none, and a longest chain more than 5% over the mean. Its
+   failure modes are tried on small netlists in ``tests/cases``
+   (``scan_bad_cases.py``).
+2. Where the stitch reports lie beside the netlists, their planned lengths must
+   agree with the traced ones.
+3. The testbench ``tb/trk_shift_tb.sv`` drives the three clocks from one 40 ns
+   waveform, releases ``trst_n``, loads SCAN_MODE through the TAP, releases the
+   core and ring resets and raises ``scan_en``. It then applies a random 16-bit
+   word to ``scan_in`` every cycle for the longest chain plus 100 cycles, and
+   samples ``scan_out`` 1 ns before each rising edge. The netlists run without
+   timing.
+
+The testbench asserts the following, and prints one result each (19 in all).
+
+- Every chain returns the applied bits in order, exactly its length later.
+- No reset pin of a scan flip-flop is asserted while the chains shift.
+- ``test_mode`` at the lane pins stays high throughout.
+- ``tdo_en`` stays low throughout.
+
+``--seed`` changes the pattern. ``--break-chain N`` ties low the scan input of
+the middle spine flip-flop of chain N in a copy of the top netlist, and passes
+only if chain N then fails. The final top netlist does not exist yet, so the
+shift simulation of the final netlists has not been run.
+
+Memory BIST
+===========
+
+The BIST sequencer ``u_mbist`` in the spine drives the BIST ports of all 20
+macros at once through one command register a lane, placed at the lane pins.
+Each lane registers the command once more, without logic before the macro
+pins, and compares its own reads.
+
+March C-
+--------
+
+The March runs at 117.6 MHz with N = 512, one operation a cycle, on all-zero and
+all-one words (64 bits in the banks, 48 bits in ``P``).
+
+=======  =========  ==========  ======
+element  order      operations  cycles
+=======  =========  ==========  ======
+0        up         w0          512
+1        up         r0, w1      1024
+2        up         r1, w0      1024
+3        down       r0, w1      1024
+4        down       r1, w0      1024
+5        up         r0          512
+=======  =========  ==========  ======
+
+The six elements take 10N = 5,120 cycles, or 43.52 us. ``P`` has 256 words and
+takes part only at addresses below 256, because the lane holds its
+``A_BIST_MEN`` and its compare low while address bit 8 is set.
+
+The sequencer states set ``A_BIST_EN`` and ``A_BIST_MEN`` as below. The macro
+pins see every signal two register stages later, so the relations hold there
+too. The lanes are idle and hold their functional ``A_MEN`` low while the BIST
+enable is high, so ``A_MEN`` and ``A_BIST_MEN`` are both low for at least one
+cycle on either side of every change of ``A_BIST_EN``.
+
+============  ==========  ==============  ===============  ================================================
+state         cycles      ``A_BIST_EN``   ``A_BIST_MEN``   action
+============  ==========  ==============  ===============  ================================================
+WAIT_IDLE     8 or more   0               0                pixel port and all lanes idle 8 cycles in a row
+ENABLE_LOW    1           0               0                fail bits cleared
+ENABLE_HIGH   1           1               0
+MARCH         5120        1               1                elements 0 to 5
+DISABLE_HIGH  1           1               0
+DISABLE_LOW   1           0               0
+DRAIN         32          0               0                last compares, then done set
+============  ==========  ==============  ===============  ================================================
+
+A read on the macro pins reaches the wrapper output two cycles later, and
+the lane delays its compare flag and expected value to match. A mismatch sets
+a sticky fail bit for that macro, which only ENABLE_LOW of the next run or a
+core reset clears.
+
+Running BIST through the TAP
+----------------------------
+
+1. Keep ``clk`` running and ``rst_n`` high. A core reset aborts BIST and clears
+   done and the fail bits.
+2. From Run-Test/Idle, load MBIST_RUN (1001) by an IR scan. Update-IR sets the
+   run level of the TAP, and the core starts BIST on its rising edge after a
+   two-stage synchronizer.
+3. The sequencer stops the pixel port, which discards a partial frame, if any,
+   and counts one frame error for it. The sequencer then waits until every lane has finished its frame and handed
+   over its result. Back-pressure on ``trk_ready`` therefore delays BIST.
+4. Load MBIST_STATUS (1010). Its Capture-IR clears the run level, at least three
+   ``tck`` periods after Update-IR, which leaves ample time for the core
+   synchronizer.
+5. Poll by DR scans of 21 bits from Run-Test/Idle. While BIST runs, or before it
+   has run, the register captures all zeros. Repeat until done (the last bit
+   out) reads 1.
+6. The fail bits are then stable. Every 0 is a pass. The same values can be read
+   from the ring (BIST_FAIL_LO, BIST_FAIL_HI and STATUS bits 8 and 9).
+
+MBIST_RUN while BIST runs is ignored, and a second run needs MBIST_RUN loaded
+again. A TAP reset does not stop a running BIST. BIST clears every
+template-valid flag, so the first frame after it loads the templates, and beats
+are dropped until the next ``pix_tuser``.
+
+The status register is ``{done, fail[19:0]}``, shifted out from bit 0. Fail bit
+5 x lane + macro belongs to that macro of that lane.
+
+=====  =====  =====  =====  =====  =====
+lane   W0     W1     W2     T      P
+=====  =====  =====  =====  =====  =====
+0      0      1      2      3      4
+1      5      6      7      8      9
+2      10     11     12     13     14
+3      15     16     17     18     19
+=====  =====  =====  =====  =====  =====
+
+Bit 20 is done.
+
+Results
+-------
+
+The RTL testbench run ``+test=mbist`` (``tools/bench.sh``) sends two frames,
+runs BIST through the TAP as above and sends three frames after it. Both
+simulators of the bench runner gave the same figures.
+
+=====================================================  ===================
+figure                                                 RTL run +test=mbist
+=====================================================  ===================
+Update-IR of MBIST_RUN                                 216,361 ns
+Capture-DR of the first MBIST_STATUS with done 1       267,737 ns
+interval                                               51.4 us
+fail bits 19 to 0                                      all 0
+done                                                   1
+=====================================================  ===================
+
+The interval contains the 5,120 March cycles (43.52 us) and also the
+synchronizers, the wait for idle lanes, the drain and the polling interval.
+The run also asserts the following.
+
+- The interval is at least 10 x 512 ``clk`` periods.
+- ``pix_tready`` stays low while BIST runs.
+- No fail bit shows before done.
+- The TAP and the ring read the same fail bits and done flag at the same time,
+  and STATUS shows all lanes idle, no template valid and BIST done.
+- The three frames after BIST match the reference model, the first of them a
+  template load with a zero result.
+
+The planted fault ``tests/faults/sram_read_bit.patch`` inverts bit 0 of every
+read of a 512x64 bank, functional and BIST reads alike. The sign-off
+configurations of both levels require ``+test=mbist`` to fail with it, and in
+their fault runs it did. It failed on the second result of the frames before
+BIST, since the fault also corrupts the correlation. The detection by BIST
+itself shows in the ``+test=reset_tap`` run of the same fault runs, which read
+MBIST_STATUS as done 1 with fail bits 20'h7BDEF, that is every bank of every
+lane and no ``P``.
+
+The gate-level BIST result of the final netlist is not available yet.
+
+Not yet done
+============
+
+- The chain figures are from the trial stitching, not from the final netlists.
+- The shift simulation has not been run on the final netlists.
+- No gate-level simulation of BIST or of the TAP on the final netlist exists.
+- No ATPG patterns have been generated for the capture mode.
