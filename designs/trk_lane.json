@@ -61,7 +61,8 @@
       "+test=reset_all",
       "+test=backpressure",
       "+test=framing",
-      "+test=corners"
+      "+test=corners",
+      "+test=blend"
     ]
   },
   "spec": "doc/specification.rst",

@@ -66,7 +66,8 @@
       "+test=reset_all",
       "+test=backpressure",
       "+test=framing",
-      "+test=corners"
+      "+test=corners",
+      "+test=blend"
     ]
   },
   "spec": "doc/specification.rst",

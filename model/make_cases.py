@@ -60,6 +60,30 @@ def period_16(image):
     return [[row[32 * (x // 32) + 8 + x % 16] for x in range(SIZE)] for row in image]
 
 
+def quadrant(image, lane, change):
+    """Apply change to every pixel of the tile that lane takes."""
+    rows = range(32 * (lane // 2), 32 * (lane // 2) + 32)
+    columns = range(32 * (lane % 2), 32 * (lane % 2) + 32)
+    result = [list(row) for row in image]
+    for y in rows:
+        for x in columns:
+            result[y][x] = max(0, min(model.PIXEL_MASK, change(result[y][x])))
+    return result
+
+
+def waves(offset_x, offset_y):
+    """Cosines of period 4 along both axes, moved by (offset_x, offset_y) pixels."""
+    image = []
+    for y in range(SIZE):
+        row = []
+        for x in range(SIZE):
+            value = (2048.0 + 1000.0 * math.cos(math.pi * (x - offset_x) / 2)
+                     + 1000.0 * math.cos(math.pi * (y - offset_y) / 2))
+            row.append(max(0, min(model.PIXEL_MASK, math.floor(value + 0.5))))
+        image.append(row)
+    return image
+
+
 def frame_stream(image):
     beats = model.frame_beats(image)
     return [(1 if n == 0 else 0, data) for n, data in enumerate(beats)]
@@ -139,6 +163,34 @@ def gain():
     return case
 
 
+# Lane 3's tile is lifted, so its template is bright enough that a nearly
+# dark tile still gives that lane a peak of 1.
+SOUTH_EAST = 3
+SOUTH_EAST_LIFT = 1600
+DARK_PIXEL = 2
+
+
+def blend():
+    case = Case("blend", 4, False)
+    track = [(0.0, 0.0), (0.7, -0.4), (1.5, -0.9), (2.2, -0.3), (2.8, 0.5), (3.1, 1.2)]
+    for n, (x, y) in enumerate(track):
+        image = quadrant(scene(x, y, n), SOUTH_EAST, lambda p: p + SOUTH_EAST_LIFT)
+        label = "loads the templates" if n == 0 else "tracks"
+        if n == 4:
+            image = quadrant(image, SOUTH_EAST, lambda p: DARK_PIXEL)
+            label = f"lane 3's tile dark (every pixel {DARK_PIXEL})"
+        case.frame(image, f"{label}, source at ({x:+.1f}, {y:+.1f})")
+    return case
+
+
+def halfpixel():
+    case = Case("halfpixel", 3, True)
+    case.frame(waves(0.0, 0.0), "loads the templates")
+    for x, y in [(0.5, 0.5), (-0.5, -0.5), (-0.5, 0.5)]:
+        case.frame(waves(x, y), f"waves moved by ({x:+.1f}, {y:+.1f})")
+    return case
+
+
 def mbist():
     pre = Case("mbist_pre", 3, False)
     pre.frame(scene(0.0, 0.0, 0), "loads the templates")
@@ -153,7 +205,7 @@ def mbist():
 def build_cases():
     tracker = model.Tracker()
     cases = []
-    for make in (workload, corners, framing, gain):
+    for make in (workload, corners, framing, gain, blend, halfpixel):
         case = make()
         tracker.reset()
         case.run(tracker)
@@ -275,6 +327,41 @@ def check_gain(case):
     require(all(r.confidence > 0 for r in case.results[1:]), "gain: zero confidence")
 
 
+def check_blend(case):
+    require(case.results[0].trk_data == 0, "blend: frame 0 gives a result")
+    require(all(r.confidence > 0 for r in case.results[1:]), "blend: zero confidence")
+    dark = case.results[4].lanes[SOUTH_EAST]
+    require(dark.mF.bit_length() == 5 and dark.peak > 0, f"blend: dark lane has mF {dark.mF} and peak {dark.peak}")
+
+    # the same frames with the workload's gain
+    other = Case("blend", 3, False)
+    other.beats = case.beats
+    other.labels = case.labels
+    other.run(model.Tracker())
+    require(any(a.trk_data != b.trk_data for a, b in zip(case.results, other.results)),
+            "blend: no result depends on GAIN_K")
+    notes = [[] for _ in case.results]
+    notes[4].append(f"lane 3: mF {dark.mF}, S {dark.S}, E {dark.E}, peak {dark.peak}")
+    return notes
+
+
+def check_halfpixel(case):
+    notes = [[] for _ in case.results]
+    require(case.results[0].trk_data == 0, "halfpixel: frame 0 gives a result")
+    for number, (sign_x, sign_y) in [(1, (1, 1)), (2, (-1, -1)), (3, (-1, 1))]:
+        for index, lane in enumerate(case.results[number].lanes):
+            fit = lane.fit
+            require(lane.peak > 0, "halfpixel: lane peak 0")
+            require(fit.frac_x == 128 * sign_x and fit.frac_y == 128 * sign_y,
+                    f"halfpixel: result {number} lane {index} fractions {fit.frac_x} {fit.frac_y}")
+            require((fit.r if sign_x > 0 else fit.l) == fit.p and (fit.d if sign_y > 0 else fit.u) == fit.p,
+                    f"halfpixel: result {number} lane {index} has no neighbour equal to its peak")
+        first = case.results[number].lanes[0]
+        notes[number].append(f"every lane: maximum {first.fit.p} at index {first.peak_index}, "
+                             f"frac_x {first.fit.frac_x}, frac_y {first.fit.frac_y}")
+    return notes
+
+
 def check_mbist(pre, post):
     require(pre.results[1].confidence > 0, "mbist: no confidence before BIST")
     require(all(not lane.template_valid for lane in post.results[0].lanes), "mbist: template valid after BIST")
@@ -301,6 +388,8 @@ def check(cases):
     notes = {"corners": check_corners(named["corners"])}
     check_framing(named["framing"])
     check_gain(named["gain"])
+    notes["blend"] = check_blend(named["blend"])
+    notes["halfpixel"] = check_halfpixel(named["halfpixel"])
     check_mbist(named["mbist_pre"], named["mbist_post"])
     return notes
 

@@ -104,3 +104,14 @@ reason = "the lane's scan and clock gates act on scan_en alone; test_mode stays 
 [[fault]]
 patch = "tests/faults/sram_read_bit.patch"
 fails = "bench:run/test=mbist"
+
+# COVERAGE
+[[coverage.exclude]]
+module = "trk_lane_sequencer"
+text = ["if (step) begin"]
+reason = "with three multipliers a product issues in every ISSUE cycle, so step is never low there. The other arm serves MULTIPLIERS = 2"
+
+[[coverage.exclude]]
+module = "trk_fit"
+text = ["if (scale >= 8'sd24) begin", "scaled = positive != 23'd0 ? 24'hFFFFFF : 24'd0;"]
+reason = "scale is E - 18. E is at most 38, since mF and mT have at most 16 bits and each of the ten inverse passes adds at most 2, so scale never reaches 24"

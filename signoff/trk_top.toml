@@ -162,3 +162,24 @@ reason = "lockup latches where a chain changes clock or crosses a lane edge"
 [[fault]]
 patch = "tests/faults/sram_read_bit.patch"
 fails = "bench:run/test=mbist"
+
+# COVERAGE
+[[coverage.exclude]]
+module = "trk_lane_sequencer"
+text = ["if (step) begin"]
+reason = "with three multipliers a product issues in every ISSUE cycle, so step is never low there. The other arm serves MULTIPLIERS = 2"
+
+[[coverage.exclude]]
+module = "trk_fit"
+text = ["if (scale >= 8'sd24) begin", "scaled = positive != 23'd0 ? 24'hFFFFFF : 24'd0;"]
+reason = "scale is E - 18. E is at most 38, since mF and mT have at most 16 bits and each of the ten inverse passes adds at most 2, so scale never reaches 24"
+
+[[coverage.exclude]]
+module = "trk_centroid"
+text = ["if (frame_ahead[lane][other] != 8'd0 && !frame_ahead[lane][other][7]) begin", "if (frame_error) begin", "release_slot = slot_older == 4'd0 ? 4'hF : slot_older;"]
+reason = "every lane takes its frame number from the same commit and hands over its results in frame order, so no input makes four results disagree"
+
+[[coverage.exclude]]
+module = "trk_centroid"
+text = ["default: begin"]
+reason = "the state register is reset to COLLECT and only loaded with named states, so no input reaches an unused code"

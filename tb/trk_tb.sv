@@ -14,6 +14,7 @@ module trk_tb;
   localparam int  FRAME_TIMEOUT = 16000;      // clk cycles allowed for one frame
   localparam int  SETTINGS_RING_CYCLES = 10;  // a CONTROL write reaches the core
   localparam int  STATUS_RING_CYCLES = 20;    // the ring's status copy is current
+  localparam int  HELD_CYCLES = 300;          // a stall this long shows the port is closed
   localparam logic [15:0] STATUS_DEFINED = 16'h07FF;
 
   // CLOCKS
@@ -161,7 +162,7 @@ module trk_tb;
   int errors = 0;
 
   function automatic int all_errors();
-    return errors + u_result.errors + u_ring.errors + u_tap.errors;
+    return errors + u_pixel.errors + u_result.errors + u_ring.errors + u_tap.errors;
   endfunction
 
   // A mismatch is reported at once, since the first error may end the run.
@@ -480,6 +481,7 @@ module trk_tb;
       "backpressure": test_backpressure();
       "framing":      test_framing();
       "corners":      test_corners();
+      "blend":        test_blend();
       default:        abandon($sformatf("unknown test %s", test));
     endcase
     finish();
@@ -606,6 +608,18 @@ module trk_tb;
     u_tap.dr_scan(40, pattern, captured);
     if (captured[31:0] !== IDCODE || captured[39:32] !== pattern[7:0]) begin
       fail($sformatf("IDCODE by instruction reads %h", captured[39:0]));
+    end
+
+    // Pause-IR and Pause-DR in the middle of a scan, then on through Exit2
+    u_tap.load(IR_BYPASS);
+    u_tap.paused_scan(TAP_SHIFT_IR, 4, 2, 64'(IR_IDCODE), captured);
+    if (captured[3:0] !== IR_CAPTURE) begin
+      fail($sformatf("Capture-IR gave %b in a paused scan", captured[3:0]));
+    end
+    pattern = {$urandom, $urandom};
+    u_tap.paused_scan(TAP_SHIFT_DR, 40, 13, pattern, captured);
+    if (captured[31:0] !== IDCODE || captured[39:32] !== pattern[7:0]) begin
+      fail($sformatf("IDCODE in a paused scan reads %h", captured[39:0]));
     end
 
     // BYPASS, undefined codes and SCAN_MODE give a one-bit delay
@@ -776,21 +790,21 @@ module trk_tb;
       end
     end
 
-    // Fragments of one to three bytes act on nothing
+    // Fragments of one to three bytes act on nothing and keep their data. A
+    // header with at least one byte after it leaves with the served bit.
     bytes = '{9'h138, 9'h102, 9'h111, 9'h000, 9'h000,
               9'h138, 9'h102, 9'h000, 9'h000,
               9'h138, 9'h000, 9'h000,
-              9'h158, 9'h102, 9'h122, 9'h000, 9'h000};
+              9'h158, 9'h102, 9'h122, 9'h000, 9'h000,
+              9'h130, 9'h100, 9'h155, 9'h000, 9'h000};
     u_ring.exchange(bytes, back);
     foreach (bytes[i]) begin
-      if (back[i][8] !== bytes[i][8] || (bytes[i][8] && i != 0 && i != 5 && i != 9 && back[i] !== bytes[i])) begin
+      if (back[i][8] !== bytes[i][8]
+          || (bytes[i][8] && back[i] !== ((i == 0 || i == 5 || i == 17) ? bytes[i] | 9'h004 : bytes[i]))) begin
         fail($sformatf("fragment byte %0d sent %h forwarded %h", i, bytes[i], back[i]));
       end
     end
     u_ring.expect_read(REG_SCRATCH, 16'h1357, 16'hFFFF);
-    if (u_ring.fragments_marked > 0) begin
-      $display("note: %0d fragment headers left with the served bit set", u_ring.fragments_marked);
-    end
 
     // GAIN_K 6 and TEMPLATE_FREEZE, then the gain case
     u_ring.write(REG_CONTROL, 16'h0063);
@@ -971,6 +985,43 @@ module trk_tb;
       wait_ready(int'(2 * SETTINGS_RING_CYCLES * RING_PERIOD / clk_period),
                  $sformatf("ring reset %0d cycles into a transfer", offset));
     end
+
+    // In test mode the ring reset comes straight from the pin, and the next
+    // instruction puts the synchronizer back.
+    u_tap.load(IR_SCAN_MODE);
+    ring_reset_in_stream(0, "SCAN_MODE");
+    u_tap.load(IR_BYPASS);
+    ring_reset_in_stream(2, "BYPASS after SCAN_MODE");
+    u_ring.expect_read(REG_CONTROL, CONTROL_RESET, 16'hFFFF);
+  endtask
+
+  // Packets for another node run back to back across a ring reset, so the
+  // forwarding check sees every edge at which the node drops a byte.
+  task automatic ring_reset_in_stream(input int sync_edges, input string when);
+    logic [8:0] bytes[$];
+    logic [8:0] back[$];
+    int         forwarded = 0;
+
+    u_ring.sync_edges = sync_edges;
+    repeat (8) begin
+      bytes = {bytes, 9'h158, 9'h101, 9'h1AB, 9'h1CD};
+    end
+    fork
+      u_ring.exchange(bytes, back);
+      begin
+        repeat (4) @(u_ring.stepped);
+        #7.3;
+        ring_rst_n = 1'b0;
+        #(RESET_NS);
+        ring_rst_n = 1'b1;
+      end
+    join
+    u_ring.idle(4);
+    u_ring.sync_edges = 2;
+    foreach (back[i]) begin
+      forwarded += back[i][8];
+    end
+    $display("%s: %0d of %0d bytes forwarded across a ring reset", when, forwarded, bytes.size());
   endtask
 
   // A read whose header the node samples in the first ring_clk cycle after
@@ -1161,19 +1212,37 @@ module trk_tb;
     logic [63:0] results[$];
     logic [48:0] part[$];
     logic [63:0] zero[$];
-    logic [15:0] counted;
     int          errors_expected;
     logic        done;
     logic [19:0] fails;
     realtime     done_time;
     realtime     running_time;
     int          started;
+    longint      limit;
 
     load_case("framing", beats, results);
     load_errors("framing", errors_expected);
     u_result.arm(results);
     u_pixel.gap_percent = 10;
     u_pixel.send(beats);
+
+    // TRACK_ENABLE cleared during the frame that is cut at 700 beats. That
+    // frame goes on to its cut, and the frame that cuts it waits to start.
+    wait_source(2, 100, 3 * FRAME_TIMEOUT, "frame cut at 700 beats");
+    u_ring.write(REG_CONTROL, 16'h0030);
+    u_ring.idle(SETTINGS_RING_CYCLES);
+    limit = cycle + FRAME_TIMEOUT;
+    while (u_pixel.stall_run < HELD_CYCLES) begin
+      if (cycle > limit) begin
+        abandon($sformatf("source not held with TRACK_ENABLE clear, at frame %0d beat %0d", u_pixel.frames,
+                          u_pixel.frame_beat));
+      end
+      @(posedge clk);
+    end
+    if (!(u_pixel.frames == 2 && u_pixel.frame_beat == 700) && !(u_pixel.frames == 3 && u_pixel.frame_beat <= 2)) begin
+      fail($sformatf("source held at frame %0d beat %0d with TRACK_ENABLE clear", u_pixel.frames, u_pixel.frame_beat));
+    end
+    u_ring.write(REG_CONTROL, CONTROL_RESET);
     wait_results(FRAME_TIMEOUT * (results.size() + 2), "framing");
     status_settle();
     u_ring.expect_read(REG_FRAME_ERRORS, 16'(errors_expected), 16'hFFFF);
@@ -1185,6 +1254,7 @@ module trk_tb;
     u_pixel.gap_percent = 50;
     u_pixel.send(part);
     wait_source(started + 1, 100, 2 * FRAME_TIMEOUT, "frame before memory BIST");
+    u_pixel.ready_check = 1'b0;
     u_tap.load(IR_MBIST_RUN);
     if (u_pixel.frame_beat >= 1000) begin
       abandon("memory BIST requested too late in the frame");
@@ -1200,23 +1270,49 @@ module trk_tb;
     status_settle();
     u_ring.expect_read(REG_FRAME_ERRORS, 16'(errors_expected + 1), 16'hFFFF);
 
-    // The rest of the frame is dropped, and the next frame finds no template
+    // The rest of the frame is dropped without a further error, and the next
+    // frame finds no template.
     while (!u_pixel.idle()) begin
       @(posedge clk);
     end
+    u_pixel.ready_check = 1'b1;
     status_settle();
-    u_ring.read(REG_FRAME_ERRORS, counted);
-    if (counted != errors_expected + 1 && counted != errors_expected + 2) begin
-      fail($sformatf("FRAME_ERRORS %0d after the dropped beats", counted));
-    end
-    $display("dropped beats after memory BIST counted %0d frame errors", counted - errors_expected - 1);
+    u_ring.expect_read(REG_FRAME_ERRORS, 16'(errors_expected + 1), 16'hFFFF);
     zero = '{64'd0};
     u_result.arm(zero);
     u_pixel.send(part);
     wait_results(FRAME_TIMEOUT * 2, "frame after memory BIST");
     status_settle();
     u_ring.expect_read(REG_FRAME_COUNT, 16'(results.size() + 1), 16'hFFFF);
-    u_ring.expect_read(REG_FRAME_ERRORS, counted, 16'hFFFF);
+    u_ring.expect_read(REG_FRAME_ERRORS, 16'(errors_expected + 1), 16'hFFFF);
+
+    // FRAME_ERRORS saturates. Every pix_tuser after the first cuts a frame of
+    // one beat, so the run below counts 65,536 errors.
+    part.delete();
+    repeat (65537) begin
+      part.push_back({1'b1, 48'($urandom)});
+    end
+    u_pixel.gap_percent = 0;
+    u_pixel.send(part);
+    limit = cycle + 2 * part.size();
+    while (!u_pixel.idle()) begin
+      if (cycle > limit) begin
+        abandon($sformatf("%0d one-beat frames not taken after %0d cycles", part.size(), 2 * part.size()));
+      end
+      @(posedge clk);
+    end
+    status_settle();
+    u_ring.expect_read(REG_FRAME_ERRORS, 16'hFFFF, 16'hFFFF);
+
+    // Core reset clears both counters
+    clk_quarter();
+    rst_n = 1'b0;
+    u_pixel.flush();
+    #(RESET_NS);
+    rst_n = 1'b1;
+    status_settle();
+    u_ring.expect_read(REG_FRAME_ERRORS, 16'h0000, 16'hFFFF);
+    u_ring.expect_read(REG_FRAME_COUNT, 16'h0000, 16'hFFFF);
   endtask
 
   // CORNER FRAMES
@@ -1228,6 +1324,42 @@ module trk_tb;
     u_result.arm(results);
     u_pixel.send(beats);
     wait_results(FRAME_TIMEOUT * (results.size() + 1), "corners");
+
+    // Half-pixel moves against a frozen template, from a core reset
+    u_ring.write(REG_CONTROL, 16'h0033);
+    clk_quarter();
+    rst_n = 1'b0;
+    #(RESET_NS);
+    rst_n = 1'b1;
+    load_case("halfpixel", beats, results);
+    u_result.arm(results);
+    u_pixel.send(beats);
+    wait_results(FRAME_TIMEOUT * (results.size() + 1), "halfpixel");
+    wait_idle("halfpixel");
+    u_ring.expect_read(REG_STATUS, 16'h04FF, STATUS_DEFINED);
+    u_ring.expect_read(REG_FRAME_COUNT, 16'(results.size()), 16'hFFFF);
+  endtask
+
+  // GAIN_K 4
+  // Random gaps and back-pressure, and a frame in which lane 3 sees an almost
+  // dark tile against a bright template.
+  task automatic test_blend();
+    logic [48:0] beats[$];
+    logic [63:0] results[$];
+
+    u_ring.write(REG_CONTROL, 16'h0041);
+    u_ring.expect_read(REG_CONTROL, 16'h0041, 16'hFFFF);
+    u_ring.idle(SETTINGS_RING_CYCLES);
+    load_case("blend", beats, results);
+    u_pixel.gap_percent = 20;
+    u_result.ready_percent = 60;
+    u_result.arm(results);
+    u_pixel.send(beats);
+    wait_results(FRAME_TIMEOUT * (results.size() + 1), "blend");
+    wait_idle("blend");
+    u_ring.expect_read(REG_STATUS, 16'h04FF, STATUS_DEFINED);
+    u_ring.expect_read(REG_FRAME_COUNT, 16'(results.size()), 16'hFFFF);
+    u_ring.expect_read(REG_FRAME_ERRORS, 16'h0000, 16'hFFFF);
   endtask
 
 endmodule

@@ -17,6 +17,15 @@ module trk_tb_pixel (
   int stall_run = 0;              // cycles the current beat has waited
   int longest_stall = 0;
   int refused = 0;                // cycles with valid high and ready low
+  bit ready_check = 1'b1;         // pix_tready must hold within a frame
+  int errors = 0;
+
+  // A mismatch is reported at once, since the first error may end the run.
+  function automatic void complain(input string text);
+    errors++;
+    $display("BENCH FAIL: %s", text);
+    $error("%s", text);
+  endfunction
 
   initial begin
     pix_tvalid = 1'b0;
@@ -26,7 +35,16 @@ module trk_tb_pixel (
 
   // SEND
   // Values are read before the edge takes effect, as the design sees them.
+  // Once three beats of a frame are in, every cycle up to its last beat must
+  // find pix_tready high, since the port may only hold the first beats while
+  // its skid buffer drains. A beat with pix_tuser may start a new frame, so it
+  // is exempt.
   always @(posedge clk) begin
+    if (ready_check && frame_beat >= 3 && frame_beat < 1024 && !(pix_tvalid && pix_tuser)
+        && pix_tready !== 1'b1) begin
+      complain($sformatf("pix_tready %b after beat %0d of frame %0d", pix_tready, frame_beat, frames));
+    end
+
     if (pix_tvalid && pix_tready === 1'b1) begin
       void'(beats.pop_front());
       accepted++;

@@ -14,7 +14,6 @@ module trk_tb_ring
 
   localparam logic [3:0] NODE = RING_NODE;
   localparam int DEPTH = 1024;    // edges of history kept
-  localparam int SYNC_EDGES = 2;  // edges the node stays in reset after the pin
 
   longint edges = 0;
   logic [8:0] sent[DEPTH];        // {valid, data} at the input, at each edge
@@ -26,7 +25,7 @@ module trk_tb_ring
   logic [8:0] drive[$];
   bit         busy = 1'b0;
   int         errors = 0;
-  int         fragments_marked = 0; // fragments to this node forwarded with the served bit
+  int         sync_edges = 2;     // edges the node stays in reset after the pin, 0 in test mode
   int         reset_hold = 0;
   bit         reset_seen = 1'b0;
   int         packet_position = -1;
@@ -57,9 +56,10 @@ module trk_tb_ring
     sent[index] = {ring_in_valid, ring_in_data};
     seen[index] = {ring_out_valid, ring_out_data};
 
-    // The node leaves reset two edges after the pin, through its synchronizer.
+    // The node leaves reset two edges after the pin, through its synchronizer,
+    // or with the pin in test mode.
     if (!ring_rst_n || reset_seen) begin
-      reset_hold = SYNC_EDGES;
+      reset_hold = sync_edges;
       held[index] = 1'b1;
     end else if (reset_hold > 0) begin
       reset_hold--;
@@ -105,8 +105,9 @@ module trk_tb_ring
 
   // FORWARDING CHECK
   // The output at edge n carries the input of edge n - 2. A header to this
-  // node leaves before the node can know whether its packet will be
-  // complete, so only complete packets must show the served bit.
+  // node that is followed by another byte leaves with the served bit before
+  // the node can know whether its packet will be complete. Read data replaces
+  // the data bytes of complete packets only.
   function automatic void check(longint output_edge);
     longint input_edge = output_edge - 2;
     int in_index = int'(input_edge % DEPTH);
@@ -115,6 +116,7 @@ module trk_tb_ring
     bit dropped = held[in_index] || held[int'((input_edge + 1) % DEPTH)] || held[int'(output_edge % DEPTH)];
     logic [7:0] header;
     bit ours;
+    bit followed;
     bit complete;
     bit is_read;
 
@@ -131,20 +133,19 @@ module trk_tb_ring
 
     header = sent_at(header_edge[in_index])[7:0];
     ours = header[7:4] == NODE && !header[2];
+    followed = position[int'((header_edge[in_index] + 1) % DEPTH)] == 1
+               && header_edge[int'((header_edge[in_index] + 1) % DEPTH)] == header_edge[in_index];
     complete = position[int'((header_edge[in_index] + 3) % DEPTH)] == 3
                && header_edge[int'((header_edge[in_index] + 3) % DEPTH)] == header_edge[in_index];
     is_read = !header[3];
 
     case (position[in_index])
       0: begin
-        if (ours && complete && out_byte[7:0] !== (in_byte[7:0] | 8'h04)) begin
-          complain($sformatf("served header of edge %0d left as %02h, expected %02h", input_edge, out_byte[7:0], in_byte[7:0] | 8'h04));
-        end else if (ours && !complete && out_byte[7:0] !== in_byte[7:0]) begin
-          if (out_byte[7:0] === (in_byte[7:0] | 8'h04)) begin
-            fragments_marked++;
-          end else begin
-            complain($sformatf("fragment header of edge %0d left as %02h", input_edge, out_byte[7:0]));
-          end
+        if (ours && followed && out_byte[7:0] !== (in_byte[7:0] | 8'h04)) begin
+          complain($sformatf("header of edge %0d with a %0s left as %02h, expected %02h", input_edge,
+                             complete ? "complete packet" : "fragment", out_byte[7:0], in_byte[7:0] | 8'h04));
+        end else if (ours && !followed && out_byte[7:0] !== in_byte[7:0]) begin
+          complain($sformatf("lone header of edge %0d changed from %02h to %02h", input_edge, in_byte[7:0], out_byte[7:0]));
         end else if (!ours && out_byte[7:0] !== in_byte[7:0]) begin
           complain($sformatf("header of edge %0d for another node changed from %02h to %02h", input_edge, in_byte[7:0], out_byte[7:0]));
         end
@@ -156,7 +157,7 @@ module trk_tb_ring
       end
       default: begin
         // Read data of this node is checked by the caller, which knows the register.
-        if (!(ours && is_read) && out_byte[7:0] !== in_byte[7:0]) begin
+        if (!(ours && is_read && complete) && out_byte[7:0] !== in_byte[7:0]) begin
           complain($sformatf("data byte of edge %0d changed from %02h to %02h", input_edge, in_byte[7:0], out_byte[7:0]));
         end
       end

@@ -215,6 +215,30 @@ module trk_tb_tap (
     end
   endtask
 
+  // A scan through Shift-IR or Shift-DR that leaves the shift state after
+  // pause_after bits, waits in Pause and goes on through Exit2. It ends in
+  // Run-Test/Idle.
+  task automatic paused_scan(input tap_state_t shift_state, input int length, input int pause_after,
+                             input logic [63:0] data, output logic [63:0] captured);
+    bit out;
+    captured = '0;
+    walk_to(shift_state);
+    for (int i = 0; i < length; i++) begin
+      step(i == length - 1 || i == pause_after - 1, data[i], out);
+      captured[i] = out;
+      if (i == pause_after - 1 && i != length - 1) begin
+        repeat (3) move(1'b0);
+        move(1'b1);
+        move(1'b0);
+        if (state != shift_state) begin
+          complain($sformatf("TAP model in %s after a pause", state.name()));
+        end
+      end
+    end
+    move(1'b1);
+    move(1'b0);
+  endtask
+
   // Up to 64 bits, least significant first, ending in Run-Test/Idle.
   task automatic dr_scan(input int length, input logic [63:0] data, output logic [63:0] captured);
     bit out;
