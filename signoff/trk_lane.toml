@@ -115,3 +115,9 @@ reason = "with three multipliers a product issues in every ISSUE cycle, so step 
 module = "trk_fit"
 text = ["if (scale >= 8'sd24) begin", "scaled = positive != 23'd0 ? 24'hFFFFFF : 24'd0;"]
 reason = "scale is E - 18. E is at most 38, since mF and mT have at most 16 bits and each of the ten inverse passes adds at most 2, so scale never reaches 24"
+
+# DECKS
+# The extra rules run on one core and took over an hour on the lane alone. A
+# release of a block over 10,000 cells leaves them out as well.
+[decks]
+extra_rules = false

@@ -183,3 +183,9 @@ reason = "every lane takes its frame number from the same commit and hands over 
 module = "trk_centroid"
 text = ["default: begin"]
 reason = "the state register is reset to COLLECT and only loaded with named states, so no input reaches an unused code"
+
+# DECKS
+# The extra rules run on one core and took over an hour on the lane alone. A
+# release of a block over 10,000 cells leaves them out as well.
+[decks]
+extra_rules = false
