@@ -1,0 +1,24 @@
+====
+Runs
+====
+
+One row per run that decided something. Slack is at the slow corner
+(1.08 V, 125 C) with 5% derates and 0.255 ns of setup uncertainty, hold at the
+fast corner unless noted; before the clock tree the clocks are ideal. Area is
+standard-cell area without fill. The record of each run is the file named in
+the last column.
+
+=====  ===============================  ==============  ========  =======  ===============  ==========  =========  ===========  ===========================
+level  run                              stage reached   WNS ns    TNS ns   hold WNS ns      overflow    DRC        area um2     record
+=====  ===============================  ==============  ========  =======  ===============  ==========  =========  ===========  ===========================
+lane   first synthesis                  synthesis       -         -        -                -           -          277,744      synthesis-first.rst
+top    first synthesis                  synthesis       -0.42     -        -                -           -          118,582      synthesis-first.rst
+lane   capture strip of four rows       placement       -1.18     -        -                -           -          -            lane-place.rst
+lane   first placement                  placement       +0.125    0        -0.286 (ideal)   0.092       -          -            lane-place.rst
+lane   placement with stitched chains   placement       +0.245    0        -0.288 (ideal)   -           -          -            lane-place.rst
+top    placement without lane views     placement       +1.144    0        +0.073           -           -          -            top-place.rst
+lane   route                            final           +0.328    0        +0.042           0 after DR  0          375,207      lane-route.rst
+=====  ===============================  ==============  ========  =======  ===============  ==========  =========  ===========  ===========================
+
+The testbench records are bench-random-start.rst and, for the crossing
+found on a trial netlist, crossings-reset-bypass.rst.
