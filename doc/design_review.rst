@@ -59,7 +59,7 @@ Second round
 12 Multiplying F by the ramp at index +(u sx + v sy)      high     The ramp index is -(u sx + v sy) mod 32 for the forward      model test against an independently
    doubles the shift instead of removing it, so every              table.                                                       shifted image; ``+test=workload``
    moving frame smears the template.
-13 With fixed 16-bit scaling a 3-pixel spot gives a       medium   The product is normalized by a block exponent from the       model test of sub-pixel offsets;
+13 With fixed 16-bit scaling a 3-pixel spot gives a       medium   The product is normalized by a block exponent from the       model test of quarter-pixel steps of a dim spot;
    correlation peak of 54 LSB, and the fit moves in                largest F and T components, the inverse transform uses a     ``+test=workload``
    steps of about 1/6 pixel.                                       block exponent a pass, and the lane peak is restored to one
                                                                    common scale.

@@ -144,6 +144,28 @@ def test_whole_pixel_shift():
               f"shift ({sx}, {sy}) gives dx {frame.dx} dy {frame.dy}")
 
 
+def gaussian_spot(x0, y0, sigma=3.0, peak=1000, background=40):
+    rows, columns = np.mgrid[0:POINTS, 0:POINTS]
+    spot = peak * np.exp(-((columns - x0) ** 2 + (rows - y0) ** 2) / (2 * sigma ** 2))
+    return np.rint(spot + background).astype(int)
+
+
+def test_sub_pixel_steps():
+    # The dim spot of the second review round: sigma 3 pixels, 1000 counts.
+    # The block exponents must keep the fit's denominator large, so that
+    # quarter-pixel moves give distinct offsets near 64 and 128.
+    state = loaded_state(gaussian_spot(16.0, 16.0))
+    offsets = []
+    for step in (0.0, 0.25, 0.5):
+        frame = model.run_lane(gaussian_spot(16.0 + step, 16.0).tolist(), state, 3, False)
+        denominator = frame.fit.l - 2 * frame.fit.p + frame.fit.r
+        check(-denominator >= 256, f"step {step}: denominator {denominator} too small for 1/256 pixel")
+        offsets.append(frame.dx)
+    check(offsets[0] == 0, f"still spot gives dx {offsets[0]}")
+    check(offsets[0] < offsets[1] < offsets[2], f"offsets {offsets} do not follow the steps")
+    check(32 <= offsets[1] <= 96 and 96 <= offsets[2] <= 160, f"offsets {offsets} not near 64 and 128")
+
+
 def test_update_gain_zero_is_aligned_frame():
     tile = texture(4)
     state = loaded_state(tile)
