@@ -157,9 +157,9 @@ bit first.
 ============  ======  ==================  ==========================================
 instruction   code    data register       effect
 ============  ======  ==================  ==========================================
-EXTEST        0000    boundary (bsr_)     ``bsr_extest`` high
+EXTEST        0000    boundary register   ``bsr_extest`` high
 IDCODE        0001    IDCODE, 32 bits     reads 32'h14D5_4001
-SAMPLE        0010    boundary (bsr_)     SAMPLE/PRELOAD
+SAMPLE        0010    boundary register   SAMPLE/PRELOAD
 SCAN_MODE     1000    BYPASS              ``test_mode`` high while this is current
 MBIST_RUN     1001    BYPASS              Update-IR starts memory BIST
 MBIST_STATUS  1010    STATUS, 21 bits     {done, fail[19:0]}, fail[0] nearest ``tdo``

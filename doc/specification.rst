@@ -1,6 +1,6 @@
-==========================
+===========================
 Meiningen-TRK specification
-==========================
+===========================
 
 Meiningen-TRK is the fine-tracking correlator of the pointing ASIC. It takes a
 64x64-pixel region of interest as an AXI4-Stream, splits it into four 32x32
@@ -43,14 +43,14 @@ takes the four lane results of one frame and drives one tracking result on the
 Frame schedule
 --------------
 
-===========================================  ========  =================
-step                                         passes    cycles
-===========================================  ========  =================
-forward 2D FFT, rows then columns            10 x 512  5120
-product with the conjugate template          1 x 1024  1024
-inverse 2D FFT, peak search in its last pass 10 x 512  5120
-template update, parabolic fit beside it     1 x 1024  1024
-===========================================  ========  =================
+============================================  ========  ======
+step                                          passes    cycles
+============================================  ========  ======
+forward 2D FFT, rows then columns             10 x 512  5120
+product with the conjugate template           1 x 1024  1024
+inverse 2D FFT, peak search in its last pass  10 x 512  5120
+template update, parabolic fit beside it      1 x 1024  1024
+============================================  ========  ======
 
 Each pass boundary takes at most 16 cycles (pipeline drain and the block
 exponent decision), 23 boundaries in all, so a frame takes at most
