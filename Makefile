@@ -132,3 +132,59 @@ clean-lane:
 
 clean-synth:
 	rm -rf $(SYNTH_DIR)
+
+# LANE LAYOUT AFTER PLACEMENT
+# The router alone runs on eight threads. The final stage extracts with the
+# kit's flow rules, and the GDS takes the kit's cell and SRAM layouts.
+ROUTER_THREADS := 8
+RCX_RULES := $(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+LAYER_MAP := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
+CELL_GDS := $(STDCELL)/gds/sg13g2_stdcell.gds $(foreach macro,$(SRAM_MACROS),$(SRAM)/gds/$(macro).gds)
+LANE_VIEW_LIBS := $(foreach corner,slow typ fast,$(LANE_DIR)/trk_lane_$(corner).lib)
+
+# Cut layers and their resistance in ohms, as the technology LEF gives them
+CUT_OHMS := $(shell awk '/^LAYER /{layer=$$2} /TYPE[ \t]+CUT/{cut=layer} /^[ \t]+RESISTANCE [0-9.]+ ;/ && cut==layer {print layer, $$2; cut=""}' $(TECH_LEF))
+
+export ROUTER_THREADS RCX_RULES CUT_OHMS
+
+.PHONY: cts-lane route-lane finish-lane views-lane lane
+
+cts-lane: $(LANE_DIR)/cts.odb
+route-lane: $(LANE_DIR)/route.odb
+finish-lane: $(LANE_DIR)/final.gds $(LANE_DIR)/final.png
+views-lane: $(LANE_VIEW_LIBS)
+lane: finish-lane views-lane $(SYNTH_DIR)/trk_lane.v
+
+$(LANE_DIR)/cts.inputs: $(LANE_DIR)/place.odb $(LANE_SDC) flow/common.tcl flow/lane/cts.tcl FORCE
+	$(call stamp,$(LAYOUT_VERSION) $(LIBS_SLOW) $(LIBS_FAST) $(CUT_OHMS))
+
+$(LANE_DIR)/cts.odb: $(LANE_DIR)/cts.inputs
+	$(call layout_stage,flow/lane/cts.tcl,$(LANE_SDC))
+
+$(LANE_DIR)/route.inputs: $(LANE_DIR)/cts.odb $(LANE_SDC) flow/common.tcl flow/lane/route.tcl FORCE
+	$(call stamp,$(LAYOUT_VERSION) $(LIBS_SLOW) $(LIBS_FAST) $(ROUTER_THREADS) $(CUT_OHMS))
+
+$(LANE_DIR)/route.odb: $(LANE_DIR)/route.inputs
+	$(call layout_stage,flow/lane/route.tcl,$(LANE_SDC))
+
+# The final stage also writes final.def, final.v, final.spef and the abstract trk_lane.lef.
+$(LANE_DIR)/final.inputs: $(LANE_DIR)/route.odb $(LANE_SDC) flow/common.tcl flow/lane/finish.tcl FORCE
+	$(call stamp,$(LAYOUT_VERSION) $(LIBS_SLOW) $(LIBS_FAST) $(RCX_RULES) $(CUT_OHMS))
+
+$(LANE_DIR)/final.odb: $(LANE_DIR)/final.inputs
+	$(call layout_stage,flow/lane/finish.tcl,$(LANE_SDC))
+
+$(LANE_DIR)/final.gds: $(LANE_DIR)/final.odb scripts/merge_gds.py
+	$(PYTHON_EXE) scripts/merge_gds.py --def $(LANE_DIR)/final.def --top trk_lane --map $(LAYER_MAP) \
+	    --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) --gds $(CELL_GDS) --out $@ 2>&1 | tee $(basename $@).gds.log
+
+$(LANE_DIR)/final.png: $(LANE_DIR)/final.odb scripts/picture.tcl
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(LANE_DIR)/final.def PICTURE=$@ $(VIEWER) scripts/picture.tcl 2>&1 | tee $(basename $@).picture.log
+
+# Each corner's timing view comes from a session of its own.
+$(LANE_DIR)/trk_lane_%.lib: $(LANE_DIR)/final.odb $(LANE_SDC) flow/common.tcl flow/lane/views.tcl
+	LEVEL_DIR=$(@D) LEVEL_SDC=$(LANE_SDC) VIEW_CORNER=$* $(LAYOUT) flow/lane/views.tcl 2>&1 | tee $(LANE_DIR)/views_$*.log
+
+# Sign-off reads the synthesized netlist from the synthesis folder.
+$(SYNTH_DIR)/trk_lane.v: $(LANE_NETLIST)
+	cp $< $@
