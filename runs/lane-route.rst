@@ -14,17 +14,21 @@ and hung on an earlier point of it afterwards, so that the macros are clocked
 ahead of the registers. The tree stage measures the lead against the mean
 register arrival and fails outside 0.5 to 0.7 ns.
 
-==========  ============================  ============================
-macro       lead at the slow corner (ns)  lead at the fast corner (ns)
-==========  ============================  ============================
-u_w0        0.567                         0.218
-u_w1        0.567                         0.218
-u_w2        0.588                         0.229
-u_t         0.589                         0.230
-u_p         0.514                         0.273
-==========  ============================  ============================
+==========  =========================================
+macro       lead at the slow corner, third run (ns)
+==========  =========================================
+u_w0        0.563
+u_w1        0.573
+u_w2        0.545
+u_t         0.595
+u_p         0.557
+==========  =========================================
 
-Hold repair added 312 cells of 3,879 um2, 1.0% of the cell area.
+Each macro is fed by a short chain of repeaters from an early point of the
+tree, tuned on the global routes. The figures are from the sign-off's own
+parasitics; the flow's extraction agrees within 2 ps.
+
+Hold repair added 352 cells of 4,059 um2, 1.1% of the cell area.
 
 Route
 =====
@@ -34,7 +38,7 @@ gap; detailed routing finished with no violation and the antenna check found
 none.
 
 ==========================  ==============  ==============
-figure                      after the tree  final
+figure                      after the tree  first final
 ==========================  ==============  ==============
 setup WNS, slow             +0.034 ns       +0.328 ns
 setup WNS, fast             +1.725 ns       +1.803 ns
@@ -47,22 +51,39 @@ utilization                 55%             55%
 Sign-off
 ========
 
-The whole run (build/lane_signoff, 1 h 50 min, most of it in the kit's
-extra DRC rules on one core) passed every check but two:
+The first whole run (75 min, most of it in the kit's extra DRC rules on one
+core) passed every check but two:
 
 - electrical: at the slow corner in every mode, one slew at
   ``u_w2.u_macro/A_DIN[17]`` of 0.641 ns against 0.595 ns, and one load on
-  ``u_bist.mem_bist_din64[28]`` of 303.2 fF against 300 fF. Both are on the BIST
-  write-data register that feeds all four banks.
+  ``u_bist.mem_bist_din64[28]`` of 303.2 fF against 300 fF, both on the BIST
+  write-data register that feeds all four banks; and eight ports that met
+  logic without a buffer (``bist_addr[8]``, ``bist_men``, ``res_valid``,
+  ``scan_in[1]``, ``scan_out[0..3]``).
 - record: no runs/signoff.csv yet.
 
-Lines from the report::
+The fixes went into the tree stage: a buffer at every port (145, kept by
+dont_touch) and a ``repair_design`` pass with 20% slew and 15% load margin
+after the tree and again after global routing. The router's via resistance
+was also brought to the technology LEF's 20 ohm a cut, which sign-off uses;
+the kit's wire setting leaves 2 ohm. The extra DRC rules are left out from the
+second run on, as a release of a block of this size does.
 
-    slack       setup +0.320 ns func slow, hold +0.087 ns func fast
-    gatesim     pass on the synthesized and final netlists, random starts and all ones
-    drc         0 violations    lvs  pass    routing  0 violations
-    ir          0.226% (2.71 mV) against 0.8%, power 43.2 mW in the BIST window
-    clocks      latency 1.531 ns, skew 0.201 ns, clock slew 69.9 ps
+=============================  ==============  ==============
+figure                         first run       third run
+=============================  ==============  ==============
+setup WNS, slow                +0.320 ns       +0.670 ns
+hold WNS, fast                 +0.087 ns       +0.055 ns
+electrical misses              2 pins 8 ports  none
+IR drop                        0.226%          0.250%
+power in the BIST window       43.2 mW         43.3 mW
+DRC, LVS                       0, clean        0, clean
+run time                       75 min          23 min
+=============================  ==============  ==============
 
-The extra DRC rules are left out from the next run on, as a release of a
-block of this size does.
+The third run passed every check but record. Global routing still reports 36
+tracks of overflow on 22 edges, all in the layer adjustments' reserve at the
+corners and mouths of the central gap with free tracks left, and detailed
+routing ends with no violation. Widening the gap to the planned 200 um, or a
+partial placement blockage below it, would remove the cause; that is the next
+change to the floorplan.

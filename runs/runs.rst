@@ -17,7 +17,8 @@ lane   capture strip of four rows       placement       -1.18     -        -    
 lane   first placement                  placement       +0.125    0        -0.286 (ideal)   0.092       -          -            lane-place.rst
 lane   placement with stitched chains   placement       +0.245    0        -0.288 (ideal)   -           -          -            lane-place.rst
 top    placement without lane views     placement       +1.144    0        +0.073           -           -          -            top-place.rst
-lane   route                            final           +0.328    0        +0.042           0 after DR  0          375,207      lane-route.rst
+lane   route, first sign-off            sign-off        +0.320    0        +0.087           39 reserve  0          375,207      lane-route.rst
+lane   route, third sign-off            sign-off        +0.670    0        +0.055           36 reserve  0          376,314      lane-route.rst
 =====  ===============================  ==============  ========  =======  ===============  ==========  =========  ===========  ===========================
 
 The testbench records are bench-random-start.rst and, for the crossing
