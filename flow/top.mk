@@ -102,7 +102,7 @@ CI_CPUS ?= 0-3
 SIGNOFF := taskset -c $(CI_CPUS) signoff run
 CI_STEPS := ci-signoff-lane ci-signoff-top ci-mutants-lane ci-mutants-top ci-flow ci-equivalence \
     place-top ci-early-lane ci-early-top ci-floorplan-lane ci-floorplan-top \
-    check-floorplan-bad check-floorplan-bad-top ci-equivalence-bad
+    check-floorplan-bad check-floorplan-bad-top ci-equivalence-bad ci-model ci-scan-bad
 
 .PHONY: ci $(filter ci-%,$(CI_STEPS))
 
@@ -150,3 +150,77 @@ ci-early-top: $(TOP_DIR)/place.odb
 
 ci-floorplan-lane: check-floorplan-lane
 ci-floorplan-top: check-floorplan-top
+
+# The model's own tests, with its two planted faults, and the chain check on
+# its bad netlists.
+ci-model:
+	python3 model/test_model.py
+	! python3 model/test_model.py --fault ramp-sign > $(CI_DIR)/model_fault_ramp.log 2>&1
+	! python3 model/test_model.py --fault tie-last > $(CI_DIR)/model_fault_tie.log 2>&1
+
+ci-scan-bad:
+	python3 tests/cases/scan_bad_cases.py
+
+# TOP LAYOUT AFTER PLACEMENT
+# The clock tree and routing stages repair the functional, capture and shift
+# modes together. The final stage extracts with the kit's flow rules, and the
+# GDS takes the kit's cell layouts and the lane's own GDS, SRAMs and all.
+TOP_MODE_SDC := $(foreach mode,func capture shift,constraints/trk_top_$(mode).sdc)
+LANE_VIEWS := $(LANE_LIB) $(LANE_LIB_FAST)
+
+.PHONY: cts-top route-top finish-top top
+
+cts-top: $(TOP_DIR)/cts.odb
+route-top: $(TOP_DIR)/route.odb
+finish-top: $(TOP_DIR)/final.gds $(TOP_DIR)/final.png
+top: finish-top
+
+$(TOP_DIR)/cts.inputs: $(TOP_DIR)/place.odb $(TOP_MODE_SDC) $(LANE_VIEWS) flow/common.tcl flow/top/cts.tcl FORCE
+	$(call stamp,$(LAYOUT_VERSION) $(LIBS_SLOW) $(LIBS_FAST))
+
+$(TOP_DIR)/cts.odb: $(TOP_DIR)/cts.inputs
+	$(call layout_stage,flow/top/cts.tcl,$(TOP_SDC))
+
+$(TOP_DIR)/route.inputs: $(TOP_DIR)/cts.odb $(TOP_MODE_SDC) $(LANE_VIEWS) flow/common.tcl flow/top/route.tcl FORCE
+	$(call stamp,$(LAYOUT_VERSION) $(LIBS_SLOW) $(LIBS_FAST) $(ROUTER_THREADS))
+
+$(TOP_DIR)/route.odb: $(TOP_DIR)/route.inputs
+	$(call layout_stage,flow/top/route.tcl,$(TOP_SDC))
+
+# The final stage also writes final.def, final.v and final.spef.
+$(TOP_DIR)/final.inputs: $(TOP_DIR)/route.odb $(TOP_MODE_SDC) $(LANE_VIEWS) flow/common.tcl flow/top/finish.tcl FORCE
+	$(call stamp,$(LAYOUT_VERSION) $(LIBS_SLOW) $(LIBS_FAST) $(RCX_RULES))
+
+$(TOP_DIR)/final.odb: $(TOP_DIR)/final.inputs
+	$(call layout_stage,flow/top/finish.tcl,$(TOP_SDC))
+
+$(TOP_DIR)/final.gds: $(TOP_DIR)/final.odb $(LANE_DIR)/final.gds scripts/merge_top_gds.py
+	$(PYTHON_EXE) scripts/merge_top_gds.py --def $(TOP_DIR)/final.def --top trk_top --map $(LAYER_MAP) \
+	    --lef $(TECH_LEF) $(CELL_LEF) $(LANE_LEF) --gds $(STDCELL)/gds/sg13g2_stdcell.gds \
+	    --block trk_lane=$(LANE_DIR)/final.gds --out $@ 2>&1 | tee $(basename $@).gds.log
+
+# A small picture of the routed top for the README. The lane's abstract goes
+# in with the macro views.
+$(TOP_DIR)/final.png: $(TOP_DIR)/final.odb scripts/picture.tcl
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(TOP_DIR)/final.def PICTURE=$@ PICTURE_WIDTH=700 SRAM_LEFS="$(SRAM_LEFS) $(LANE_LEF)" \
+	    $(VIEWER) scripts/picture.tcl 2>&1 | tee $(basename $@).picture.log
+
+# FLAT TIMING
+# Sign-off times the top by the lane's views alone, so each mode is timed
+# again flat: the routed netlists of both levels with the parasitics of their
+# sign-off runs, a lane's file read for each of the four copies. Every mode
+# runs, and the target fails if any misses or lacks a file.
+FLAT_LANE_RUN ?= $(BUILD)/lane_signoff
+FLAT_TOP_RUN ?= $(BUILD)/top_signoff
+FLAT_DIR := $(TOP_DIR)/flat
+FLAT_MODES := func shift capture mbist tap
+
+.PHONY: flat-timing
+
+flat-timing:
+	@mkdir -p $(FLAT_DIR)
+	@failed=0; for mode in $(FLAT_MODES); do \
+	    FLAT_MODE=$$mode FLAT_LANE_RUN=$(FLAT_LANE_RUN) FLAT_TOP_RUN=$(FLAT_TOP_RUN) FLAT_REPORTS=$(FLAT_DIR) \
+	        $(LAYOUT) scripts/flat_timing.tcl > $(FLAT_DIR)/flat_$$mode.log 2>&1 || failed=1; \
+	    grep -h "^FLAT" $(FLAT_DIR)/flat_$$mode.log || echo "FLAT FAILED: $$mode ended without a result"; \
+	done; exit $$failed

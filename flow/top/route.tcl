@@ -1,0 +1,257 @@
+source [file dirname [info script]]/../common.tcl
+
+load_stage cts
+read_libraries
+foreach {corner lib} [list slow $::env(LANE_LIB) fast $::env(LANE_LIB_FAST)] {
+    read_liberty -corner $corner $lib
+}
+set_wire_values
+
+# The lane views note at the first timed update that four BIST inputs switch
+# as one (STA-3792). A first reading with ideal port budgets takes that
+# update, so that the reading on the built tree stays free of warnings.
+read_constraints $::env(LEVEL_SDC)
+report_worst_slack -max
+set ::clock_tree_built 1
+read_constraints $::env(LEVEL_SDC)
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set reports $::env(LEVEL_DIR)
+
+# MODES
+# As in the clock tree stage, capture and shift join the functional mode with
+# scenes of their own, and the functional scenes keep the corner names.
+proc read_mode {mode sdc} {
+    with_output_to_variable messages { read_sdc -mode $mode $sdc }
+    set faults [regexp -all -line -inline {^.*(?:WARNING|ERROR).*$} $messages]
+    set faults [lsearch -all -inline -not -regexp $faults {STA-(3451|3373|1556|3792)}]
+    if {[llength $faults]} {
+        puts $messages
+        fail "constraints: [llength $faults] warnings while reading $sdc for mode $mode"
+    }
+}
+
+set modes {func capture shift}
+read_mode func $::env(LEVEL_SDC)
+foreach mode [lrange $modes 1 end] {
+    read_mode $mode [string map [list _func.sdc _$mode.sdc] $::env(LEVEL_SDC)]
+    define_scene ${mode}_slow -mode $mode -liberty [concat $::env(LIBS_SLOW) $::env(LANE_LIB)]
+    define_scene ${mode}_fast -mode $mode -liberty [concat $::env(LIBS_FAST) $::env(LANE_LIB_FAST)]
+}
+foreach mode [lreverse $modes] {
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+}
+
+proc timing_lines {prefix} {
+    set lines {}
+    foreach mode $::modes {
+        foreach corner $::corners {
+            set scene [expr {$mode eq "func" ? $corner : "${mode}_$corner"}]
+            lappend lines [format "%s%s_%s setup_wns_ns %.3f tns %.3f hold_wns_ns %.3f tns %.3f" $prefix $mode $corner \
+                [worst_slack -max -corner $scene] [total_negative_slack -max -corner $scene] \
+                [worst_slack -min -corner $scene] [total_negative_slack -min -corner $scene]]
+        }
+    }
+    return $lines
+}
+
+# Metal1 holds the rails and the cells' pins, and TopMetal2 the grid, so
+# signals and clocks take Metal2 to TopMetal1.
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
+
+# LANE ANTENNA DIODES
+# The lane's abstract gives no antenna area for some pins (test_mode has none),
+# so a net across a lane's edge may break the ratio in the GDS while
+# check_antennas passes. Every lane input
+# gets a diode beside its pin, and every gate that a lane drives gets one
+# beside the gate. Diodes near a lane pin stand in the row next to the lane,
+# and the lanes' clock branches, kept from repairs, take theirs too.
+set diode_master [$db findMaster sg13g2_antennanp]
+set core [$block getCoreArea]
+set diodes 0
+
+proc add_diode {net x y} {
+    set inst [odb::dbInst_create $::block $::diode_master lane_antenna_$::diodes]
+    set y [expr {max([$::core yMin], min([$::core yMax] - round($::row_height * $::dbu), $y))}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    set kept [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    [$inst findITerm A] connect $net
+    $net setDoNotTouch $kept
+    incr ::diodes
+}
+
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} continue
+        if {[$iterm isInputSignal]} {
+            set box [$iterm getBBox]
+            add_diode $net [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+        } elseif {[$iterm isOutputSignal]} {
+            foreach load [$net getITerms] {
+                if {$load eq $iterm || ![$load isInputSignal] || [[[$load getInst] getMaster] isBlock]} continue
+                lassign [[$load getInst] getLocation] x y
+                add_diode $net $x $y
+            }
+        }
+    }
+}
+global_connect
+detailed_placement
+if {[catch {check_placement -verbose} message]} {
+    fail "placement: $message"
+}
+pass lane_diodes "$diodes diodes beside the lanes' inputs and the gates they drive"
+
+# GLOBAL ROUTE
+# The arm is sparse, but every wire between the ring or TAP pins and the arm
+# runs down the 40 um channel between the lanes, on its vertical layers.
+# Metal2 and Metal3 keep part of their tracks for the detailed router's pin
+# access; the layers above reach no cell pins.
+set_global_routing_layer_adjustment Metal2 0.3
+set_global_routing_layer_adjustment Metal3 0.3
+set_global_routing_layer_adjustment Metal4 0.1
+set_global_routing_layer_adjustment Metal5 0.1
+set_global_routing_layer_adjustment TopMetal1 0.1
+if {[catch {global_route -congestion_report_file $reports/route.congestion.rpt -verbose} message]} {
+    fail "global route: $message (see $reports/route.congestion.rpt)"
+}
+
+# Edges over the adjusted capacity that still have free tracks pass the
+# router, and are counted from its report.
+set overflow_edges 0
+set overflow_tracks 0
+if {[file exists $reports/route.congestion.rpt]} {
+    set report [open $reports/route.congestion.rpt]
+    foreach {line count} [regexp -all -inline {congestion:(\d+)} [read $report]] {
+        incr overflow_edges
+        incr overflow_tracks $count
+    }
+    close $report
+}
+pass global_route "$overflow_tracks tracks over the adjusted capacity on $overflow_edges edges"
+
+estimate_parasitics -global_routing
+report_checks -corner slow -path_delay max -group_path_count 10 -sort_by_slack -digits 3 > $reports/route.global.setup.rpt
+set global_summary [concat [list "global_overflow_tracks $overflow_tracks on $overflow_edges edges"] [timing_lines global_]]
+puts [join $global_summary \n]
+
+# REPAIR ON GLOBAL ROUTES
+global_route -start_incremental
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin 0.1
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+set repaired_summary [timing_lines repaired_]
+puts [join $repaired_summary \n]
+
+# ANTENNAS
+repair_antennas sg13g2_antennanp -ratio_margin 10
+if {[catch {check_placement -verbose} message]} {
+    fail "placement: $message"
+}
+
+# DETAILED ROUTE
+set_thread_count $::env(ROUTER_THREADS)
+detailed_route -output_drc $reports/route.drc.rpt -bottom_routing_layer Metal2 -top_routing_layer TopMetal1 -verbose 1
+set_thread_count $::env(THREADS)
+
+# The extraction below refuses shorts, so a route that does not close stops here.
+proc router_violations {} {
+    set report [open $::reports/route.drc.rpt]
+    set count [llength [regexp -all -inline {violation type:} [read $report]]]
+    close $report
+    return $count
+}
+if {[router_violations]} {
+    fail "detailed route: [router_violations] violations left, see $reports/route.drc.rpt"
+}
+
+# HOLD ON EXTRACTED WIRES
+# The long wires from the ring, TAP and pixel pins come out faster extracted
+# than estimated, which took up to 0.15 ns off the hold slack of input ports.
+# One round of hold repair on the extracted wires follows, and the router then
+# mends the nets that it touched.
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $reports/route.spef
+read_spef $reports/route.spef
+set extracted_summary [timing_lines extracted_]
+puts [join $extracted_summary \n]
+global_route -start_incremental
+repair_timing -hold -hold_margin 0.05
+detailed_placement
+global_route -end_incremental
+set_thread_count $::env(ROUTER_THREADS)
+detailed_route -output_drc $reports/route.drc.rpt -bottom_routing_layer Metal2 -top_routing_layer TopMetal1 -verbose 1
+set_thread_count $::env(THREADS)
+
+# FILL
+# Plain fill cells only, since the decap cells break Metal1 spacing (M1.b).
+# The arm's rows are mostly empty, so fill stays in the gaps of up to 20 um
+# between cells, where the wells of neighbours would otherwise come too close.
+# Wider gaps are left open, which keeps the decks' time to the logic's area.
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+filler_placement $fill_cells
+set widest_gap [expr {round(20.0 * $dbu)}]
+set rows [dict create]
+foreach inst [$block getInsts] {
+    lassign [$inst getLocation] x y
+    dict lappend rows $y [list $x [[$inst getMaster] getWidth] [expr {[[$inst getMaster] getName] in $fill_cells}] $inst]
+}
+set removed 0
+set kept 0
+dict for {y cells} $rows {
+    set run {}
+    foreach cell [concat [lsort -integer -index 0 $cells] {{0 0 0 {}}}] {
+        lassign $cell x width is_fill inst
+        if {$is_fill} {
+            lappend run $cell
+            continue
+        }
+        if {[llength $run]} {
+            lassign [lindex $run 0] start
+            lassign [lindex $run end] last last_width
+            if {$last + $last_width - $start > $widest_gap} {
+                foreach fill $run {
+                    odb::dbInst_destroy [lindex $fill 3]
+                    incr removed
+                }
+            } else {
+                incr kept [llength $run]
+            }
+        }
+        set run {}
+    }
+}
+puts "FILL $kept fill cells kept in narrow gaps, $removed removed from wide ones"
+if {[catch {check_placement -verbose} message]} {
+    fail "placement: $message"
+}
+check_supplies 0
+
+# CHECKS
+# The router's checker runs again on the filled rows.
+detailed_route -check_only -output_drc $reports/route.drc.rpt
+set drc_count [router_violations]
+set antenna_count [check_antennas -report_file $reports/route.antenna.rpt]
+
+with_output_to_variable area { report_design_area }
+set summary [join [concat $global_summary $repaired_summary $extracted_summary [list \
+    "router_violations $drc_count" \
+    "antenna_violations $antenna_count" \
+    "lane_diodes $diodes" \
+    "fill_cells $kept" \
+    "area [string trim $area]"]] \n]
+puts $summary
+set file [open $reports/route.rpt w]
+puts $file $summary
+close $file
+
+save_stage route
