@@ -12,7 +12,7 @@ set reports $::env(LEVEL_DIR)
 # Written before extraction, which drops the router's patches.
 save_stage final
 write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2} $reports/final.v
-write_abstract_lef -bloat_occupied_layers $reports/trk_lane.lef
+write_abstract_lef -edge_detail 10 $reports/trk_lane.lef
 
 # EXTRACTION
 # Vias take the technology LEF's resistance, which the kit's flow setup cuts
