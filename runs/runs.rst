@@ -19,6 +19,9 @@ lane   placement with stitched chains   placement       +0.245    0        -0.28
 top    placement without lane views     placement       +1.144    0        +0.073           -           -          -            top-place.rst
 lane   route, first sign-off            sign-off        +0.320    0        +0.087           39 reserve  0          375,207      lane-route.rst
 lane   route, third sign-off            sign-off        +0.670    0        +0.055           36 reserve  0          376,314      lane-route.rst
+lane   whole run, recorded              sign-off PASS   +0.670    0        +0.055           36 reserve  0          376,314      lane-route.rst
+top    route, first whole run           sign-off        +1.060    0        +0.086           0           1,321      162,621      top-route.rst
+top    route, edge-detail abstract      final           +0.689    0        +0.074           0           0          -            top-route.rst
 =====  ===============================  ==============  ========  =======  ===============  ==========  =========  ===========  ===========================
 
 The testbench records are bench-random-start.rst and, for the crossing
