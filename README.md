@@ -16,50 +16,67 @@ The placed lane (R0, spine to the south): banks W0 and W1 along the north
 edge, W2 and T in the middle row, the tile buffer P at the bottom right, the
 pins in the east third of the south edge.
 
-**The design is not signed off.** The open items are listed in
-`signoff/pending`, each with its figure.
+**The block is not signed off.** The lane (`trk_lane`) gives SIGNOFF PASS
+in a whole run of the sign-off command; the top (`trk_top`) does not yet. Its
+open items are listed in `signoff/pending`, each with its figure.
 
 ## Targets and results
 
-Figures are from the commit that this README is committed with, unless a row
-names another run; the runs are recorded in `runs/`.
+Lane figures are from its recorded whole run (`runs/signoff.csv`, commit
+0525881); top figures from the runs named. The records are in `runs/`.
 
-| target | limit | measured | source |
-|---|---|---|---|
-| core clock, slow corner 1.08 V 125 C, 5% OCV | 8.5 ns | lane placed +0.245 ns, routed +0.328 ns WNS; top placed +1.144 ns (lane paths not yet timed) | runs/lane-place.rst, runs/lane-route.rst, runs/top-place.rst |
-| hold, slow and fast corners | 0 ns | lane routed +0.025 ns slow, +0.042 ns fast | runs/lane-route.rst |
-| frame interval | 13,000 cycles | 12,579 cycles | testbench `+test=workload` |
-| lane cells (limit twice the plan) | 34,000 | 18,648 synthesized | runs/synthesis-first.rst |
-| top's own cells | 24,000 | 6,274 synthesized | runs/synthesis-first.rst |
-| lane utilization | 53% | 52.9% floorplan, 55% routed | runs/lane-place.rst |
-| lane aspect ratio | 1.6:1 | 1745.76 x 1092.42 um (1.598) | runs/lane-place.rst |
-| top outline, channel | square, at most 40 um | 3531.36 um square, 39.84 um | runs/top-place.rst |
-| SRAM clock lead at the slow corner | 0.5 to 0.7 ns | 0.514 to 0.589 ns | runs/lane-route.rst |
-| hold buffers | under 10% of cell area | 1.0% in the lane | runs/lane-route.rst |
-| scan chains, balance | 16, longest at most 5% over the mean | 764 to 765 flops, +0.02% (trial stitching) | doc/test.rst |
-| memory BIST | all 20 macros pass March C- | pass in RTL simulation, 51.4 us | testbench `+test=mbist` |
-| static IR drop per level | 0.8% | not yet measured | - |
-| DRC, LVS | clean | lane router check 0 violations; decks not yet run | runs/lane-route.rst |
+| target | limit | lane | top | record |
+|---|---|---|---|---|
+| setup, slow corner 1.08 V 125 C, 5% OCV, every mode | 0 ns | +0.670 ns | +1.060 ns first whole run; +0.689 ns flow after rebuild | lane-route, top-route |
+| hold, slow and fast corners, every mode | 0 ns | +0.055 ns | +0.086 ns first whole run; +0.074 ns flow after rebuild | lane-route, top-route |
+| flat timing across the hierarchy | 0 ns | - | setup +0.652 ns, hold +0.027 ns, all five modes (trial build) | top-route |
+| frame interval | 13,000 cycles | 12,579 cycles | 12,579 cycles | testbench `+test=workload` |
+| cells (twice the plan) | 34,000 lane, 24,000 top | 18,643 synthesized | 6,274 synthesized | synthesis-first |
+| lane utilization, aspect | 53%, 1.6:1 | 52.9% floorplan, 54.9% routed, 1745.76 x 1092.42 um | - | lane-place |
+| top outline, channel | square, at most 40 um | - | 3531.36 um square, 39.84 um channel | top-place |
+| SRAM clock lead, slow corner | 0.5 to 0.7 ns | 0.545 to 0.595 ns | - | lane-route |
+| hold buffers | under 10% of cell area | 1.1% | 0.38% | lane-route, top-route |
+| static IR drop | 0.8% a level | 0.250% | 0.107% (spine alone) | lane-route, top-route |
+| scan chains, balance | 16, longest at most 5% over the mean | - | 764 to 765 flops, +0.02% (trial stitching) | doc/test.rst |
+| memory BIST, 20 macros | March C- passes | passes on the final lane netlist (gate simulation) | passes in RTL simulation, 51.4 us | testbench `+test=mbist` |
+| DRC, LVS | clean | 0 markers, clean | not clean yet | lane-route, top-route |
+| router markers | 0 | 0 | 1,321 first whole run; 0 in the flow after rebuild | top-route |
 
 ## Status
 
 Closed:
-- Specification, interfaces and review table (`doc/`), bit-exact reference
-  model (`model/`) and the testbench cases it generates (`tests/cases/`).
+- Specification, interfaces, review table, integration notes and test note
+  (`doc/`); bit-exact reference model (`model/`) and the testbench cases it
+  generates (`tests/cases/`).
 - Complete RTL of both levels (`rtl/`), at `MULTIPLIERS = 3`.
-- Self-checking top-level testbench (`tb/`): eleven runs pass in Verilator
-  and in the four-state simulator, and from random starts.
+- Self-checking top-level testbench (`tb/`): twelve runs pass in Verilator and
+  in the four-state simulator, and from random starts. Coverage is 97 to 98%
+  of lines and 96 to 98% of branches; 26 of 30 mutants and 17 to 19 of 20 in
+  control logic are caught at each level.
 - Constraints for every mode (`constraints/`), sign-off configurations
-  (`signoff/`), the lane flow to GDS and timing views, the top flow through
-  placement, scan stitching by placement with its own check and shift
-  simulation, the floorplan check.
+  (`signoff/`), both levels' flows to GDS with timing views, scan stitching by
+  placement with its own check and shift simulation, the floorplan check,
+  flat timing.
+- The lane signs off.
 
 Open (see `signoff/pending`):
-- The top's clock tree, routing and GDS, and a whole sign-off run at each
-  level in every mode.
-- Static IR drop, DRC and LVS of both levels, flat timing across the
-  hierarchy, gate-level BIST on the final netlists.
-- Coverage at RTL freeze; RTL freeze itself.
+- A whole sign-off run of the rebuilt top. The first one failed on routing
+  markers at the lanes' abstract (fixed in the flow since), on the kit's
+  extra DRC rules, which run on one core for hours on a die this size, and
+  on `metal1_pin_Offgrid` markers inside the SRAMs of the mirrored lanes,
+  which are not explained yet.
+- The scan shift simulation and chain check on the final netlists (they pass
+  on the trial stitching of the placed netlists).
+- RTL freeze is not declared yet.
+
+Known weaknesses:
+- The correlation is not mean-removed or windowed, so with an extended
+  source each lane reads about 60 to 90% of the true shift (seen in the
+  model's workload case).
+- The pixel input's hold margin at the fast corner is thin (+0.027 ns in
+  flat timing).
+- The spine's `ring_rst_n` and `trst_n` cross 1.1 mm of channel without a
+  buffer; the router warns that neighbouring wires could disturb them.
 
 ## Building and testing
 
