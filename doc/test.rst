@@ -79,21 +79,23 @@ chains. The chains come out equal when (L - S) / 3 = S + T / 4, which gives::
     S = (4L - 3T) / 16
     every chain = (4L + T) / 16
 
-The figures below are from the trial stitching of the current placements, and
-will be replaced by the chain report of the final netlists.
+The segment was sized at the first synthesis (L = 2682, T = 1510) and is fixed
+at 387 in the lane's placement script. The final top netlist has four more
+spine flip-flops (T = 1514), which the spine chains absorb. The figures below
+are the chain check's report on the final netlists of both levels.
 
 ===================================  ========================================
-figure                               trial stitching
+figure                               final netlists
 ===================================  ========================================
 L, scan flip-flops a lane            2682
-T, scan flip-flops in the spine      1510 (19 TAP flip-flops unscanned)
-S = (4L - 3T) / 16                   387
+T, scan flip-flops in the spine      1514 (19 TAP flip-flops unscanned)
+S, lane segment                      387
 chains 0 to 11                       765 each, lane flip-flops alone
-chains 12 and 13                     765 (387 in the lane, 378 in the spine)
-chains 14 and 15                     764 (387 in the lane, 377 in the spine)
-scan flip-flops in all               12,238
-mean chain                           764.875
-longest chain over the mean          0.02% (limit 5%)
+chains 12 and 13                     766 (387 in the lane, 379 in the spine)
+chains 14 and 15                     765 (387 in the lane, 378 in the spine)
+scan flip-flops in all               12,242
+mean chain                           765.125
+longest chain over the mean          0.11% (limit 5%)
 ===================================  ========================================
 
 A chain that changes clock domain needs a lockup latch on the clock of the
@@ -103,7 +105,9 @@ of the chain-end latches (``clk``) last, so few latches are needed.
 - Every lane chain leaves the lane through its own output latch, which
   is transparent while ``clk`` is low. The crossing from lane to spine in
   chains 12 to 15 uses that latch, and no latch is added at the lane edge.
-- In the trial, chain 12 alone changes domain and takes two added latches:
+- Chain 13 changes domain in the final netlist and takes the added latches
+  (``clk``, ``ring_clk`` and ``tck`` flip-flops); in the first trial it was
+  chain 12, with two latches:
   ``scan_lockup_12_0`` on ``ring_clk`` (from ``ring_clk`` to ``tck``
   flip-flops) and ``scan_lockup_12_1`` on ``tck`` (from ``tck`` to ``clk``).
 - The trial found nine synchronizer first stages. No chain ends on one and no
@@ -176,8 +180,10 @@ The testbench asserts the following, and prints one result each (19 in all).
 
 ``--seed`` changes the pattern. ``--break-chain N`` ties low the scan input of
 the middle spine flip-flop of chain N in a copy of the top netlist, and passes
-only if chain N then fails. The final top netlist does not exist yet, so the
-shift simulation of the final netlists has not been run.
+only if chain N then fails. On the final netlists of both levels the shift
+simulation passes (19 passed, 0 failed): every chain returns its pattern after
+exactly its length, no reset net is asserted, ``test_mode`` stays high and
+``tdo_en`` stays low.
 
 Memory BIST
 ===========
@@ -300,20 +306,19 @@ The run also asserts the following.
   template load with a zero result.
 
 The planted fault ``tests/faults/sram_read_bit.patch`` inverts bit 0 of every
-read of a 512x64 bank, functional and BIST reads alike. The sign-off
-configurations of both levels require ``+test=mbist`` to fail with it, and in
-their fault runs it did. It failed on the second result of the frames before
-BIST, since the fault also corrupts the correlation. The detection by BIST
-itself shows in the ``+test=reset_tap`` run of the same fault runs, which read
-MBIST_STATUS as done 1 with fail bits 20'h7BDEF, that is every bank of every
-lane and no ``P``.
+BIST read of the tile buffer and leaves functional reads alone, so only the
+March test can see it. With it, ``+test=mbist`` reads fail bits 20'h84210, the
+four tile buffers, and fails. The sign-off configurations of both levels
+require that run to fail with the patch.
 
-The gate-level BIST result of the final netlist is not available yet.
+The lane's whole sign-off run simulated every testbench run, ``+test=mbist``
+among them, on the lane's synthesized and final netlists (in place of
+``u_lane0`` in the RTL top) from three random starts and from all ones, and all
+passed. A gate-level run of the whole top's final netlist has not been made.
+
 
 Not yet done
 ============
 
-- The chain figures are from the trial stitching, not from the final netlists.
-- The shift simulation has not been run on the final netlists.
-- No gate-level simulation of BIST or of the TAP on the final netlist exists.
+- No gate-level simulation of BIST or of the TAP on the top's final netlist exists.
 - No ATPG patterns have been generated for the capture mode.
