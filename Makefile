@@ -188,3 +188,32 @@ $(LANE_DIR)/trk_lane_%.lib: $(LANE_DIR)/final.odb $(LANE_SDC) flow/common.tcl fl
 # Sign-off reads the synthesized netlist from the synthesis folder.
 $(SYNTH_DIR)/trk_lane.v: $(LANE_NETLIST)
 	cp $< $@
+
+# SIGN-OFF
+# Rebuilds both levels from the sources, runs the sign-off command on each,
+# then the project's own checks of what it does not measure.
+SIGNOFF_RUNS := $(BUILD)/signoff
+
+.PHONY: signoff own-checks handoff
+
+signoff: lane top
+	signoff run signoff/trk_lane.toml --out $(SIGNOFF_RUNS)/trk_lane
+	signoff run signoff/trk_top.toml --out $(SIGNOFF_RUNS)/trk_top
+	$(MAKE) own-checks FLAT_LANE_RUN=$(SIGNOFF_RUNS)/trk_lane FLAT_TOP_RUN=$(SIGNOFF_RUNS)/trk_top
+
+own-checks: check-floorplan flat-timing
+	python3 scripts/check_scan.py --top $(TOP_DIR)/final.v --lane $(LANE_DIR)/final.v
+	tools/shift_sim.sh --top $(TOP_DIR)/final.v --lane $(LANE_DIR)/final.v
+	tools/bench.sh
+
+# HAND-OFF VIEWS
+# GDS, abstract, timing views, netlists, parasitics and constraints of both
+# levels, gathered in one folder for chip integration.
+HANDOFF := $(BUILD)/handoff
+
+handoff: lane top
+	mkdir -p $(HANDOFF)/lane $(HANDOFF)/top
+	cp $(LANE_DIR)/final.gds $(LANE_DIR)/final.v $(LANE_DIR)/final.spef $(LANE_DIR)/trk_lane.lef $(LANE_VIEW_LIBS) $(HANDOFF)/lane/
+	cp $(TOP_DIR)/final.gds $(TOP_DIR)/final.v $(TOP_DIR)/final.spef $(HANDOFF)/top/
+	cp constraints/trk_lane_*.sdc $(HANDOFF)/lane/
+	cp constraints/trk_top_*.sdc $(HANDOFF)/top/
