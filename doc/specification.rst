@@ -439,3 +439,23 @@ At the top, ``clk`` enters at the west, runs in one trunk to the spine centre
 and branches to the four lane clock pins and the spine registers, balanced to
 the lanes' own insertion delay from their timing views. ``ring_clk`` and
 ``tck`` have small trees in the arm near their pins.
+
+RTL freeze
+==========
+
+The RTL is frozen at the commit that adds this section. The reports of the
+first whole runs of both levels called for no further RTL change: the lane
+signs off, and the top meets timing in every mode with flat timing across
+both levels passing. From here on an RTL change needs a reason from a report,
+a review or a failing test.
+
+=====  ======================  ======================  ===================
+level  die (um)                core (um)               utilization
+=====  ======================  ======================  ===================
+lane   1745.76 x 1092.42       1745.76 x 1092.42       52.9% floorplan,
+                                                       54.9% routed
+top    3531.36 x 3531.36       3531.36 x 3531.36       lanes and arm
+=====  ======================  ======================  ===================
+
+The lane's core fills its die, and its utilization counts standard cells and
+macros over the core. Coverage joins the continuous integration from here on.

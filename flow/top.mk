@@ -129,7 +129,7 @@ ci:
 	[ $$failed -eq 0 ]
 
 ci-signoff-lane ci-signoff-top: ci-signoff-%:
-	$(SIGNOFF) signoff/trk_$*.toml --only lock,design,bench
+	$(SIGNOFF) signoff/trk_$*.toml --only lock,design,bench,coverage
 
 ci-mutants-lane ci-mutants-top: ci-mutants-%:
 	$(SIGNOFF) signoff/trk_$*.toml --only mutants

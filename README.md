@@ -58,6 +58,9 @@ Closed:
   placement with its own check and shift simulation, the floorplan check,
   flat timing.
 - The lane signs off.
+- RTL freeze is declared (specification, RTL freeze): lane 1745.76 x
+  1092.42 um at 52.9% utilization (54.9% routed), top 3531.36 um square.
+  Coverage runs in CI from here on.
 
 Open (see `signoff/pending`):
 - A whole sign-off run of the rebuilt top. The first one failed on routing
@@ -67,7 +70,6 @@ Open (see `signoff/pending`):
   which are not explained yet.
 - The scan shift simulation and chain check on the final netlists (they pass
   on the trial stitching of the placed netlists).
-- RTL freeze is not declared yet.
 
 Known weaknesses:
 - The correlation is not mean-removed or windowed, so with an extended
