@@ -86,13 +86,15 @@ The test command is
 
     make ci
 
-which `.ci/run` calls. It runs the sign-off command's lock, design and bench
-checks (then mutants) at both levels, the lane's flow through global
+which `.ci/run` calls. It runs the sign-off command's lock, design, bench and
+coverage checks (then mutants) at both levels, the lane's flow through global
 placement with equivalence of its netlist against the RTL, the early sign-off
 of both levels, and the project's own floorplan and scan checks with their
-failure demonstrations. It prints `N passed, N failed` last.
+failure demonstrations, the model's tests and the chain check's bad inputs.
+It prints `N passed, N failed` last.
 
-Other targets: `make lane` (lane to GDS and views), `make place-top`,
+Other targets: `make lane` and `make top` (each level to GDS), `make signoff`
+(both levels rebuilt and signed off, then the own checks), `make handoff`,
 `make bench` (every testbench run in both simulators), `make check-floorplan`.
 
 Required tools: the installed `signoff` command (the sign-off itself, never
