@@ -37,10 +37,10 @@ Lane figures are from its recorded whole run (`runs/signoff.csv`, commit
 | SRAM clock lead, slow corner | 0.5 to 0.7 ns | 0.545 to 0.595 ns | - | lane-route |
 | hold buffers | under 10% of cell area | 1.1% | 0.38% | lane-route, top-route |
 | static IR drop | 0.8% a level | 0.250% | 0.107% (spine alone) | lane-route, top-route |
-| scan chains, balance | 16, longest at most 5% over the mean | - | 764 to 765 flops, +0.02% (trial stitching) | doc/test.rst |
+| scan chains, balance | 16, longest at most 5% over the mean | - | 765 to 766 flops, +0.11%, shift simulation passes on the final netlists | doc/test.rst |
 | memory BIST, 20 macros | March C- passes | passes on the final lane netlist (gate simulation) | passes in RTL simulation, 51.4 us | testbench `+test=mbist` |
-| DRC, LVS | clean | 0 markers, clean | not clean yet | lane-route, top-route |
-| router markers | 0 | 0 | 1,321 first whole run; 0 in the flow after rebuild | top-route |
+| DRC, LVS | clean | 0 markers, clean | LVS clean (partial run on the rebuilt top); DRC open: SRAM pin grid in mirrored lanes, extra rules not finished | lane-route, top-route |
+| router markers | 0 | 0 | 1,321 first whole run; 0 in a partial run on the rebuilt top | top-route |
 
 ## Status
 
@@ -64,12 +64,11 @@ Closed:
 
 Open (see `signoff/pending`):
 - A whole sign-off run of the rebuilt top. The first one failed on routing
-  markers at the lanes' abstract (fixed in the flow since), on the kit's
-  extra DRC rules, which run on one core for hours on a die this size, and
-  on `metal1_pin_Offgrid` markers inside the SRAMs of the mirrored lanes,
-  which are not explained yet.
-- The scan shift simulation and chain check on the final netlists (they pass
-  on the trial stitching of the placed netlists).
+  markers at the lanes' abstract, and a partial run on the rebuilt top has
+  since passed routing, LVS, levels, structure, crossings, antenna and slack.
+  Still open: DRC, with `metal1_pin_Offgrid` markers inside the SRAMs of the
+  mirrored lanes, which are not explained yet, and the kit's extra rules,
+  which run on one core for hours on a die this size.
 
 Known weaknesses:
 - The correlation is not mean-removed or windowed, so with an extended
