@@ -36,8 +36,7 @@ The whole run (build/top_signoff, 105 min) met setup (+1.060 ns) and hold
   wire could reach a pin cleanly.
 - drc: the kit's extra rules ran on one core and were stopped after 40
   minutes. The main deck reported 19,456 ``metal1_pin_Offgrid`` markers, every
-  one inside the kit SRAM instances of the mirrored lanes; the lane in R0 shows
-  none.
+  one inside the kit SRAM instances of the lanes.
 - lvs and levels: the lane had no passing run of its own yet.
 - record: no row yet.
 
@@ -66,5 +65,10 @@ all five modes on a trial build with the edge-detailed abstract: worst setup
 +0.652 ns and hold +0.027 ns (at ``pix_tdata``, fast corner). The pixel
 input's hold margin is the thinnest figure of the design.
 
-The ``metal1_pin_Offgrid`` markers in the mirrored SRAMs are not explained
-yet, and the rebuilt top has not had a whole run.
+The ``metal1_pin_Offgrid`` markers lie in all four lanes alike, mirrored or
+not, and their count is exactly the off-grid Metal1 pin shapes of the kit's own
+SRAM layouts: 1,024 in each 512x64 and 768 in each 256x48, times 16 and 4
+instances, 19,456 in all, every one inside an SRAM outline
+(``make check-sram-offgrid``). The lane's own run treats the same SRAMs as
+black boxes and passes, so the top's DRC reads kit macros flat once they sit
+inside a hardened block. The rebuilt top has not had a whole run.

@@ -39,7 +39,7 @@ Lane figures are from its recorded whole run (`runs/signoff.csv`, commit
 | static IR drop | 0.8% a level | 0.250% | 0.107% (spine alone) | lane-route, top-route |
 | scan chains, balance | 16, longest at most 5% over the mean | - | 765 to 766 flops, +0.11%, shift simulation passes on the final netlists | doc/test.rst |
 | memory BIST, 20 macros | March C- passes | passes on the final lane netlist (gate simulation) | passes in RTL simulation, 51.4 us | testbench `+test=mbist` |
-| DRC, LVS | clean | 0 markers, clean | LVS clean (partial run on the rebuilt top); DRC open: SRAM pin grid in mirrored lanes, extra rules not finished | lane-route, top-route |
+| DRC, LVS | clean | 0 markers, clean | LVS clean (partial run on the rebuilt top); DRC open: kit SRAM pin grid read flat (tool row), extra rules not finished | lane-route, top-route |
 | router markers | 0 | 0 | 1,321 first whole run; 0 in a partial run on the rebuilt top | top-route |
 
 ## Status
@@ -66,9 +66,13 @@ Open (see `signoff/pending`):
 - A whole sign-off run of the rebuilt top. The first one failed on routing
   markers at the lanes' abstract, and a partial run on the rebuilt top has
   since passed routing, LVS, levels, structure, crossings, antenna and slack.
-  Still open: DRC, with `metal1_pin_Offgrid` markers inside the SRAMs of the
-  mirrored lanes, which are not explained yet, and the kit's extra rules,
-  which run on one core for hours on a die this size.
+  Still open: DRC. Its 19,456 `metal1_pin_Offgrid` markers are exactly the
+  off-grid Metal1 pin shapes of the kit's own SRAM layouts, which the top's
+  DRC reads flat inside the lanes while the lane's own run treats them as
+  black boxes; that row is a fault of the sign-off command ('tool:' in
+  `signoff/pending`), and `make check-sram-offgrid` stands in for it. The
+  kit's extra rules, which run on one core for hours on a die this size,
+  have not finished on the top.
 
 Known weaknesses:
 - The correlation is not mean-removed or windowed, so with an extended
@@ -78,6 +82,8 @@ Known weaknesses:
   flat timing).
 - The spine's `ring_rst_n` and `trst_n` cross 1.1 mm of channel without a
   buffer; the router warns that neighbouring wires could disturb them.
+- The sign-off command does not black-box the kit SRAMs once they sit inside
+  a hardened lane at the top (see the 'tool:' row in `signoff/pending`).
 
 ## Building and testing
 
