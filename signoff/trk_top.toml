@@ -1,6 +1,11 @@
 include = ["signoff/trk_top.limits.toml", "flow/top/power_sources.toml"]
 design = "designs/trk_top.json"
 
+# TIME-OUTS
+# The kit's extra DRC rules apply to the top (under 10,000 cells of its own) and its
+# front-end and latch-up groups ran over the 90-minute time-out on one core each.
+patience = 3
+
 [files]
 synth = "build/top/synth.v"
 def = "build/top/final.def"
@@ -183,9 +188,3 @@ reason = "every lane takes its frame number from the same commit and hands over 
 module = "trk_centroid"
 text = ["default: begin"]
 reason = "the state register is reset to COLLECT and only loaded with named states, so no input reaches an unused code"
-
-# DECKS
-# The extra rules run on one core and took over an hour on the lane alone. A
-# release of a block over 10,000 cells leaves them out as well.
-[decks]
-extra_rules = false
