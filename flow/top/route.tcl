@@ -194,43 +194,104 @@ set_thread_count $::env(THREADS)
 
 # FILL
 # Plain fill cells only, since the decap cells break Metal1 spacing (M1.b).
-# The arm's rows are mostly empty, so fill stays in the gaps of up to 20 um
-# between cells, where the wells of neighbours would otherwise come too close.
-# Wider gaps are left open, which keeps the decks' time to the logic's area.
+# The arm's rows are mostly empty, and leaving the widest empty stretches
+# without fill keeps the decks' time to the logic's area. A row in N shares
+# its n-well with the flipped row above it, so a stretch is left open only
+# where both rows of the pair are empty for at least 20 um. The two wells
+# then end at the same x at each end of it; rows opened alone left wells of
+# neighbouring rows 0.48 um apart, under the 0.62 um of NW.b.
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 filler_placement $fill_cells
 set widest_gap [expr {round(20.0 * $dbu)}]
+set row_pitch [expr {round($row_height * $dbu)}]
+set row_orient [dict create]
+foreach row [$block getRows] {
+    dict set row_orient [lindex [$row getOrigin] 1] [$row getOrient]
+}
 set rows [dict create]
 foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
     lassign [$inst getLocation] x y
     dict lappend rows $y [list $x [[$inst getMaster] getWidth] [expr {[[$inst getMaster] getName] in $fill_cells}] $inst]
 }
-set removed 0
-set kept 0
-dict for {y cells} $rows {
+
+# Runs of fill of at least the widest gap in one row, as {start end} pairs.
+proc wide_runs {cells widest} {
+    set runs {}
     set run {}
     foreach cell [concat [lsort -integer -index 0 $cells] {{0 0 0 {}}}] {
-        lassign $cell x width is_fill inst
+        lassign $cell x width is_fill
         if {$is_fill} {
             lappend run $cell
             continue
         }
         if {[llength $run]} {
-            lassign [lindex $run 0] start
+            lassign [lindex $run 0] first
             lassign [lindex $run end] last last_width
-            if {$last + $last_width - $start > $widest_gap} {
-                foreach fill $run {
-                    odb::dbInst_destroy [lindex $fill 3]
-                    incr removed
-                }
-            } else {
-                incr kept [llength $run]
+            if {$last + $last_width - $first >= $widest} {
+                lappend runs [list $first [expr {$last + $last_width}]]
             }
         }
         set run {}
     }
+    return $runs
 }
-puts "FILL $kept fill cells kept in narrow gaps, $removed removed from wide ones"
+
+# The stretches that two sorted lists of runs share, of at least the widest gap.
+proc shared_runs {ours theirs widest} {
+    set shared {}
+    foreach a $ours {
+        lassign $a a0 a1
+        foreach b $theirs {
+            lassign $b b0 b1
+            set lo [expr {max($a0, $b0)}]
+            set hi [expr {min($a1, $b1)}]
+            if {$hi - $lo >= $widest} {
+                lappend shared [list $lo $hi]
+            }
+        }
+    }
+    return $shared
+}
+
+set runs [dict create]
+dict for {y cells} $rows {
+    dict set runs $y [wide_runs $cells $widest_gap]
+}
+set removed 0
+set kept 0
+dict for {y cells} $rows {
+    # The partner row shares the well: above an N row, below a flipped one.
+    set partner [expr {[dict get $row_orient $y] eq "R0" ? $y + $row_pitch : $y - $row_pitch}]
+    if {[dict exists $row_orient $partner] && [dict get $row_orient $partner] ne [dict get $row_orient $y]} {
+        set partner_runs {}
+        if {[dict exists $runs $partner]} {
+            set partner_runs [dict get $runs $partner]
+        }
+        set open [shared_runs [dict get $runs $y] $partner_runs $widest_gap]
+    } else {
+        set open [dict get $runs $y]
+    }
+    foreach cell $cells {
+        lassign $cell x width is_fill inst
+        if {!$is_fill} continue
+        set inside 0
+        foreach stretch $open {
+            lassign $stretch lo hi
+            if {$x >= $lo && $x + $width <= $hi} {
+                set inside 1
+                break
+            }
+        }
+        if {$inside} {
+            odb::dbInst_destroy $inst
+            incr removed
+        } else {
+            incr kept
+        }
+    }
+}
+puts "FILL $kept fill cells kept beside the logic, $removed removed from stretches empty in both rows of a well"
 if {[catch {check_placement -verbose} message]} {
     fail "placement: $message"
 }
