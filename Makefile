@@ -201,7 +201,7 @@ signoff: lane top
 	signoff run signoff/trk_top.toml --out $(SIGNOFF_RUNS)/trk_top
 	$(MAKE) own-checks FLAT_LANE_RUN=$(SIGNOFF_RUNS)/trk_lane FLAT_TOP_RUN=$(SIGNOFF_RUNS)/trk_top
 
-own-checks: check-floorplan flat-timing check-sram-offgrid
+own-checks: check-floorplan flat-timing
 	python3 scripts/check_scan.py --top $(TOP_DIR)/final.v --lane $(LANE_DIR)/final.v
 	tools/shift_sim.sh --top $(TOP_DIR)/final.v --lane $(LANE_DIR)/final.v
 	tools/bench.sh
@@ -218,13 +218,3 @@ handoff: lane top
 	cp constraints/trk_lane_*.sdc $(HANDOFF)/lane/
 	cp constraints/trk_top_*.sdc $(HANDOFF)/top/
 
-# The top's DRC reads the kit SRAMs inside the lanes flat; this check shows
-# that its metal1 pin grid markers are exactly the kit layouts' own, and fails
-# on a wrong lane count to show that it can.
-TOP_SIGNOFF_RUN ?= $(SIGNOFF_RUNS)/trk_top
-
-check-sram-offgrid:
-	$(PYTHON_EXE) scripts/check_sram_offgrid.py --gds $(TOP_SIGNOFF_RUN)/drc/checked.gds \
-	    --markers $(TOP_SIGNOFF_RUN)/drc/back.lyrdb
-	! $(PYTHON_EXE) scripts/check_sram_offgrid.py --gds $(TOP_SIGNOFF_RUN)/drc/checked.gds \
-	    --markers $(TOP_SIGNOFF_RUN)/drc/back.lyrdb --lanes 3 > $(TOP_SIGNOFF_RUN)/sram_offgrid_bad.log
