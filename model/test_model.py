@@ -166,6 +166,27 @@ def test_sub_pixel_steps():
     check(32 <= offsets[1] <= 96 and 96 <= offsets[2] <= 160, f"offsets {offsets} not near 64 and 128")
 
 
+# KNOWN MISSES
+# These fail on the current arithmetic and run only with --known-misses.
+
+def known_miss_spot_on_background():
+    # A sigma-2 spot over a 1000-count background, drawn at each position, so the
+    # background enters at the edges. The parabola through the sampled Gaussian
+    # correlation is off by at most 1.5/256 pixel and the rounding adds about
+    # 2/256, so 8/256 is the limit. The pedestal sets the block exponents and
+    # rounds the spot away, so shifts up to 1 pixel read 0.
+    state = loaded_state(gaussian_spot(16.0, 16.0, 2.0, 1000, 1000))
+    readings = []
+    for step in (0.25, 0.5, 1.0, 2.0, 3.0):
+        along_x = model.run_lane(gaussian_spot(16.0 + step, 16.0, 2.0, 1000, 1000).tolist(), state, 3, False)
+        along_y = model.run_lane(gaussian_spot(16.0, 16.0 + step, 2.0, 1000, 1000).tolist(), state, 3, False)
+        readings.append((step, along_x.dx, along_x.dy, along_y.dx, along_y.dy))
+    bad = [r for r in readings
+           if max(abs(r[1] - 256 * r[0]), abs(r[2]), abs(r[3]), abs(r[4] - 256 * r[0])) > 8]
+    check(not bad, "readings off by more than 8/256 pixel (step: dx dy along x, dx dy along y): "
+          + ", ".join(f"{step}: {x_dx} {x_dy}, {y_dx} {y_dy}" for step, x_dx, x_dy, y_dx, y_dy in bad))
+
+
 def test_update_gain_zero_is_aligned_frame():
     tile = texture(4)
     state = loaded_state(tile)
@@ -386,14 +407,16 @@ def main():
     parser.add_argument("--fault", choices=sorted(FAULTS),
                         help="run against a model with this error, which must fail")
     parser.add_argument("-k", metavar="TEXT", default="", help="run only tests whose name contains TEXT")
+    parser.add_argument("--known-misses", action="store_true", help="run the listed misses instead")
     args = parser.parse_args()
 
     if args.fault:
         name, replacement = FAULTS[args.fault]
         setattr(model, name, replacement)
 
+    prefix = "known_miss_" if args.known_misses else "test_"
     tests = [(name, item) for name, item in globals().items()
-             if name.startswith("test_") and callable(item) and args.k in name]
+             if name.startswith(prefix) and callable(item) and args.k in name]
     passed = failed = 0
     for name, test in tests:
         try:
