@@ -14,3 +14,19 @@ trk_lane,setup_slack_ns,0.669617
 trk_lane,synth_cells,18643
 trk_lane,timed_endpoints,26192
 trk_lane,wire_length_um,1.71564e+06
+trk_top,bench_frame_cycles,12579
+trk_top,bench_mbist_end_ns,267737
+trk_top,bench_mbist_start_ns,216361
+trk_top,cell_area_um2,164996
+trk_top,core_area_um2,4.64659e+06
+trk_top,die_area_um2,1.24705e+07
+trk_top,excepted_endpoints,2812
+trk_top,exceptions,25
+trk_top,hold_slack_ns,0.077835
+trk_top,max_delays_ns,8.5
+trk_top,period_ns,8.5
+trk_top,power_mw,180.776
+trk_top,setup_slack_ns,0.978314
+trk_top,synth_cells,6156
+trk_top,timed_endpoints,19685
+trk_top,wire_length_um,1.12713e+06
