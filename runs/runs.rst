@@ -22,6 +22,8 @@ lane   route, third sign-off            sign-off        +0.670    0        +0.05
 lane   whole run, recorded              sign-off PASS   +0.670    0        +0.055           36 reserve  0          376,314      lane-route.rst
 top    route, first whole run           sign-off        +1.060    0        +0.086           0           1,321      162,621      top-route.rst
 top    route, edge-detail abstract      final           +0.689    0        +0.074           0           0          -            top-route.rst
+top    whole run, one n-well marker     sign-off        +0.978    0        +0.078           0           1          164,996      top-signoff.rst
+top    whole run, recorded              sign-off PASS   +0.978    0        +0.078           0           0          164,996      top-signoff.rst
 =====  ===============================  ==============  ========  =======  ===============  ==========  =========  ===========  ===========================
 
 The testbench records are bench-random-start.rst and, for the crossing

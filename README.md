@@ -16,31 +16,32 @@ The placed lane (R0, spine to the south): banks W0 and W1 along the north
 edge, W2 and T in the middle row, the tile buffer P at the bottom right, the
 pins in the east third of the south edge.
 
-**The block is not signed off.** The lane (`trk_lane`) gives SIGNOFF PASS
-in a whole run of the sign-off command; the top (`trk_top`) does not yet. Its
-open items are listed in `signoff/pending`, each with its figure.
+Both levels give SIGNOFF PASS in a whole run of the sign-off command, and the
+project's own checks pass. `signoff/pending` is empty.
 
 ## Targets and results
 
 Lane figures are from its recorded whole run (`runs/signoff.csv`, commit
-0525881); top figures from the runs named. The records are in `runs/`.
+0525881, layout unchanged since), top figures from its recorded whole run
+(commit bca84fd). The records are in `runs/`.
 
 | target | limit | lane | top | record |
 |---|---|---|---|---|
-| setup, slow corner 1.08 V 125 C, 5% OCV, every mode | 0 ns | +0.670 ns | +1.060 ns first whole run; +0.689 ns flow after rebuild | lane-route, top-route |
-| hold, slow and fast corners, every mode | 0 ns | +0.055 ns | +0.086 ns first whole run; +0.074 ns flow after rebuild | lane-route, top-route |
-| flat timing across the hierarchy | 0 ns | - | setup +0.652 ns, hold +0.027 ns, all five modes (trial build) | top-route |
+| setup, slow corner 1.08 V 125 C, 5% OCV, every mode | 0 ns | +0.670 ns | +0.978 ns | lane-route, top-signoff |
+| hold, slow and fast corners, every mode | 0 ns | +0.055 ns | +0.078 ns | lane-route, top-signoff |
+| flat timing across the hierarchy | 0 ns | - | setup +0.697 ns, hold +0.036 ns, all five modes (final netlists, `make own-checks`) | top-signoff |
 | frame interval | 13,000 cycles | 12,579 cycles | 12,579 cycles | testbench `+test=workload` |
-| cells (twice the plan) | 34,000 lane, 24,000 top | 18,643 synthesized | 6,274 synthesized | synthesis-first |
+| cells (twice the plan) | 34,000 lane, 24,000 top | 18,643 synthesized | 6,156 synthesized | synthesis-first, top-signoff |
 | lane utilization, aspect | 53%, 1.6:1 | 52.9% floorplan, 54.9% routed, 1745.76 x 1092.42 um | - | lane-place |
 | top outline, channel | square, at most 40 um | - | 3531.36 um square, 39.84 um channel | top-place |
 | SRAM clock lead, slow corner | 0.5 to 0.7 ns | 0.545 to 0.595 ns | - | lane-route |
 | hold buffers | under 10% of cell area | 1.1% | 0.38% | lane-route, top-route |
-| static IR drop | 0.8% a level | 0.250% | 0.107% (spine alone) | lane-route, top-route |
+| static IR drop | 0.8% a level | 0.250% | 0.299% | lane-route, top-signoff |
 | scan chains, balance | 16, longest at most 5% over the mean | - | 765 to 766 flops, +0.11%, shift simulation passes on the final netlists | doc/test.rst |
-| memory BIST, 20 macros | March C- passes | passes on the final lane netlist (gate simulation) | passes in RTL simulation, 51.4 us | testbench `+test=mbist` |
-| DRC, LVS | clean | 0 markers, clean | LVS clean (partial run on the rebuilt top); DRC open: kit SRAM pin grid read flat (tool row), extra rules not finished | lane-route, top-route |
-| router markers | 0 | 0 | 1,321 first whole run; 0 in a partial run on the rebuilt top | top-route |
+| memory BIST, 20 macros | March C- passes | passes on the final lane netlist (gate simulation) | passes on the final top netlist (gate simulation) | top-signoff |
+| DRC, LVS | clean | 0 markers, clean | 0 markers with the extra rules, clean | lane-route, top-signoff |
+| router markers | 0 | 0 | 0 | top-signoff |
+| power, `+test=mbist` window | - | 43.3 mW | 180.8 mW with four lanes | top-signoff |
 
 ## Status
 
@@ -51,39 +52,28 @@ Closed:
 - Complete RTL of both levels (`rtl/`), at `MULTIPLIERS = 3`.
 - Self-checking top-level testbench (`tb/`): twelve runs pass in Verilator and
   in the four-state simulator, and from random starts. Coverage is 97 to 98%
-  of lines and 96 to 98% of branches; 26 of 30 mutants and 17 to 19 of 20 in
-  control logic are caught at each level.
+  of lines and branches; 26 of 30 mutants and 17 to 19 of 20 in control logic
+  are caught at each level.
 - Constraints for every mode (`constraints/`), sign-off configurations
   (`signoff/`), both levels' flows to GDS with timing views, scan stitching by
   placement with its own check and shift simulation, the floorplan check,
   flat timing.
-- The lane signs off.
+- Both levels sign off in whole runs, every mode.
 - RTL freeze is declared (specification, RTL freeze): lane 1745.76 x
   1092.42 um at 52.9% utilization (54.9% routed), top 3531.36 um square.
   Coverage runs in CI from here on.
 
-Open (see `signoff/pending`):
-- A whole sign-off run of the rebuilt top. The first one failed on routing
-  markers at the lanes' abstract, and a partial run on the rebuilt top has
-  since passed routing, LVS, levels, structure, crossings, antenna and slack.
-  Still open: DRC. Its 19,456 `metal1_pin_Offgrid` markers are exactly the
-  off-grid Metal1 pin shapes of the kit's own SRAM layouts, which the top's
-  DRC reads flat inside the lanes while the lane's own run treats them as
-  black boxes; that row is a fault of the sign-off command ('tool:' in
-  `signoff/pending`), and `make check-sram-offgrid` stands in for it. The
-  kit's extra rules, which run on one core for hours on a die this size,
-  have not finished on the top.
-
 Known weaknesses:
-- The correlation is not mean-removed or windowed, so with an extended
-  source each lane reads about 60 to 90% of the true shift (seen in the
-  model's workload case).
-- The pixel input's hold margin at the fast corner is thin (+0.027 ns in
+- A dim spot on a bright background is not tracked: a sigma-2 spot of 1000
+  counts on a 1000-count background reads 0 for moves of up to 1 pixel, because
+  the background's DC term sets the block exponents and the rounding removes
+  the spot. `make model-misses` runs this test and fails. With an extended
+  source each lane also reads well under the true shift.
+- The pixel input's hold margin at the fast corner is thin (+0.036 ns in
   flat timing).
 - The spine's `ring_rst_n` and `trst_n` cross 1.1 mm of channel without a
-  buffer; the router warns that neighbouring wires could disturb them.
-- The sign-off command does not black-box the kit SRAMs once they sit inside
-  a hardened lane at the top (see the 'tool:' row in `signoff/pending`).
+  buffer; the router warns that neighbouring wires could disturb them
+  (runs/top-signoff.rst).
 
 ## Building and testing
 
