@@ -218,8 +218,3 @@ handoff: lane top
 	cp constraints/trk_lane_*.sdc $(HANDOFF)/lane/
 	cp constraints/trk_top_*.sdc $(HANDOFF)/top/
 
-# Listed misses of the arithmetic (README, known weaknesses). This target fails
-# until they are mended, so it stays out of CI.
-.PHONY: model-misses
-model-misses:
-	python3 model/test_model.py --known-misses

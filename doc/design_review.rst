@@ -71,3 +71,21 @@ Second round
    settings while the ring reads back programmed ones.             continuously, so each side receives the other's current      ``+test=reset_ring``
                                                                    values after any reset, and ``pix_tready`` waits for them.
 == ====================================================== ======== ============================================================ ==========================================
+
+Model runs
+==========
+
+Runs of the reference model on a dim spot over a bright background gave one
+further finding.
+
+== ====================================================== ======== ============================================================ ==========================================
+#  failing case                                           severity fix                                                          covered by
+== ====================================================== ======== ============================================================ ==========================================
+17 A sigma-2 spot of 1000 counts on a 1000-count          high     The rounded tile mean is subtracted from every pixel before  ``test_spot_on_background``,
+   background reads 0 for moves of 0.25, 0.5 and 1 pixel           the forward FFT, so the surface and the lane peak measure    ``test_zero_and_flat_tiles`` and
+   on either axis, and 2.70 for 2 pixels along x, because          contrast about the mean. Contrast alone gives peaks about    ``test_lane_peak_scale``; the ``corners``,
+   the DC term sets the block exponents and the rounding           100 times lower (the spot's lane peak fell from 258 to 2),   ``blend`` and ``exponents`` cases, once
+   removes the spot. On a 200-count background a                   so the lane peak's scale moves from E - 18 to E - 12.        regenerated from the model
+   quarter-pixel move reads 55/256 pixel along x and
+   32/256 along y.
+== ====================================================== ======== ============================================================ ==========================================

@@ -106,7 +106,23 @@ imaginary sums, before any rounding. The conjugate entry negates ``Wi``.
 Input
 -----
 
-Pixel ``p`` (12 bits, unsigned) enters as the complex point ``(8 * p, 0)``.
+The lane removes the mean of its tile before the forward transform. With
+``sum`` the sum of the 1024 pixels of the tile as written to the tile buffer,
+the mean is rounded to the nearest integer, a half rounding up::
+
+    m = (sum + 512) >> 10                                   (0 to 4095)
+
+Pixel ``p`` (12 bits, unsigned) then enters the first forward pass as the
+complex point ``(8 * (p - m), 0)``. The real part is a signed 16-bit value
+from -32,760 to 32,760, and the imaginary part is 0.
+
+Without this step a bright background sets the block exponents through its DC
+term, and the product's rounding removes the detail of the scene. A sigma-2
+spot of 1000 counts on a 1000-count background then reads an offset of 0 for
+moves of up to 1 pixel. With the mean removed, F keeps a DC term of a few LSB
+from the rounding of ``m``, so the surface and the lane peak (and with them
+the confidence) measure the contrast of the tile about its mean, not its
+brightness.
 
 Forward transform
 -----------------
@@ -206,8 +222,20 @@ Lane peak
 
 The lane reports a 24-bit peak at a scale common to all lanes and frames::
 
-    peak = min(2**24 - 1, max(p, 0) * 2**(E - 18))     for E >= 18
-    peak = max(p, 0) >> (18 - E)                         for E < 18
+    peak = min(2**24 - 1, max(p, 0) * 2**(E - 12))     for E >= 12
+    peak = max(p, 0) >> (12 - E)                         for E < 12
+
+The scale suits tiles without their mean. A sigma-2 spot of 1000 counts gets a
+lane peak of about 180 and the workload's scene one of about 1,500, so a
+low-contrast tile keeps its weight in the centroid.
+
+E lies between -14 and 16. A flat tile has F = 0 and gives -14. Because the
+tiles enter without their mean, neither F nor T holds more energy than a tile
+of 0 and 4095 in equal parts, so no correlation value exceeds about 2**28
+before scaling. Once an inverse pass shifts, the surface keeps a point of
+magnitude 4096 or more, which limits E to 28 - 12 = 16. Two frames of a tile
+split into 16x16 squares of 0 and 4095 reach it. The clamp therefore never
+acts.
 
 A lane whose template was not valid at the start of the frame reports
 ``dx = dy = 0`` and ``peak = 0``.
@@ -274,8 +302,11 @@ Errors and special cases
   starts no new frame before then. The centroid holds its output until
   ``trk_ready``. Back-pressure on ``trk_ready`` therefore reaches the lanes,
   the tile buffers and ``pix_tready``, and no result is lost or repeated.
-- A flat or all-zero tile gives a flat surface. The peak is then the lowest
-  index among the equal maxima, ``den`` is 0 and the sub-pixel terms are 0.
+- A flat tile, all-zero or not, has a mean equal to its pixels and enters as
+  all-zero points. Its surface is zero everywhere, so the peak is at index 0
+  (the lowest of the equal maxima), ``den`` is 0, and dx, dy and the lane peak
+  are 0. The tile has no contrast and takes no weight in the centroid, and a
+  frame of flat tiles gives ``dx = dy = confidence = 0``.
 
 Clocks and resets
 =================

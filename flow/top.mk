@@ -151,12 +151,14 @@ ci-early-top: $(TOP_DIR)/place.odb
 ci-floorplan-lane: check-floorplan-lane
 ci-floorplan-top: check-floorplan-top
 
-# The model's own tests, with its two planted faults, and the chain check on
+# The model's own tests, with its three planted faults, and the chain check on
 # its bad netlists.
 ci-model:
+	@mkdir -p $(CI_DIR)
 	python3 model/test_model.py
 	! python3 model/test_model.py --fault ramp-sign > $(CI_DIR)/model_fault_ramp.log 2>&1
 	! python3 model/test_model.py --fault tie-last > $(CI_DIR)/model_fault_tie.log 2>&1
+	! python3 model/test_model.py --fault no-mean > $(CI_DIR)/model_fault_mean.log 2>&1
 
 ci-scan-bad:
 	python3 tests/cases/scan_bad_cases.py

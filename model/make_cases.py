@@ -71,6 +71,32 @@ def quadrant(image, lane, change):
     return result
 
 
+def place(image, lane, tile):
+    """Replace the tile that lane takes."""
+    top, left = 32 * (lane // 2), 32 * (lane % 2)
+    result = [list(row) for row in image]
+    for r in range(32):
+        result[top + r][left:left + 32] = tile[r]
+    return result
+
+
+def flat_tile(value):
+    return [[value] * 32 for _ in range(32)]
+
+
+def faint_pair(offset):
+    """Two pixels one count above a 100-count tile, moved by offset columns."""
+    tile = flat_tile(100)
+    for column in (6, 20):
+        tile[21][(column + offset) % 32] += 1
+    return tile
+
+
+def squares():
+    """16x16 squares of 0 and 4095, the largest energy a tile can hold."""
+    return [[4095 * ((x // 16 + y // 16) % 2) for x in range(32)] for y in range(32)]
+
+
 def waves(offset_x, offset_y):
     """Cosines of period 4 along both axes, moved by (offset_x, offset_y) pixels."""
     image = []
@@ -163,22 +189,21 @@ def gain():
     return case
 
 
-# Lane 3's tile is lifted, so its template is bright enough that a nearly
-# dark tile still gives that lane a peak of 1.
+# In result 4 lane 3 sees the scene divided by 32, a nearly dark tile whose
+# texture still gives mF of five bits. A flat tile would enter as zeros.
 SOUTH_EAST = 3
-SOUTH_EAST_LIFT = 1600
-DARK_PIXEL = 2
+FAINT_SHIFT = 5
 
 
 def blend():
     case = Case("blend", 4, False)
     track = [(0.0, 0.0), (0.7, -0.4), (1.5, -0.9), (2.2, -0.3), (2.8, 0.5), (3.1, 1.2)]
     for n, (x, y) in enumerate(track):
-        image = quadrant(scene(x, y, n), SOUTH_EAST, lambda p: p + SOUTH_EAST_LIFT)
+        image = scene(x, y, n)
         label = "loads the templates" if n == 0 else "tracks"
         if n == 4:
-            image = quadrant(image, SOUTH_EAST, lambda p: DARK_PIXEL)
-            label = f"lane 3's tile dark (every pixel {DARK_PIXEL})"
+            image = quadrant(image, SOUTH_EAST, lambda p: p >> FAINT_SHIFT)
+            label = f"lane 3's tile faint (every pixel divided by {1 << FAINT_SHIFT})"
         case.frame(image, f"{label}, source at ({x:+.1f}, {y:+.1f})")
     return case
 
@@ -191,6 +216,17 @@ def halfpixel():
     return case
 
 
+def exponents():
+    case = Case("exponents", 3, False)
+    for n, (x, y, shift) in enumerate([(0.0, 0.0, 0), (0.7, -0.4, 3)]):
+        image = place(scene(x, y, n), 0, flat_tile(100))
+        image = place(image, 1, faint_pair(shift))
+        image = place(image, 2, squares())
+        label = "loads the templates" if n == 0 else f"lane 1's pixels moved by {shift} columns"
+        case.frame(image, f"{label}, source at ({x:+.1f}, {y:+.1f})")
+    return case
+
+
 def mbist():
     pre = Case("mbist_pre", 3, False)
     pre.frame(scene(0.0, 0.0, 0), "loads the templates")
@@ -198,14 +234,14 @@ def mbist():
     post = Case("mbist_post", 3, False)
     post.frame(scene(2.1, -0.8, 2), "after memory BIST, loads the templates again")
     post.frame(scene(0.4, -1.9, 3), "normal")
-    post.frame(scene(-0.7, -1.2, 4), "normal, the template holds a dithered update")
+    post.frame(scene(-0.7, -1.1, 4), "normal, the template holds a dithered update")
     return pre, post
 
 
 def build_cases():
     tracker = model.Tracker()
     cases = []
-    for make in (workload, corners, framing, gain, blend, halfpixel):
+    for make in (workload, corners, framing, gain, blend, halfpixel, exponents):
         case = make()
         tracker.reset()
         case.run(tracker)
@@ -305,12 +341,11 @@ def check_corners(case):
     notes[5].append("every surface is zero, every lane peak is 0, the peak sum is 0")
 
     for lane in results[6].lanes:
-        flat = [v for row in values_of(lane) for v in row]
-        require(len(set(flat)) == 1, "corners: flat frame gives an uneven surface")
-        require(lane.peak_index == 0 and lane.fit.frac_x == 0 and lane.fit.frac_y == 0, "corners: flat lane fit")
-    require(results[6].dx == 0 and results[6].dy == 0 and results[6].confidence > 0, "corners: flat frame result")
-    notes[6].append(f"every surface is flat ({', '.join(str(lane.peak_value) for lane in results[6].lanes)}), "
-                    "peak index 0, den 0")
+        require(lane.mean == 1500 and lane.mF == 0, "corners: flat tile keeps a spectrum")
+        require(all(v == 0 for row in values_of(lane) for v in row), "corners: flat frame gives a surface other than zero")
+        require(lane.peak_index == 0 and lane.dx == 0 and lane.dy == 0 and lane.peak == 0, "corners: flat lane result")
+    require(results[6].dx == 0 and results[6].dy == 0 and results[6].confidence == 0, "corners: flat frame result")
+    notes[6].append("every tile mean is 1500, every surface is zero, peak index 0, den 0, every lane peak is 0")
 
     require(results[7].confidence > 0, "corners: last frame has no confidence")
     return notes
@@ -330,8 +365,8 @@ def check_gain(case):
 def check_blend(case):
     require(case.results[0].trk_data == 0, "blend: frame 0 gives a result")
     require(all(r.confidence > 0 for r in case.results[1:]), "blend: zero confidence")
-    dark = case.results[4].lanes[SOUTH_EAST]
-    require(dark.mF.bit_length() == 5 and dark.peak > 0, f"blend: dark lane has mF {dark.mF} and peak {dark.peak}")
+    faint = case.results[4].lanes[SOUTH_EAST]
+    require(faint.mF.bit_length() == 5 and faint.peak > 0, f"blend: faint lane has mF {faint.mF} and peak {faint.peak}")
 
     # the same frames with the workload's gain
     other = Case("blend", 3, False)
@@ -341,7 +376,8 @@ def check_blend(case):
     require(any(a.trk_data != b.trk_data for a, b in zip(case.results, other.results)),
             "blend: no result depends on GAIN_K")
     notes = [[] for _ in case.results]
-    notes[4].append(f"lane 3: mF {dark.mF}, S {dark.S}, E {dark.E}, peak {dark.peak}")
+    notes[4].append(f"lane 3: m {faint.mean}, mF {faint.mF}, mT {case.results[3].lanes[SOUTH_EAST].state.template_max}, "
+                    f"S {faint.S}, E {faint.E}, peak {faint.peak}")
     return notes
 
 
@@ -359,6 +395,21 @@ def check_halfpixel(case):
         first = case.results[number].lanes[0]
         notes[number].append(f"every lane: maximum {first.fit.p} at index {first.peak_index}, "
                              f"frac_x {first.fit.frac_x}, frac_y {first.fit.frac_y}")
+    return notes
+
+
+def check_exponents(case):
+    first, second = case.results
+    require(first.trk_data == 0, "exponents: frame 0 gives a result")
+    flat, faint, squared, normal = second.lanes
+    require(first.lanes[0].E == -14 and flat.E == -14 and flat.peak == 0, "exponents: flat lane")
+    require(faint.E <= -11 and faint.fit.p > 0 and faint.peak == 0,
+            f"exponents: faint lane has E {faint.E}, p {faint.fit.p}, peak {faint.peak}")
+    require(squared.E == 16 and squared.peak > 0, f"exponents: lane of squares has E {squared.E}")
+    require(normal.peak > 0, "exponents: scene lane peak 0")
+    notes = [[] for _ in case.results]
+    for index, lane in enumerate(second.lanes):
+        notes[1].append(f"lane {index}: mF {lane.mF}, S {lane.S}, E {lane.E}, p {lane.fit.p}, peak {lane.peak}")
     return notes
 
 
@@ -390,6 +441,7 @@ def check(cases):
     check_gain(named["gain"])
     notes["blend"] = check_blend(named["blend"])
     notes["halfpixel"] = check_halfpixel(named["halfpixel"])
+    notes["exponents"] = check_exponents(named["exponents"])
     check_mbist(named["mbist_pre"], named["mbist_post"])
     return notes
 
@@ -451,6 +503,7 @@ def write_lane_dump(directory, lane):
         f"gain {lane.gain}",
         f"freeze {int(lane.freeze)}",
         f"template_valid {int(lane.template_valid)}",
+        f"m {lane.mean}",
         f"mF {lane.mF}",
         f"S {lane.S}",
         f"e {' '.join(str(e) for e in lane.exponents)}",

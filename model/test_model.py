@@ -76,9 +76,10 @@ def test_forward_exponential():
 
 
 def test_forward_pixels():
-    tile = texture(1)
-    F, _ = model.forward_2d(model.tile_points(tile.tolist()))
-    error = np.abs(to_complex(F) - numpy_spectrum(model.tile_points(tile.tolist()))).max()
+    tile = texture(1).tolist()
+    points = model.tile_points(tile, model.tile_mean(tile))
+    F, _ = model.forward_2d(points)
+    error = np.abs(to_complex(F) - numpy_spectrum(points)).max()
     check(error <= 4, f"pixel tile error {error:.2f}")
 
 
@@ -166,15 +167,11 @@ def test_sub_pixel_steps():
     check(32 <= offsets[1] <= 96 and 96 <= offsets[2] <= 160, f"offsets {offsets} not near 64 and 128")
 
 
-# KNOWN MISSES
-# These fail on the current arithmetic and run only with --known-misses.
-
-def known_miss_spot_on_background():
+def test_spot_on_background():
     # A sigma-2 spot over a 1000-count background, drawn at each position, so the
     # background enters at the edges. The parabola through the sampled Gaussian
-    # correlation is off by at most 1.5/256 pixel and the rounding adds about
-    # 2/256, so 8/256 is the limit. The pedestal sets the block exponents and
-    # rounds the spot away, so shifts up to 1 pixel read 0.
+    # correlation (sigma 2.8 pixels) is off by at most 1.5/256 pixel and the
+    # model's rounding adds about 2/256, so 8/256 (0.03 pixel) is the limit.
     state = loaded_state(gaussian_spot(16.0, 16.0, 2.0, 1000, 1000))
     readings = []
     for step in (0.25, 0.5, 1.0, 2.0, 3.0):
@@ -284,20 +281,21 @@ def test_fraction():
 
 def test_zero_and_flat_tiles():
     state = loaded_state(texture(7))
-    zero = model.run_lane([[0] * POINTS for _ in range(POINTS)], state, 3, False)
-    check(zero.mF == 0 and (zero.dx, zero.dy, zero.peak) == (0, 0, 0), "all-zero tile result")
-    flat = model.run_lane([[2000] * POINTS for _ in range(POINTS)], state, 3, False)
-    values = {v for row in model.correlation_values(flat.surface) for v in row}
-    check(len(values) == 1, "flat tile gives an uneven surface")
-    check((flat.peak_index, flat.dx, flat.dy) == (0, 0, 0) and flat.peak > 0, "flat tile result")
+    for level in (0, 2000, 4095):
+        frame = model.run_lane([[level] * POINTS for _ in range(POINTS)], state, 3, False)
+        values = {v for row in model.correlation_values(frame.surface) for v in row}
+        check(frame.mF == 0 and values == {0}, f"tile of {level} gives a surface other than zero")
+        check((frame.peak_index, frame.dx, frame.dy, frame.peak) == (0, 0, 0, 0),
+              f"tile of {level} gives index {frame.peak_index}, dx {frame.dx}, dy {frame.dy}, peak {frame.peak}")
 
 
 def test_lane_peak_scale():
-    check(model.lane_peak(1000, 18) == 1000, "E 18")
-    check(model.lane_peak(1000, 21) == 8000, "E 21")
-    check(model.lane_peak(1000, 15) == 125, "E 15")
-    check(model.lane_peak(-40, 20) == 0, "negative peak")
-    check(model.lane_peak(30000, 40) == (1 << 24) - 1, "clamp")
+    check(model.lane_peak(1000, 12) == 1000, "E 12")
+    check(model.lane_peak(1000, 15) == 8000, "E 15")
+    check(model.lane_peak(1000, 9) == 125, "E 9")
+    check(model.lane_peak(32767, -10) == 0, "E -10")
+    check(model.lane_peak(-40, 14) == 0, "negative peak")
+    check(model.lane_peak(30000, 22) == (1 << 24) - 1, "clamp")
 
 
 # CENTROID AND PORT
@@ -387,6 +385,10 @@ def wrong_ramp_index(u, v, sx, sy):
     return (u * sx + v * sy) % POINTS
 
 
+def no_mean(tile):
+    return 0
+
+
 def last_of_ties(values):
     best_index, best_value = 0, values[0][0]
     for index in range(POINTS * POINTS):
@@ -399,6 +401,7 @@ def last_of_ties(values):
 FAULTS = {
     "ramp-sign": ("ramp_index", wrong_ramp_index),
     "tie-last": ("find_peak", last_of_ties),
+    "no-mean": ("tile_mean", no_mean),
 }
 
 
@@ -407,16 +410,14 @@ def main():
     parser.add_argument("--fault", choices=sorted(FAULTS),
                         help="run against a model with this error, which must fail")
     parser.add_argument("-k", metavar="TEXT", default="", help="run only tests whose name contains TEXT")
-    parser.add_argument("--known-misses", action="store_true", help="run the listed misses instead")
     args = parser.parse_args()
 
     if args.fault:
         name, replacement = FAULTS[args.fault]
         setattr(model, name, replacement)
 
-    prefix = "known_miss_" if args.known_misses else "test_"
     tests = [(name, item) for name, item in globals().items()
-             if name.startswith(prefix) and callable(item) and args.k in name]
+             if name.startswith("test_") and callable(item) and args.k in name]
     passed = failed = 0
     for name, test in tests:
         try:

@@ -6,6 +6,7 @@ FRAME_BEATS = 1024
 PIXEL_MASK = 0xFFF
 LFSR_SEED = 0xACE1
 CORR_MAX = (1 << 24) - 1
+PEAK_SCALE = 12                          # lane peak is p * 2**(E - PEAK_SCALE)
 ERRORS_MAX = 0xFFFF
 LANES = 4
 
@@ -84,8 +85,12 @@ def forward_2d(points):
     return grid, passes
 
 
-def tile_points(tile):
-    return [[(8 * p, 0) for p in row] for row in tile]
+def tile_mean(tile):
+    return (sum(sum(row) for row in tile) + 512) >> 10
+
+
+def tile_points(tile, mean):
+    return [[(8 * (p - mean), 0) for p in row] for row in tile]
 
 
 # PRODUCT
@@ -224,9 +229,9 @@ def parabolic_fit(values, index):
 
 def lane_peak(p, E):
     p = max(p, 0)
-    if E >= 18:
-        return min(CORR_MAX, p << (E - 18))
-    return p >> (18 - E)
+    if E >= PEAK_SCALE:
+        return min(CORR_MAX, p << (E - PEAK_SCALE))
+    return p >> (PEAK_SCALE - E)
 
 
 # TEMPLATE UPDATE
@@ -295,6 +300,7 @@ class LaneState:
 @dataclass
 class LaneFrame:
     tile: list
+    mean: int
     gain: int
     freeze: bool
     template_valid: bool                 # at the start of the frame
@@ -321,7 +327,8 @@ class LaneFrame:
 
 def run_lane(tile, state, gain, freeze):
     """One frame of one lane. tile is 32 rows of 32 pixels; state is not changed."""
-    F, forward_passes = forward_2d(tile_points(tile))
+    mean = tile_mean(tile)
+    F, forward_passes = forward_2d(tile_points(tile, mean))
     mF = largest_component(F)
 
     valid = state.template_valid
@@ -353,7 +360,7 @@ def run_lane(tile, state, gain, freeze):
     # loads the template or leaves a frozen one alone.
     new_state = LaneState(template, True, template_max, lfsr_step(state.lfsr))
 
-    return LaneFrame(tile, gain, freeze, valid, forward_passes, F, mF, template_in, S, prod,
+    return LaneFrame(tile, mean, gain, freeze, valid, forward_passes, F, mF, template_in, S, prod,
                      exponents, E, inverse_passes, surface, peak_index, peak_value,
                      fit, dx, dy, peak, aligned, state.lfsr, new_state)
 
