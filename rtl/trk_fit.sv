@@ -125,7 +125,7 @@ module trk_fit (
   end
 
   // PEAK SCALE
-  // scale is E - 18. A left shift saturates at 2**24 - 1, and a right shift of 23 or
+  // scale is E - 12. A left shift saturates at 2**24 - 1, and a right shift of 23 or
   // more leaves nothing of a 23-bit positive peak.
   logic [22:0]       positive;
   logic signed [7:0] scale;
@@ -133,7 +133,7 @@ module trk_fit (
   logic [23:0]       scaled;
 
   assign positive = peak[23] ? 23'd0 : peak[22:0];
-  assign scale = 8'(exponent) - 8'sd18;
+  assign scale = 8'(exponent) - 8'sd12;
   assign widened = {24'd0, positive} << scale[4:0];
 
   always_comb begin

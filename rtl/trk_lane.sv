@@ -254,6 +254,7 @@ module trk_lane
   );
 
   // READ DATA
+  logic [PIXEL_BITS-1:0] tile_mean;          // latched at the commit
   logic [BANK_BITS-1:0] pixel_word;
   logic [BANK_BITS-1:0] bank_word;
   logic [BANK_BITS-1:0] read_word;
@@ -264,6 +265,7 @@ module trk_lane
     .load      (load_tile),
     .slot      (tile_slot),
     .tile_word (dout_p),
+    .mean      (tile_mean),
     .pair      (pixel_pair),
     .index     (pixel_index),
     .word      (pixel_word)
@@ -540,6 +542,38 @@ module trk_lane
   logic                      tile_write;
 
   assign tile_write = pix_valid_q && !tile_read;
+
+  // TILE MEAN
+  // The sum runs over the words as they are written, and a write to address 0
+  // starts it again, so the pixels of a discarded partial frame drop out. The
+  // last word may arrive with the commit.
+  logic [PIXEL_BITS+1:0]  word_sum;
+  logic [PIXEL_BITS+9:0]  tile_sum;
+  logic [PIXEL_BITS+9:0]  tile_sum_next;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [PIXEL_BITS+10:0] tile_sum_rounded;  // bits 21:10 give the mean
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign word_sum = (PIXEL_BITS+2)'(pix_data_q[0 +: PIXEL_BITS])
+                  + (PIXEL_BITS+2)'(pix_data_q[PIXEL_BITS +: PIXEL_BITS])
+                  + (PIXEL_BITS+2)'(pix_data_q[2 * PIXEL_BITS +: PIXEL_BITS])
+                  + (PIXEL_BITS+2)'(pix_data_q[3 * PIXEL_BITS +: PIXEL_BITS]);
+
+  always_comb begin
+    tile_sum_next = tile_sum;
+    if (tile_write) begin
+      tile_sum_next = (pix_addr_q == '0 ? '0 : tile_sum) + (PIXEL_BITS+10)'(word_sum);
+    end
+  end
+
+  assign tile_sum_rounded = (PIXEL_BITS+11)'(tile_sum_next) + (PIXEL_BITS+11)'(512);
+
+  always_ff @(posedge clk) begin
+    tile_sum <= tile_sum_next;
+    if (pix_commit_q) begin
+      tile_mean <= tile_sum_rounded[10 +: PIXEL_BITS];
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -4,6 +4,7 @@ module trk_lane_pixels (
   input  logic        load,
   input  logic [1:0]  slot,
   input  logic [47:0] tile_word,
+  input  logic [11:0] mean,
   input  logic        pair,
   input  logic [1:0]  index,
   output logic [63:0] word
@@ -35,16 +36,20 @@ module trk_lane_pixels (
     end
   end
 
-  // A pixel p enters as the point (8 p, 0).
+  // A pixel p enters as the point (8 (p - m), 0), m being the tile mean.
   logic [47:0] low_word;
   logic [47:0] high_word;
   logic [11:0] low_pixel;
   logic [11:0] high_pixel;
+  logic [12:0] low_point;
+  logic [12:0] high_point;
 
   assign low_word = pair ? word_c : word_a;
   assign high_word = pair ? word_d : word_b;
   assign low_pixel = low_word[12 * index +: 12];
   assign high_pixel = high_word[12 * index +: 12];
-  assign word = {16'd0, 1'b0, high_pixel, 3'd0, 16'd0, 1'b0, low_pixel, 3'd0};
+  assign low_point = {1'b0, low_pixel} - {1'b0, mean};
+  assign high_point = {1'b0, high_pixel} - {1'b0, mean};
+  assign word = {16'd0, high_point, 3'd0, 16'd0, low_point, 3'd0};
 
 endmodule

@@ -114,7 +114,7 @@ reason = "with three multipliers a product issues in every ISSUE cycle, so step 
 [[coverage.exclude]]
 module = "trk_fit"
 text = ["if (scale >= 8'sd24) begin", "scaled = positive != 23'd0 ? 24'hFFFFFF : 24'd0;"]
-reason = "scale is E - 18. E is at most 38, since mF and mT have at most 16 bits and each of the ten inverse passes adds at most 2, so scale never reaches 24"
+reason = "scale is E - 12. With the tile mean removed no component of F or T exceeds 16,400, so the product exponent is at most 16; the product stays below 2**15 in magnitude, each inverse pass at most doubles it and shifts only from 8192 up, so the ten passes add at most 12. E is at most 28 and scale never reaches 24"
 
 # DECKS
 # The extra rules run on one core and took over an hour on the lane alone. A
