@@ -185,6 +185,36 @@ simulation passes (19 passed, 0 failed): every chain returns its pattern after
 exactly its length, no reset net is asserted, ``test_mode`` stays high and
 ``tdo_en`` stays low.
 
+RTL bench
+---------
+
+The RTL has no scan flip-flops, which come in at layout. Each chain is only its lockup latches, which
+are transparent while ``clk`` is low (one in the lane for ports 0 to 11, the
+lane's and the spine's ``u_scan_lockup<i>`` for port 12 + i). Two runs of
+``tb/trk_tb.sv`` cover the test ports there.
+
+- ``+test=tap`` ends with the scan path check. For 48 cycles a random word goes
+  to ``scan_in`` just after each rising edge of ``clk``, with ``scan_en`` and
+  ``test_mode`` low. Every ``scan_out`` bit must still show the previous word
+  then (the latch holds while ``clk`` is high) and the new word 1 ns before the
+  next rising edge. A stitched netlist shows scan flip-flops on ``scan_out``
+  instead, so the check judges a lane as a whole: its three chains all follow
+  ``scan_in`` or none does, and ports 12 + i of the lanes that follow must again
+  all follow or none (the spine part is stitched with the spine). The run prints
+  which chains followed. The kit's Verilog model of ``sg13g2_dllrq_1`` reads
+  ``$setuphold`` delayed nets that Verilator leaves undriven, so in the
+  Verilator build of the bench no chain follows and the check finds nothing to
+  judge there. The four-state simulator and the sign-off bench, whose cell
+  models are its own, see all 16 chains follow.
+- ``+test=reset_core`` ends with a core reset in test mode. SCAN_MODE is
+  loaded, three workload frames start, and in the second frame's beats (the
+  lanes in the passes of the first) ``clk`` stops low, ``rst_n`` is held low for
+  200 ns with no ``clk`` edge, and ``clk`` runs again, as a tester moves the
+  resets in test mode. The first three workload results must then follow, and
+  FRAME_COUNT read 3. It catches a lane register whose reset the gated
+  datapath clock would otherwise cover in functional mode, where the core
+  synchronizer always gives the reset two ``clk`` edges.
+
 Memory BIST
 ===========
 
@@ -316,6 +346,52 @@ among them, on the lane's synthesized and final netlists (in place of
 ``u_lane0`` in the RTL top) from three random starts and from all ones, and all
 passed. A gate-level run of the whole top's final netlist has not been made.
 
+
+Mutants no port can see
+=======================
+
+The sign-off mutation check leaves these survivors (numbers as drawn from the
+present RTL). None changes an output of the block or of the lane under any
+input, for the reasons below, so no bench check can catch them.
+
+===========  ===================================  ==========================================================
+level, no.   mutant                               why no port sees it
+===========  ===================================  ==========================================================
+lane 11      ``u_peak.peak_value`` not reset      ``peak_value`` is read only by the running maximum while
+                                                  ``pass`` is 20, and ``pass`` becomes 20 only together with
+                                                  ``pass_start``, whose clear loads it first
+lane 22      ``p_addr[4]`` inverted               every functional access of ``P`` (writes and reads) uses
+                                                  ``p_addr``, so the words are only permuted; each committed
+                                                  frame writes all 256 words before any read, and BIST uses
+                                                  its own address pins
+lane 25      ``datapath_busy`` without butterfly  with three multipliers a pass issues in every cycle, so
+             and writer busy                      the exponent's ``cycle_valid`` stays high from before the
+                                                  tags drain to the cycle after the last result, which
+                                                  covers the butterfly and the writer's pending word
+lane 98      ``product_shift`` loaded at every    it is read only in the product pass, which always comes
+             pass end                             straight after pass 9, whose end loads the right value
+lane 115     fetch ``busy`` only ``fit_start``    the fetch starts with the update pass and ends within
+                                                  about ten of its 1024 cycles, so ``running`` covers it
+top 2        ``u_mbist.element`` cleared in       outside MARCH ``element`` reaches only
+             every state but MARCH                ``bist_wdata``/``bist_expect``, which are then
+                                                  ``second_operation``, 0 there; ENABLE_LOW clears it
+                                                  before each MARCH anyway
+top 16       lane 3 fit divider ``done`` high     the fit reads ``done`` only to load
+             while busy                           ``fraction_magnitude``; the last load, in the same cycle
+                                                  as before, has the final quotient, and OFFSET reads it
+                                                  after that
+top 27       centroid clock gate ``SCE`` stuck 0  every centroid datapath register is loaded only under a
+                                                  condition that its gate enable already contains, so extra
+                                                  clock edges in shift change nothing
+top 92       ``frame_number[7]`` inverted         frame numbers leave the block nowhere; all four lanes get
+                                                  the same number, so the centroid's agreement and order
+                                                  checks see no difference
+===========  ===================================  ==========================================================
+
+The lane's survivors 17 (D of chain 0's lockup latch stuck at 0) and 109
+(``rounded_valid`` not reset) and the top's 21 (lane 0's fourth lockup latch
+never open) are caught by the scan path check of ``+test=tap`` and the
+test-mode core reset of ``+test=reset_core`` (RTL bench, above).
 
 Not yet done
 ============

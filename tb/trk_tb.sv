@@ -18,11 +18,13 @@ module trk_tb;
   localparam logic [15:0] STATUS_DEFINED = 16'h07FF;
 
   // CLOCKS
-  // Odd start offsets keep the three clocks from sharing edges.
+  // Odd start offsets keep the three clocks from sharing edges. clk_stop holds
+  // clk low from its next falling edge, as a tester stops it in test mode.
   real clk_period = 8.5;
   logic clk = 1'b0;
   logic ring_clk = 1'b0;
   logic tck = 1'b0;
+  bit clk_stop = 1'b0;
 
   initial begin
     string text;
@@ -30,7 +32,12 @@ module trk_tb;
       clk_period = text.atoreal();
     end
     #1.3;
-    forever #(clk_period / 2.0) clk = ~clk;
+    forever begin
+      #(clk_period / 2.0);
+      if (clk || !clk_stop) begin
+        clk = ~clk;
+      end
+    end
   end
 
   initial begin
@@ -438,6 +445,74 @@ module trk_tb;
     end
   endtask
 
+  // SCAN PATH
+  // Before stitching, a chain is only its lockup latches, each transparent while
+  // clk is low: chain c of lane i (c = 0 to 2, port 3i + c) has the lane's latch,
+  // and port 12 + i has lane i's fourth latch and the spine's u_scan_lockup<i>.
+  // So scan_out follows scan_in while clk is low and, while clk is high, holds
+  // the value it had at the rising edge. A random word goes in every cycle just
+  // after the rising edge; scan_out must still show the word before it, and show
+  // the new word 1 ns before the next rising edge. scan_en and test_mode stay low.
+  //
+  // A netlist with stitched chains puts scan flip-flops in front of the latches,
+  // so its scan_out shows them and not scan_in. A lane is therefore judged as a
+  // whole: its three chains all follow (unstitched) or none does (stitched). Port
+  // 12 + i counts only for an unstitched lane i, and those ports, whose spine part
+  // is stitched with the spine, must also all follow or none.
+  task automatic check_scan_path();
+    localparam int SCAN_CYCLES = 48;
+    logic [15:0] previous;
+    logic [15:0] word;
+    logic [15:0] follows = '1;
+    logic [3:0]  unstitched = '0;
+    logic [3:0]  segments = '0;
+    int          count;
+
+    @(posedge clk);
+    #(clk_period / 4.0);
+    previous = 16'($urandom);
+    scan_in = previous;
+    for (int i = 0; i < SCAN_CYCLES; i++) begin
+      @(posedge clk);
+      #(clk_period / 4.0);
+      word = 16'($urandom);
+      scan_in = word;
+      #(clk_period / 16.0);
+      for (int chain = 0; chain < 16; chain++) begin
+        if (scan_out[chain] !== previous[chain]) begin
+          follows[chain] = 1'b0;
+        end
+      end
+      @(negedge clk);
+      #(clk_period / 2.0 - 1.0);
+      for (int chain = 0; chain < 16; chain++) begin
+        if (scan_out[chain] !== word[chain]) begin
+          follows[chain] = 1'b0;
+        end
+      end
+      previous = word;
+    end
+    @(posedge clk);
+    #(clk_period / 4.0);
+    scan_in = '0;
+
+    for (int lane = 0; lane < 4; lane++) begin
+      count = int'(follows[3 * lane]) + int'(follows[3 * lane + 1]) + int'(follows[3 * lane + 2]);
+      if (count == 3) begin
+        unstitched[lane] = 1'b1;
+        segments[lane] = follows[12 + lane];
+      end else if (count != 0) begin
+        fail($sformatf("scan path: of lane %0d's chains %0d to %0d only %b follow scan_in through their latches",
+                       lane, 3 * lane, 3 * lane + 2, follows[3 * lane +: 3]));
+      end
+    end
+    if (unstitched != 4'd0 && segments != 4'd0 && segments != unstitched) begin
+      fail($sformatf("scan path: of ports 12 to 15 (lanes %b unstitched) only %b follow scan_in", unstitched,
+                     segments));
+    end
+    $display("scan path: chains %b follow scan_in through their latches, lanes %b unstitched", follows, unstitched);
+  endtask
+
   // RESETS
   task automatic release_all();
     rst_n = 1'b1;
@@ -678,6 +753,9 @@ module trk_tb;
       fail("bsr_extest high after EXTEST");
     end
     read_idcode("after EXTEST");
+
+    // The lockup latches from scan_in to scan_out
+    check_scan_path();
   endtask
 
   // REGISTER RING
@@ -828,6 +906,7 @@ module trk_tb;
     logic [48:0] part[$];
     logic [63:0] expected[$];
     realtime     reset_time;
+    int          started;
 
     load_case("workload", workload_beats, workload_results);
     load_case("gain", gain_beats, gain_results);
@@ -916,6 +995,39 @@ module trk_tb;
     wait_idle("gain after core reset");
     u_ring.expect_read(REG_CONTROL, 16'h0063, 16'hFFFF);
     u_ring.expect_read(REG_STATUS, 16'h04FF, STATUS_DEFINED);
+
+    // In test mode the core reset comes straight from the pin, and the tester
+    // moves it only while the clocks stand still. clk stops in the middle of the
+    // lanes' passes, the reset is held for its 200 ns with no clk edge at all, and
+    // clk runs again. The workload then runs from its start.
+    u_ring.write(REG_CONTROL, CONTROL_RESET);
+    u_ring.idle(SETTINGS_RING_CYCLES);
+    u_tap.load(IR_SCAN_MODE);
+    u_result.disarm();
+    frames_of(workload_beats, 0, 3, part);
+    started = u_pixel.frames;
+    u_pixel.send(part);
+    wait_source(started + 2, 300, 3 * FRAME_TIMEOUT, "second frame in test mode");
+    if (u_result.received != 0) begin
+      abandon("a result left before the test-mode core reset");
+    end
+    clk_quarter();
+    clk_stop = 1'b1;
+    @(negedge clk);
+    #(clk_period);
+    rst_n = 1'b0;
+    u_pixel.flush();
+    #(RESET_NS);
+    rst_n = 1'b1;
+    #(clk_period);
+    clk_stop = 1'b0;
+    first_results(workload_results, 3, expected);
+    u_result.arm(expected);
+    u_pixel.send(part);
+    wait_results(FRAME_TIMEOUT * 4, "workload after a test-mode core reset");
+    u_tap.load(IR_BYPASS);
+    status_settle();
+    u_ring.expect_read(REG_FRAME_COUNT, 16'd3, 16'hFFFF);
   endtask
 
   // RING RESET
@@ -1338,11 +1450,12 @@ module trk_tb;
     wait_idle("halfpixel");
     u_ring.expect_read(REG_STATUS, 16'h04FF, STATUS_DEFINED);
     u_ring.expect_read(REG_FRAME_COUNT, 16'(results.size()), 16'hFFFF);
+    test_exponents();
   endtask
 
   // GAIN_K 4
-  // Random gaps and back-pressure, and a frame in which lane 3 sees an almost
-  // dark tile against a bright template.
+  // Random gaps and back-pressure, and a frame in which lane 3 sees a faint
+  // copy of the scene against a bright template.
   task automatic test_blend();
     logic [48:0] beats[$];
     logic [63:0] results[$];
@@ -1357,6 +1470,29 @@ module trk_tb;
     u_pixel.send(beats);
     wait_results(FRAME_TIMEOUT * (results.size() + 1), "blend");
     wait_idle("blend");
+    u_ring.expect_read(REG_STATUS, 16'h04FF, STATUS_DEFINED);
+    u_ring.expect_read(REG_FRAME_COUNT, 16'(results.size()), 16'hFFFF);
+    u_ring.expect_read(REG_FRAME_ERRORS, 16'h0000, 16'hFFFF);
+  endtask
+
+  // SURFACE EXPONENTS
+  // The case needs fresh templates, so it follows a core reset.
+  task automatic test_exponents();
+    logic [48:0] beats[$];
+    logic [63:0] results[$];
+
+    u_ring.write(REG_CONTROL, 16'h0031);
+    u_ring.expect_read(REG_CONTROL, 16'h0031, 16'hFFFF);
+    u_ring.idle(SETTINGS_RING_CYCLES);
+    clk_quarter();
+    rst_n = 1'b0;
+    #(RESET_NS);
+    rst_n = 1'b1;
+    load_case("exponents", beats, results);
+    u_result.arm(results);
+    u_pixel.send(beats);
+    wait_results(FRAME_TIMEOUT * (results.size() + 1), "exponents");
+    wait_idle("exponents");
     u_ring.expect_read(REG_STATUS, 16'h04FF, STATUS_DEFINED);
     u_ring.expect_read(REG_FRAME_COUNT, 16'(results.size()), 16'hFFFF);
     u_ring.expect_read(REG_FRAME_ERRORS, 16'h0000, 16'hFFFF);
