@@ -150,6 +150,71 @@ lappend global_summary \
     [format "repaired_setup_wns_ns %.3f" [worst_slack -max -corner slow]] \
     [format "repaired_hold_wns_fast_ns %.3f" [worst_slack -min -corner fast]]
 
+# SRAM CLOCK LEAD
+# Repair since the clock tree stage moves a chain's lead by up to 0.1 ns, half
+# the window. Each chain is sized again on the repaired global routes: all its
+# repeaters take one drive, the first few the next larger one, and the mix
+# that comes nearest to 0.6 ns at the slow corner is kept.
+set sram_lead_aim 0.6
+set chain_drives {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
+proc clock_arrival {pin corner} {
+    with_output_to_variable text { report_arrival -scene $corner -digits 6 $pin }
+    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        fail "clock: no rising clk arrival at $pin"
+    }
+    expr {($early + $late) / 2}
+}
+
+proc size_chain {name drives} {
+    set stage 0
+    foreach drive $drives {
+        set inst [$::block findInst sram_repeater_${name}_$stage]
+        if {[[$inst getMaster] getName] ne $drive} {
+            $inst setDoNotTouch 0
+            $inst swapMaster [[ord::get_db] findMaster $drive]
+            $inst setDoNotTouch 1
+        }
+        incr stage
+    }
+    expr {[mean_clock_arrival clk slow] - [clock_arrival $name.u_macro/A_CLK slow]}
+}
+
+# The mix of drives nearest to the aim, each trial timed on the wires as they are
+proc best_drives {name stages} {
+    set best {}
+    foreach drive [lrange $::chain_drives 0 end-1] larger [lrange $::chain_drives 1 end] {
+        for {set first 0} {$first <= $stages} {incr first} {
+            set drives [concat [lrepeat $first $larger] [lrepeat [expr {$stages - $first}] $drive]]
+            set lead [size_chain $name $drives]
+            if {![llength $best] || abs($lead - $::sram_lead_aim) < [lindex $best 0]} {
+                set best [list [expr {abs($lead - $::sram_lead_aim)}] $drives $lead]
+            }
+        }
+    }
+    lrange $best 1 2
+}
+
+proc chain_stages {name} {
+    set stages 0
+    while {[$::block findInst sram_repeater_${name}_$stages] ne "NULL"} {
+        incr stages
+    }
+    return $stages
+}
+
+set chain_names {u_w0 u_w1 u_w2 u_t u_p}
+global_route -start_incremental
+estimate_parasitics -global_routing
+foreach name $chain_names {
+    lassign [best_drives $name [chain_stages $name]] drives lead
+    size_chain $name $drives
+    puts [format "SRAM %-4s %s, lead %.3f ns on repaired global routes" $name $drives $lead]
+}
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+
 # ANTENNAS
 repair_antennas sg13g2_antennanp -ratio_margin 10
 if {[catch {check_placement -verbose} message]} {
@@ -160,6 +225,77 @@ if {[catch {check_placement -verbose} message]} {
 set_thread_count $::env(ROUTER_THREADS)
 detailed_route -output_drc $reports/route.drc.rpt -bottom_routing_layer Metal2 -top_routing_layer Metal5 -verbose 1
 set_thread_count $::env(THREADS)
+
+# SRAM CLOCK LEAD ON EXTRACTED WIRES
+# The routed chains came out up to 0.13 ns short of their lead on global
+# routes, which is more than half the window. Each chain is sized once more on
+# the extracted wires, with the corners' capacitance 12% up and down, hold is
+# repaired again on them, and the nets that the changes touch are routed again.
+proc extracted_leads {} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $::reports/route_leads.spef
+    set source [open $::reports/route_leads.spef]
+    set text [read $source]
+    close $source
+    foreach {corner scale} {slow 1.12 fast 0.88} {
+        set target [open $::reports/route_leads_$corner.spef w]
+        puts -nonewline $target [regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF"]
+        close $target
+        read_spef -corner $corner $::reports/route_leads_$corner.spef
+    }
+    set leads {}
+    foreach name $::chain_names {
+        dict set leads $name [expr {[mean_clock_arrival clk slow] - [clock_arrival $name.u_macro/A_CLK slow]}]
+    }
+    return $leads
+}
+
+set locations [dict create]
+foreach inst [$block getInsts] {
+    dict set locations [$inst getName] [$inst getLocation]
+}
+set leads [extracted_leads]
+set touched {}
+foreach name $chain_names {
+    set before [dict get $leads $name]
+    set old_drives {}
+    for {set stage 0} {$stage < [chain_stages $name]} {incr stage} {
+        lappend old_drives [[[$block findInst sram_repeater_${name}_$stage] getMaster] getName]
+    }
+    lassign [best_drives $name [chain_stages $name]] drives lead
+    size_chain $name $drives
+    puts [format "SRAM %-4s %.3f ns extracted, %s gives %.3f ns" $name $before $drives $lead]
+    if {$drives ne $old_drives} {
+        lappend touched $name
+    }
+}
+if {[llength $touched]} {
+    repair_timing -hold -hold_margin 0.05
+    detailed_placement
+    set nets {}
+    foreach inst [$block getInsts] {
+        set moved [expr {![dict exists $locations [$inst getName]] || [dict get $locations [$inst getName]] ne [$inst getLocation]}]
+        if {$moved || [string match sram_repeater_* [$inst getName]]} {
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && ![$net isSpecial]} {
+                    dict set nets [$net getName] $net
+                }
+            }
+        }
+    }
+    global_route -start_incremental
+    dict for {name net} $nets {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental
+    set_thread_count $::env(ROUTER_THREADS)
+    detailed_route -output_drc $reports/route.drc.rpt -bottom_routing_layer Metal2 -top_routing_layer Metal5 -verbose 1
+    set_thread_count $::env(THREADS)
+    puts "SRAM chains [join $touched {, }] sized again, [dict size $nets] nets routed again"
+}
 
 # FILL
 # Plain fill cells only, since the decap cells break Metal1 spacing (M1.b).
