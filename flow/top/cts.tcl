@@ -156,8 +156,16 @@ while 1 {
     set inverted [expr {$inverted ^ [string match sg13g2_inv_* [[$inst getMaster] getName]]}]
     set branch_net [[repeater_output $inst] getNet]
 }
+# Where the trunk ends on an inverter, the lanes branch off the upright net
+# before it.
+while {$inverted && [llength $trunk]} {
+    set inst [lindex $trunk end]
+    set trunk [lrange $trunk 0 end-1]
+    set inverted [expr {$inverted ^ [string match sg13g2_inv_* [[$inst getMaster] getName]]}]
+    set branch_net [expr {[llength $trunk] ? [[repeater_output [lindex $trunk end]] getNet] : $clock_net}]
+}
 if {$inverted || ![llength $trunk]} {
-    fail "clock: the tree first branches on [$branch_net getName], which is not an upright trunk net"
+    fail "clock: no upright trunk net before the tree's first branch"
 }
 set branch_driver [lindex $trunk end]
 lassign [$branch_driver getLocation] x y
