@@ -137,10 +137,10 @@ ci-mutants-lane ci-mutants-top: ci-mutants-%:
 ci-equivalence ci-equivalence-bad: export LANE_RTL := $(LANE_RTL)
 
 ci-equivalence: $(LANE_DIR)/place.odb
-	tools/ci_eqcheck.sh $(LANE_DIR)/place.odb $(SYNTH_DIR)/trk_lane.stages $(CI_DIR)/equivalence
+	tools/ci_equivalence.sh $(LANE_DIR)/place.odb $(SYNTH_DIR)/trk_lane.stages $(CI_DIR)/equivalence
 
 ci-equivalence-bad: $(LANE_DIR)/place.odb
-	tools/ci_eqcheck.sh $(LANE_DIR)/place.odb $(SYNTH_DIR)/trk_lane.stages $(CI_DIR)/equivalence_bad fault
+	tools/ci_equivalence.sh $(LANE_DIR)/place.odb $(SYNTH_DIR)/trk_lane.stages $(CI_DIR)/equivalence_bad fault
 
 ci-early-lane: $(LANE_DIR)/place.odb
 	$(SIGNOFF) signoff/trk_lane.toml --early $(LANE_DIR)/place.def

@@ -1,5 +1,5 @@
 #!/bin/bash
-# Usage: tools/ci_eqcheck.sh PLACED_ODB STAGES_DIR WORK_DIR [fault]
+# Usage: tools/ci_equivalence.sh PLACED_ODB STAGES_DIR WORK_DIR [fault]
 # With "fault", one NAND2 of the netlist becomes a NOR2, and only a found
 # difference (exit 1) passes.
 # Environment (from tools/tools.mk and the Makefile): LIBS_SLOW, LANE_RTL, THREADS.
