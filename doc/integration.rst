@@ -57,22 +57,22 @@ yet, although the top sign-off configuration already names
 Outline and pins
 ================
 
-The top is a square of 3531.36 um, twice the lane width of 1745.76 um plus a
+The top is a square of 3543.84 um, twice the lane width of 1752.00 um plus a
 channel of 39.84 um between the lane columns. The channel is 83 vertical
 tracks of 0.48 um rather than a round 40 um, so that the pins of the mirrored
-lanes stay on the routing tracks of the top. The lanes (1745.76 x 1092.42 um)
+lanes stay on the routing tracks of the top. The lanes (1752.00 x 1096.20 um)
 sit in the corners, flush with the outer die edges, and the east-west arm
-between them is 3531.36 - 2 x 1092.42 = 1346.52 um tall. Standard-cell rows fill the arm
-alone, from y = 1103.76 um to 2426.76 um, and the channel carries only ring,
+between them is 3543.84 - 2 x 1096.20 = 1351.44 um tall. Standard-cell rows fill the arm
+alone, from y = 1107.54 um to 2434.32 um, and the channel carries only ring,
 TAP, scan and supply wires.
 
 ========  ==========  ===========  =================
 instance  tile        orientation  origin (um)
 ========  ==========  ===========  =================
-u_lane0   north-west  R0           (0, 2438.94)
-u_lane1   north-east  MY           (1785.60, 2438.94)
+u_lane0   north-west  R0           (0, 2447.64)
+u_lane1   north-east  MY           (1791.84, 2447.64)
 u_lane2   south-west  MX           (0, 0)
-u_lane3   south-east  R180         (1785.60, 0)
+u_lane3   south-east  R180         (1791.84, 0)
 ========  ==========  ===========  =================
 
 The lanes are mirrored so that their pins lie on the arm next to the vertical
@@ -85,12 +85,12 @@ two ends of the channel.
 =====  =============================================================  =====  ===============  =============================
 edge   ports                                                          count  layers           range
 =====  =============================================================  =====  ===============  =============================
-west   ``clk``, ``rst_n``, ``pix_tdata[47:0]``, ``pix_tuser``,        53     Metal3, Metal5   y = 1103.76 to 2426.76 um
+west   ``clk``, ``rst_n``, ``pix_tdata[47:0]``, ``pix_tuser``,        53     Metal3, Metal5   y = 1107.54 to 2434.32 um
        ``pix_tvalid``, ``pix_tready``
-east   ``trk_data[63:0]``, ``trk_valid``, ``trk_ready``               66     Metal3, Metal5   y = 1103.76 to 2426.76 um
-north  ``ring_clk``, ``ring_rst_n``, ``ring_in_data[7:0]``,           20     Metal2, Metal4   x = 1747.76 to 1783.60 um
+east   ``trk_data[63:0]``, ``trk_valid``, ``trk_ready``               66     Metal3, Metal5   y = 1107.54 to 2434.32 um
+north  ``ring_clk``, ``ring_rst_n``, ``ring_in_data[7:0]``,           20     Metal2, Metal4   x = 1754.00 to 1789.84 um
        ``ring_in_valid``, ``ring_out_data[7:0]``, ``ring_out_valid``
-south  ``tck``, ``tms``, ``tdi``, ``tdo``, ``tdo_en``, ``trst_n``,    45     Metal2, Metal4   x = 1747.76 to 1783.60 um
+south  ``tck``, ``tms``, ``tdi``, ``tdo``, ``tdo_en``, ``trst_n``,    45     Metal2, Metal4   x = 1754.00 to 1789.84 um
        the six ``bsr_`` ports, ``scan_en``, ``scan_in[15:0]``,
        ``scan_out[15:0]``
 =====  =============================================================  =====  ===============  =============================
@@ -129,11 +129,11 @@ connected.
 ===  ========  ===========  ===========
 tap  x (um)    ``VDD`` y    ``VSS`` y
 ===  ========  ===========  ===========
-1    353.0     3516.36      15.0
-2    1059.0    3516.36      15.0
-3    1766.0    3516.36      15.0
-4    2472.0    3516.36      15.0
-5    3178.0    3516.36      15.0
+1    354.0     3528.84      15.0
+2    1063.0    3528.84      15.0
+3    1772.0    3528.84      15.0
+4    2481.0    3528.84      15.0
+5    3189.0    3528.84      15.0
 ===  ========  ===========  ===========
 
 The static drop limit is 2% at 1.25 times the power of at-speed memory BIST on

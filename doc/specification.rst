@@ -397,9 +397,10 @@ core, at an aspect ratio of 1.6:1. The five macros take 671,259 um2
 (four 784.48 x 191.34 um banks and one 596.48 x 118.78 um tile buffer). With
 the planned 350,000 um2 of standard cells, the core comes to
 (671,259 + 350,000) / 0.53 = 1.93 mm2, or 1.76 x 1.10 mm at 1.6:1. The first
-synthesis counted 337,988 um2 of cells with scan flip-flops, which gives a
-core of 1,904,241 um2 and an outline of 1745.76 x 1092.42 um (52.9%). The
-outline is fixed from the counted cell area at RTL freeze.
+synthesis counted 337,988 um2 of cells with scan flip-flops, which gave a
+core of 1,904,241 um2 and an outline of 1745.76 x 1092.42 um (52.9%). With the
+tile mean added the count is 345,503 um2, for a core of 1,918,421 um2 and an
+outline of 1752.00 x 1096.20 um (52.9%).
 
 - North row: ``W0`` and ``W1`` flush with the north edge, one at each end.
   Their capture registers and write drivers sit in a band of about 170 um
@@ -423,13 +424,13 @@ Top
 ---
 
 The top is square, with side 2 x lane width + 40 um. With the lane at
-1745.76 um the die is 3531.36 um, the channel 39.84 um so that the mirrored
+1752.00 um the die is 3543.84 um, the channel 39.84 um so that the mirrored
 lanes' pins stay on the routing tracks. The lanes
 sit in the four corners, flush with the die's outer edges and mirrored so that
 their pins lie next to the die's vertical centre line: ``u_lane0`` R0,
 ``u_lane1`` MY, ``u_lane2`` MX, ``u_lane3`` R180. The north-south arm of the
 spine is a plain 40 um channel that carries only ring, TAP, scan and supply
-wires. The east-west arm, 3531.36 - 2 x 1092.42 = 1346.52 um tall, holds all
+wires. The east-west arm, 3543.84 - 2 x 1096.20 = 1351.44 um tall, holds all
 spine logic, with rows only where cells go.
 
 - Pins: pixels, ``clk`` and ``rst_n`` west, ``trk_`` east, ring north, TAP,
@@ -474,19 +475,19 @@ the lanes' own insertion delay from their timing views. ``ring_clk`` and
 RTL freeze
 ==========
 
-The RTL is frozen at the commit that adds this section. The reports of the
-first whole runs of both levels called for no further RTL change: the lane
-signs off, and the top meets timing in every mode with flat timing across
-both levels passing. From here on an RTL change needs a reason from a report,
-a review or a failing test.
+The RTL was frozen once the first whole runs of both levels called for no
+further change: the lane signed off, and the top met timing in every mode with
+flat timing across both levels passing. It was opened once since, for the tile
+mean (design review, finding 17), which a failing model test called for. Any
+further RTL change needs a reason from a report, a review or a failing test.
 
 =====  ======================  ======================  ===================
 level  die (um)                core (um)               utilization
 =====  ======================  ======================  ===================
-lane   1745.76 x 1092.42       1745.76 x 1092.42       52.9% floorplan,
-                                                       54.9% routed
-top    3531.36 x 3531.36       3531.36 x 3531.36       lanes and arm
+lane   1752.00 x 1096.20       1752.00 x 1096.20       52.9% floorplan,
+                                                       54.6% routed
+top    3543.84 x 3543.84       3543.84 x 3543.84       lanes and arm
 =====  ======================  ======================  ===================
 
 The lane's core fills its die, and its utilization counts standard cells and
-macros over the core. Coverage joins the continuous integration from here on.
+macros over the core. Coverage is part of the continuous integration.

@@ -2,7 +2,7 @@ LANE_LIB_FAST ?= $(wildcard $(LANE_DIR)/trk_lane_fast.lib)
 
 export LANE_LEF LANE_LIB LANE_LIB_FAST
 
-.PHONY: floorplan-top place-top picture-top top-sources
+.PHONY: floorplan-top place-top picture-top top-sources check-top-sources
 
 floorplan-top: $(TOP_DIR)/pdn.odb
 place-top: $(TOP_DIR)/place.odb
@@ -36,9 +36,14 @@ $(TOP_DIR)/place.inputs: $(TOP_DIR)/pdn.odb $(TOP_SDC) flow/common.tcl flow/top/
 $(TOP_DIR)/place.odb: $(TOP_DIR)/place.inputs
 	$(call layout_stage,flow/top/place.tcl,$(TOP_SDC))
 
-# The top's configuration takes the taps from the committed copy.
+# The top's configuration takes the taps from the committed copy, which must
+# match the grid as built.
 top-sources: $(TOP_DIR)/pdn.odb
 	cp $(TOP_DIR)/power_sources.toml flow/top/power_sources.toml
+
+check-top-sources: $(TOP_DIR)/pdn.odb
+	@cmp -s $(TOP_DIR)/power_sources.toml flow/top/power_sources.toml || \
+	    { echo "flow/top/power_sources.toml differs from the taps of the grid: run make top-sources"; exit 1; }
 
 $(TOP_DIR)/place.png: $(TOP_DIR)/place.odb flow/top/picture.tcl
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(TOP_DIR)/place.def PICTURE=$@ $(VIEWER) flow/top/picture.tcl 2>&1 | tee $(basename $@).picture.log
@@ -175,7 +180,7 @@ LANE_VIEWS := $(LANE_LIB) $(LANE_LIB_FAST)
 cts-top: $(TOP_DIR)/cts.odb
 route-top: $(TOP_DIR)/route.odb
 finish-top: $(TOP_DIR)/final.gds $(TOP_DIR)/final.png
-top: finish-top
+top: finish-top check-top-sources
 
 $(TOP_DIR)/cts.inputs: $(TOP_DIR)/place.odb $(TOP_MODE_SDC) $(LANE_VIEWS) flow/common.tcl flow/top/cts.tcl FORCE
 	$(call stamp,$(LAYOUT_VERSION) $(LIBS_SLOW) $(LIBS_FAST))
