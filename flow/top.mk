@@ -12,8 +12,8 @@ picture-top: $(TOP_DIR)/place.png
 # The lane's placement writes its abstract.
 $(LANE_LEF): $(LANE_DIR)/place.odb ;
 
-$(TOP_DIR)/floorplan.inputs: $(TOP_NETLIST) $(TOP_SDC) $(LANE_LEF) flow/common.tcl flow/top/floorplan.tcl FORCE
-	$(call stamp,$(LAYOUT_VERSION) $(LIBS_SLOW) $(LIBS_FAST) $(LANE_LIB) $(LANE_LIB_FAST))
+$(TOP_DIR)/floorplan.inputs: $(TOP_NETLIST) $(TOP_SDC) $(LANE_LEF) $(LANE_LIB) $(LANE_LIB_FAST) flow/common.tcl flow/top/floorplan.tcl FORCE
+	$(call stamp,$(LAYOUT_VERSION) $(LIBS_SLOW) $(LIBS_FAST))
 
 $(TOP_DIR)/floorplan.odb: $(TOP_DIR)/floorplan.inputs
 	$(call layout_stage,flow/top/floorplan.tcl,$(TOP_SDC))
@@ -30,8 +30,8 @@ $(TOP_DIR)/pdn.inputs: $(TOP_DIR)/scan.odb flow/common.tcl flow/top/pdn.tcl FORC
 $(TOP_DIR)/pdn.odb: $(TOP_DIR)/pdn.inputs
 	$(call layout_stage,flow/top/pdn.tcl)
 
-$(TOP_DIR)/place.inputs: $(TOP_DIR)/pdn.odb $(TOP_SDC) flow/common.tcl flow/top/place.tcl FORCE
-	$(call stamp,$(LAYOUT_VERSION) $(LIBS_SLOW) $(LIBS_FAST) $(LANE_LIB) $(LANE_LIB_FAST))
+$(TOP_DIR)/place.inputs: $(TOP_DIR)/pdn.odb $(TOP_SDC) $(LANE_LIB) $(LANE_LIB_FAST) flow/common.tcl flow/top/place.tcl FORCE
+	$(call stamp,$(LAYOUT_VERSION) $(LIBS_SLOW) $(LIBS_FAST))
 
 $(TOP_DIR)/place.odb: $(TOP_DIR)/place.inputs
 	$(call layout_stage,flow/top/place.tcl,$(TOP_SDC))
