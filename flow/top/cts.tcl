@@ -573,6 +573,41 @@ estimate_parasitics -placement
 repair_design
 
 repair_timing -setup
+
+# PORT BUFFERS AFTER REPAIR
+# Repair can take out a reset tree's first buffer and hang its loads on the
+# port's own net. Such a port gets a buffer again, beside its pin.
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL"} continue
+    set loads {}
+    set bare 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lappend loads $iterm
+        if {![is_repeater [$iterm getInst]]} {
+            set bare 1
+        }
+    }
+    if {!$bare} continue
+    set name [$bterm getName]
+    set inst [odb::dbInst_create $block [$db findMaster sg13g2_buf_4] port_buffer_$name]
+    set box [$bterm getBBox]
+    set core [$block getCoreArea]
+    set x [expr {max([$core xMin], min([$core xMax] - [[$inst getMaster] getWidth], ([$box xMin] + [$box xMax]) / 2))}]
+    set y [expr {max([$core yMin], min([$core yMax] - [[$inst getMaster] getHeight], ([$box yMin] + [$box yMax]) / 2))}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    set output [odb::dbNet_create $block ${name}_buffered]
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $output
+    }
+    [$inst findITerm A] connect $net
+    [$inst findITerm X] connect $output
+    puts "PORT $name buffered again, [llength $loads] loads"
+}
+
 set before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] 1
