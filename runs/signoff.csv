@@ -17,16 +17,16 @@ trk_lane,wire_length_um,1.72901e+06
 trk_top,bench_frame_cycles,12579
 trk_top,bench_mbist_end_ns,267737
 trk_top,bench_mbist_start_ns,216361
-trk_top,cell_area_um2,164996
-trk_top,core_area_um2,4.64659e+06
-trk_top,die_area_um2,1.24705e+07
+trk_top,cell_area_um2,167596
+trk_top,core_area_um2,4.67642e+06
+trk_top,die_area_um2,1.25588e+07
 trk_top,excepted_endpoints,2812
 trk_top,exceptions,25
-trk_top,hold_slack_ns,0.077835
+trk_top,hold_slack_ns,0.084795
 trk_top,max_delays_ns,8.5
 trk_top,period_ns,8.5
-trk_top,power_mw,180.776
-trk_top,setup_slack_ns,0.978314
-trk_top,synth_cells,6156
+trk_top,power_mw,179.537
+trk_top,setup_slack_ns,1.04195
+trk_top,synth_cells,6169
 trk_top,timed_endpoints,19685
-trk_top,wire_length_um,1.12713e+06
+trk_top,wire_length_um,1.13327e+06
