@@ -92,6 +92,11 @@ def faint_pair(offset):
     return tile
 
 
+def step_tile(step):
+    """A 100-count tile whose east half is step counts brighter."""
+    return [[100 + (step if x >= 16 else 0) for x in range(32)] for _ in range(32)]
+
+
 def squares():
     """16x16 squares of 0 and 4095, the largest energy a tile can hold."""
     return [[4095 * ((x // 16 + y // 16) % 2) for x in range(32)] for y in range(32)]
@@ -218,11 +223,14 @@ def halfpixel():
 
 def exponents():
     case = Case("exponents", 3, False)
-    for n, (x, y, shift) in enumerate([(0.0, 0.0, 0), (0.7, -0.4, 3)]):
+    for n, (x, y, shift) in enumerate([(0.0, 0.0, 0), (0.7, -0.4, 3), (0.7, -0.4, 3)]):
         image = place(scene(x, y, n), 0, flat_tile(100))
         image = place(image, 1, faint_pair(shift))
         image = place(image, 2, squares())
         label = "loads the templates" if n == 0 else f"lane 1's pixels moved by {shift} columns"
+        if n == 2:
+            image = place(image, 3, step_tile(8))
+            label += ", lane 3 a step of 8 counts"
         case.frame(image, f"{label}, source at ({x:+.1f}, {y:+.1f})")
     return case
 
@@ -399,7 +407,7 @@ def check_halfpixel(case):
 
 
 def check_exponents(case):
-    first, second = case.results
+    first, second, third = case.results
     require(first.trk_data == 0, "exponents: frame 0 gives a result")
     flat, faint, squared, normal = second.lanes
     require(first.lanes[0].E == -14 and flat.E == -14 and flat.peak == 0, "exponents: flat lane")
@@ -407,9 +415,13 @@ def check_exponents(case):
             f"exponents: faint lane has E {faint.E}, p {faint.fit.p}, peak {faint.peak}")
     require(squared.E == 16 and squared.peak > 0, f"exponents: lane of squares has E {squared.E}")
     require(normal.peak > 0, "exponents: scene lane peak 0")
+    step = third.lanes[3]
+    require(step.mF.bit_length() == 5 and step.peak > 0,
+            f"exponents: step lane has mF {step.mF}, peak {step.peak}")
     notes = [[] for _ in case.results]
-    for index, lane in enumerate(second.lanes):
-        notes[1].append(f"lane {index}: mF {lane.mF}, S {lane.S}, E {lane.E}, p {lane.fit.p}, peak {lane.peak}")
+    for frame in (1, 2):
+        for index, lane in enumerate(case.results[frame].lanes):
+            notes[frame].append(f"lane {index}: mF {lane.mF}, S {lane.S}, E {lane.E}, p {lane.fit.p}, peak {lane.peak}")
     return notes
 
 
