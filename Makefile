@@ -218,3 +218,15 @@ handoff: lane top
 	cp constraints/trk_lane_*.sdc $(HANDOFF)/lane/
 	cp constraints/trk_top_*.sdc $(HANDOFF)/top/
 
+
+# LAYOUT PICTURES
+# The pictures in doc/images are made here from the placed and routed
+# databases and copied over.
+.PHONY: images
+images:
+	rm -f $(LANE_DIR)/place.png
+	$(MAKE) $(LANE_DIR)/place.png PICTURE_WIDTH=700
+	$(MAKE) $(TOP_DIR)/place.png $(TOP_DIR)/final.png
+	cp $(LANE_DIR)/place.png doc/images/trk_lane_place.png
+	cp $(TOP_DIR)/place.png doc/images/trk_top_place.png
+	cp $(TOP_DIR)/final.png doc/images/trk_top_route.png
