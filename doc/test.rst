@@ -87,15 +87,15 @@ are the chain check's report on the final netlists of both levels.
 ===================================  ========================================
 figure                               final netlists
 ===================================  ========================================
-L, scan flip-flops a lane            2682
+L, scan flip-flops a lane            2716
 T, scan flip-flops in the spine      1514 (19 TAP flip-flops unscanned)
 S, lane segment                      387
-chains 0 to 11                       765 each, lane flip-flops alone
+chains 0 to 11                       777 or 776, lane flip-flops alone
 chains 12 and 13                     766 (387 in the lane, 379 in the spine)
 chains 14 and 15                     765 (387 in the lane, 378 in the spine)
-scan flip-flops in all               12,242
-mean chain                           765.125
-longest chain over the mean          0.11% (limit 5%)
+scan flip-flops in all               12,378
+mean chain                           773.625
+longest chain over the mean          0.44% (limit 5%)
 ===================================  ========================================
 
 A chain that changes clock domain needs a lockup latch on the clock of the
@@ -119,9 +119,9 @@ of the chain-end latches (``clk``) last, so few latches are needed.
 The figures will change as follows.
 
 - Any new synthesis changes L or T. The segment is fixed at 387 in the lane
-  placement script. With the lane as stitched, its chains stay at 765 and the
-  spine's are 387 + T / 4, which keeps the longest within 5% of the mean for
-  T from 930 to 1716. Outside that range, or with a new L, the segment must be
+  placement script. With the lane as stitched, its chains stay at 776 and 777
+  and the spine's are 387 + T / 4, which keeps the longest within 5% of the
+  mean for T from 976 to 1768. Outside that range, or with a new L, the segment must be
   sized again and the lane stitched again.
 - Which chain takes the domain changes, and so where the lockup latches go,
   follows from the placement of the top.
@@ -188,10 +188,10 @@ exactly its length, no reset net is asserted, ``test_mode`` stays high and
 RTL bench
 ---------
 
-The RTL has no scan flip-flops, which come in at layout. Each chain is only its lockup latches, which
-are transparent while ``clk`` is low (one in the lane for ports 0 to 11, the
-lane's and the spine's ``u_scan_lockup<i>`` for port 12 + i). Two runs of
-``tb/trk_tb.sv`` cover the test ports there.
+The RTL has no scan flip-flops, which come in at layout. Each chain is only
+its lockup latches, which are transparent while ``clk`` is low (one in the
+lane for ports 0 to 11, the lane's and the spine's ``u_scan_lockup<i>`` for
+port 12 + i). Two runs of ``tb/trk_tb.sv`` cover the test ports there.
 
 - ``+test=tap`` ends with the scan path check. For 48 cycles a random word goes
   to ``scan_in`` just after each rising edge of ``clk``, with ``scan_en`` and
@@ -344,7 +344,11 @@ require that run to fail with the patch.
 The lane's whole sign-off run simulated every testbench run, ``+test=mbist``
 among them, on the lane's synthesized and final netlists (in place of
 ``u_lane0`` in the RTL top) from three random starts and from all ones, and all
-passed. A gate-level run of the whole top's final netlist has not been made.
+passed. The top's whole run did the same on the top's synthesized and final
+netlists, in which the four lanes are simulated from their RTL, so
+``+test=mbist`` shows all 20 macros passing March C- with the spine at gate
+level and, in the lane's run, with a lane at gate level. No run simulates the
+top's netlist and all four lane netlists together.
 
 
 Mutants no port can see
@@ -396,5 +400,4 @@ test-mode core reset of ``+test=reset_core`` (RTL bench, above).
 Not yet done
 ============
 
-- No gate-level simulation of BIST or of the TAP on the top's final netlist exists.
 - No ATPG patterns have been generated for the capture mode.
