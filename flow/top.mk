@@ -217,8 +217,8 @@ $(TOP_DIR)/final.png: $(TOP_DIR)/final.odb scripts/picture.tcl
 # again flat: the routed netlists of both levels with the parasitics of their
 # sign-off runs, a lane's file read for each of the four copies. Every mode
 # runs, and the target fails if any misses or lacks a file.
-FLAT_LANE_RUN ?= $(BUILD)/lane_signoff
-FLAT_TOP_RUN ?= $(BUILD)/top_signoff
+FLAT_LANE_RUN ?= $(SIGNOFF_RUNS)/trk_lane
+FLAT_TOP_RUN ?= $(SIGNOFF_RUNS)/trk_top
 FLAT_DIR := $(TOP_DIR)/flat
 FLAT_MODES := func shift capture mbist tap
 
