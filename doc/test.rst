@@ -351,24 +351,22 @@ level and, in the lane's run, with a lane at gate level. No run simulates the
 top's netlist and all four lane netlists together.
 
 
-Mutants no port can see
-=======================
+Mutants the bench does not catch
+================================
 
-The sign-off mutation check leaves these survivors (numbers as drawn from the
-present RTL). None changes an output of the block or of the lane under any
-input, for the reasons below, so no bench check can catch them.
+The sign-off mutation check leaves these survivors in the recorded whole runs
+(numbers as drawn from the present RTL). For each, the reason below argues
+that no output of the lane or of the block changes, or says what a test would
+need.
 
 ===========  ===================================  ==========================================================
 level, no.   mutant                               why no port sees it
 ===========  ===================================  ==========================================================
-lane 11      ``u_peak.peak_value`` not reset      ``peak_value`` is read only by the running maximum while
-                                                  ``pass`` is 20, and ``pass`` becomes 20 only together with
-                                                  ``pass_start``, whose clear loads it first
-lane 22      ``p_addr[4]`` inverted               every functional access of ``P`` (writes and reads) uses
+lane 23      ``p_addr[4]`` inverted               every functional access of ``P`` (writes and reads) uses
                                                   ``p_addr``, so the words are only permuted; each committed
                                                   frame writes all 256 words before any read, and BIST uses
                                                   its own address pins
-lane 25      ``datapath_busy`` without butterfly  with three multipliers a pass issues in every cycle, so
+lane 26      ``datapath_busy`` without butterfly  with three multipliers a pass issues in every cycle, so
              and writer busy                      the exponent's ``cycle_valid`` stays high from before the
                                                   tags drain to the cycle after the last result, which
                                                   covers the butterfly and the writer's pending word
@@ -380,7 +378,15 @@ top 2        ``u_mbist.element`` cleared in       outside MARCH ``element`` reac
              every state but MARCH                ``bist_wdata``/``bist_expect``, which are then
                                                   ``second_operation``, 0 there; ENABLE_LOW clears it
                                                   before each MARCH anyway
-top 16       lane 3 fit divider ``done`` high     the fit reads ``done`` only to load
+top 4        lane 3's ``cycle_bits[4]`` held at   it only shortens a pass maximum below 32, which happens
+             0                                    only for ``mF`` of a faint tile; the product is then
+                                                  scaled by a lower S and the inverse passes' block
+                                                  exponents give the scale back. In the model the step
+                                                  frame of ``exponents`` takes lane 3's ``mF`` from 21 to
+                                                  7 under this change and every result stays the same. A
+                                                  test would need a product near full scale from a tile
+                                                  whose ``mF`` is under 32, which we have not found
+top 17       lane 3 fit divider ``done`` high     the fit reads ``done`` only to load
              while busy                           ``fraction_magnitude``; the last load, in the same cycle
                                                   as before, has the final quotient, and OFFSET reads it
                                                   after that
@@ -392,10 +398,12 @@ top 92       ``frame_number[7]`` inverted         frame numbers leave the block 
                                                   checks see no difference
 ===========  ===================================  ==========================================================
 
-The lane's survivors 17 (D of chain 0's lockup latch stuck at 0) and 109
-(``rounded_valid`` not reset) and the top's 21 (lane 0's fourth lockup latch
-never open) are caught by the scan path check of ``+test=tap`` and the
-test-mode core reset of ``+test=reset_core`` (RTL bench, above).
+The recorded runs catch 28 of 30 mutants (18 of 20 in control logic) in the
+lane and 26 of 30 (19 of 20) at the top. Earlier survivors are caught by the
+scan path check of ``+test=tap`` (D of chain 0's lockup latch stuck at 0, and
+lane 0's fourth lockup latch never open) and by the test-mode core reset of
+``+test=reset_core`` (``rounded_valid`` not reset), described under RTL bench
+above.
 
 Not yet done
 ============

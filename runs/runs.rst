@@ -24,6 +24,10 @@ top    route, first whole run           sign-off        +1.060    0        +0.08
 top    route, edge-detail abstract      final           +0.689    0        +0.074           0           0          -            top-route.rst
 top    whole run, one n-well marker     sign-off        +0.978    0        +0.078           0           1          164,996      top-signoff.rst
 top    whole run, recorded              sign-off PASS   +0.978    0        +0.078           0           0          164,996      top-signoff.rst
+lane   tile mean, chains sized at CTS   final, failed   +0.371    0        +0.039           14 reserve  0          384,248      mean-removal.rst
+lane   tile mean, chains sized routed   sign-off PASS   +0.577    0        +0.092           10 reserve  0          376,869      mean-removal.rst
+top    tile mean, trst_n unbuffered     sign-off        -         -        -                0           -          -            mean-removal.rst
+top    tile mean, port buffer restored  sign-off PASS   +1.042    0        +0.085           0           0          167,596      mean-removal.rst
 =====  ===============================  ==============  ========  =======  ===============  ==========  =========  ===========  ===========================
 
 The testbench records are bench-random-start.rst and, for the crossing

@@ -21,27 +21,30 @@ project's own checks pass. `signoff/pending` is empty.
 
 ## Targets and results
 
-Lane figures are from its recorded whole run (`runs/signoff.csv`, commit
-0525881, layout unchanged since), top figures from its recorded whole run
-(commit bca84fd). The records are in `runs/`.
+Figures are from the recorded whole runs of both levels (`runs/signoff.csv`,
+commit 75c84a4, whose design files are unchanged since) and the own checks on
+that build. The records are in
+`runs/`.
 
 | target | limit | lane | top | record |
 |---|---|---|---|---|
-| setup, slow corner 1.08 V 125 C, 5% OCV, every mode | 0 ns | +0.670 ns | +0.978 ns | lane-route, top-signoff |
-| hold, slow and fast corners, every mode | 0 ns | +0.055 ns | +0.078 ns | lane-route, top-signoff |
-| flat timing across the hierarchy | 0 ns | - | setup +0.697 ns, hold +0.036 ns, all five modes (final netlists, `make own-checks`) | top-signoff |
+| setup, slow corner 1.08 V 125 C, 5% OCV, every mode | 0 ns | +0.577 ns | +1.042 ns | mean-removal |
+| hold, slow and fast corners, every mode | 0 ns | +0.092 ns | +0.085 ns | mean-removal |
+| flat timing across the hierarchy | 0 ns | - | setup +0.474 ns, hold +0.045 ns, all five modes | mean-removal |
 | frame interval | 13,000 cycles | 12,579 cycles | 12,579 cycles | testbench `+test=workload` |
-| cells (twice the plan) | 34,000 lane, 24,000 top | 18,643 synthesized | 6,156 synthesized | synthesis-first, top-signoff |
-| lane utilization, aspect | 53%, 1.6:1 | 52.9% floorplan, 54.9% routed, 1745.76 x 1092.42 um | - | lane-place |
-| top outline, channel | square, at most 40 um | - | 3531.36 um square, 39.84 um channel | top-place |
-| SRAM clock lead, slow corner | 0.5 to 0.7 ns | 0.545 to 0.595 ns | - | lane-route |
-| hold buffers | under 10% of cell area | 1.1% | 0.38% | lane-route, top-route |
-| static IR drop | 0.8% a level | 0.250% | 0.299% | lane-route, top-signoff |
-| scan chains, balance | 16, longest at most 5% over the mean | - | 765 to 766 flops, +0.11%, shift simulation passes on the final netlists | doc/test.rst |
-| memory BIST, 20 macros | March C- passes | passes on the final lane netlist (gate simulation) | passes on the final top netlist (gate simulation) | top-signoff |
-| DRC, LVS | clean | 0 markers, clean | 0 markers with the extra rules, clean | lane-route, top-signoff |
-| router markers | 0 | 0 | 0 | top-signoff |
-| power, `+test=mbist` window | - | 43.3 mW | 180.8 mW with four lanes | top-signoff |
+| cells (twice the plan) | 34,000 lane, 24,000 top | 19,121 synthesized | 6,169 synthesized; 78,028 placed at both levels | mean-removal |
+| lane utilization, aspect | 53%, 1.6:1 | 52.9% floorplan, 54.6% routed, 1752.00 x 1096.20 um | - | mean-removal |
+| top outline, channel | square, at most 40 um | - | 3543.84 um square, 39.84 um channel | mean-removal |
+| SRAM clock lead, slow corner | 0.5 to 0.7 ns | 0.549 to 0.605 ns | - | mean-removal |
+| hold buffers | under 10% of cell area | 1.3% | 0.9% | mean-removal |
+| static IR drop | 0.8% a level | 0.270% | 0.306% | mean-removal |
+| scan chains, balance | 16, longest at most 5% over the mean | - | 765 to 777 flops, +0.44%, shift simulation passes on the final netlists | doc/test.rst |
+| memory BIST, 20 macros | March C- passes | passes on the lane's netlists (gate simulation) | passes on the top's netlists, lanes from RTL (gate simulation) | doc/test.rst |
+| DRC, LVS | clean | 0 markers, clean | 0 markers with the extra rules, clean | top-signoff |
+| router markers | 0 | 0 | 0 | mean-removal |
+| coverage, lines and branches | 90% | 97.5%, 97.1% | 98.5%, 98.3% | mean-removal |
+| mutants caught, all and control | 85%, 70% | 93.3%, 90% | 86.7%, 95% | doc/test.rst |
+| power, `+test=mbist` window | - | 43.1 mW | 179.5 mW with four lanes | mean-removal |
 
 ## Status
 
@@ -49,31 +52,40 @@ Closed:
 - Specification, interfaces, review table, integration notes and test note
   (`doc/`); bit-exact reference model (`model/`) and the testbench cases it
   generates (`tests/cases/`).
-- Complete RTL of both levels (`rtl/`), at `MULTIPLIERS = 3`.
+- Complete RTL of both levels (`rtl/`), at `MULTIPLIERS = 3`, with the tile
+  mean removed before the forward transform (design review, finding 17).
 - Self-checking top-level testbench (`tb/`): twelve runs pass in Verilator and
-  in the four-state simulator, and from random starts. Coverage is 97 to 98%
-  of lines and branches; 26 of 30 mutants and 17 to 19 of 20 in control logic
-  are caught at each level.
+  in the four-state simulator, from random starts, and at gate level in both
+  sign-off runs.
 - Constraints for every mode (`constraints/`), sign-off configurations
   (`signoff/`), both levels' flows to GDS with timing views, scan stitching by
   placement with its own check and shift simulation, the floorplan check,
   flat timing.
-- Both levels sign off in whole runs, every mode.
-- RTL freeze is declared (specification, RTL freeze): lane 1745.76 x
-  1092.42 um at 52.9% utilization (54.9% routed), top 3531.36 um square.
-  Coverage runs in CI from here on.
+- Both levels sign off in whole runs, every mode, and `make signoff` rebuilds
+  them from a clean checkout.
+- RTL freeze (specification, RTL freeze), opened once for the tile mean: lane
+  1752.00 x 1096.20 um at 52.9% utilization (54.6% routed), top 3543.84 um
+  square.
 
 Known weaknesses:
-- A dim spot on a bright background is not tracked: a sigma-2 spot of 1000
-  counts on a 1000-count background reads 0 for moves of up to 1 pixel, because
-  the background's DC term sets the block exponents and the rounding removes
-  the spot. `make model-misses` runs this test and fails. With an extended
-  source each lane also reads well under the true shift.
-- The pixel input's hold margin at the fast corner is thin (+0.036 ns in
-  flat timing).
-- The spine's `ring_rst_n` and `trst_n` cross 1.1 mm of channel without a
-  buffer; the router warns that neighbouring wires could disturb them
+- With an extended source whose background slopes across the tile, a lane
+  still reads well under the true shift, because the slope wraps into a step
+  at the tile edges that does not move with the scene. In a model experiment
+  outside the repository the workload's lane 0 tile read about a third of a
+  1 pixel move. A window on the tile's edges would remove most of it and
+  needs two multipliers a lane.
+- The template is aligned to the whole-pixel shift only, so a spot held at a
+  half-pixel offset reads less in each frame as the template creeps toward it
+  (in the same experiment, 0.49 to 0.25 pixel over six frames).
+- Mutants the bench does not catch are listed in doc/test.rst with the
+  reason. For one (a bit of lane 3's exponent logic held at 0) the model shows
+  no change on the cases tried, but no argument covers every input.
+- The spine's `ring_rst_n` and `trst_n` cross 1.1 mm of channel, where no
+  cell can stand; the router warns that neighbouring wires could disturb them
   (runs/top-signoff.rst).
+- The Verilator build of the testbench cannot judge the scan path check,
+  because the kit's lockup latch model leaves its delayed nets undriven there;
+  the four-state simulator and the sign-off bench judge it.
 
 ## Building and testing
 
