@@ -23,8 +23,7 @@ project's own checks pass. `signoff/pending` is empty.
 
 Figures are from the recorded whole runs of both levels (`runs/signoff.csv`,
 commit 75c84a4, whose design files are unchanged since) and the own checks on
-that build. The records are in
-`runs/`.
+that build. The records are in `runs/`.
 
 | target | limit | lane | top | record |
 |---|---|---|---|---|
@@ -102,7 +101,9 @@ It prints `N passed, N failed` last.
 
 Other targets: `make lane` and `make top` (each level to GDS), `make signoff`
 (both levels rebuilt and signed off, then the own checks), `make handoff`,
-`make bench` (every testbench run in both simulators), `make check-floorplan`.
+`make bench` (every testbench run in both simulators), `make check-floorplan`,
+`make own-checks` (after `make signoff`) and `make images` (the pictures in
+`doc/images`).
 
 Required tools: the installed `signoff` command (the sign-off itself, never
 wrapped or copied), the synthesis, layout, simulation and equivalence tools
