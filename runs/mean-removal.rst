@@ -124,3 +124,12 @@ with real wires where sign-off reads the lanes' timing views. The flat
 figures that the README gave before this change came from older run folders
 that ``make own-checks`` read by default; that default now names the whole
 runs.
+
+Clean rebuild
+=============
+
+``make signoff`` from a fresh clone of commit 6c26ad4 (38 minutes on ten
+cores) rebuilt both levels to GDS byte for byte as above, gave SIGNOFF PASS at
+both levels (lock not applicable outside the project's home) and passed the
+own checks with the same figures. ``.ci/run`` on another fresh clone passed
+16 steps of 16 in 1,244 s.
