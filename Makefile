@@ -211,10 +211,10 @@ own-checks: check-floorplan flat-timing
 # levels, gathered in one folder for chip integration.
 HANDOFF := $(BUILD)/handoff
 
-handoff: lane top
+handoff: lane top views-top
 	mkdir -p $(HANDOFF)/lane $(HANDOFF)/top
 	cp $(LANE_DIR)/final.gds $(LANE_DIR)/final.v $(LANE_DIR)/final.spef $(LANE_DIR)/trk_lane.lef $(LANE_VIEW_LIBS) $(HANDOFF)/lane/
-	cp $(TOP_DIR)/final.gds $(TOP_DIR)/final.v $(TOP_DIR)/final.spef $(HANDOFF)/top/
+	cp $(TOP_DIR)/final.gds $(TOP_DIR)/final.v $(TOP_DIR)/final.spef $(TOP_DIR)/trk_top.lef $(TOP_VIEW_LIBS) $(HANDOFF)/top/
 	cp constraints/trk_lane_*.sdc $(HANDOFF)/lane/
 	cp constraints/trk_top_*.sdc $(HANDOFF)/top/
 

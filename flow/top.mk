@@ -231,3 +231,19 @@ flat-timing:
 	        $(LAYOUT) scripts/flat_timing.tcl > $(FLAT_DIR)/flat_$$mode.log 2>&1 || failed=1; \
 	    grep -h "^FLAT" $(FLAT_DIR)/flat_$$mode.log || echo "FLAT FAILED: $$mode ended without a result"; \
 	done; exit $$failed
+
+# HAND-OFF VIEWS
+# Each corner's timing view of the top comes from a session of its own, with
+# the lane's view of the same corner; the slow session also writes the
+# abstract.
+TOP_VIEW_LIBS := $(foreach corner,slow typ fast,$(TOP_DIR)/trk_top_$(corner).lib)
+
+.PHONY: views-top
+
+views-top: $(TOP_VIEW_LIBS) $(TOP_DIR)/trk_top.lef
+
+$(TOP_DIR)/trk_top_%.lib: $(TOP_DIR)/final.odb $(LANE_DIR)/trk_lane_%.lib $(TOP_SDC) flow/common.tcl flow/top/views.tcl
+	LEVEL_DIR=$(@D) LEVEL_SDC=$(TOP_SDC) VIEW_CORNER=$* VIEW_LANE_LIB=$(LANE_DIR)/trk_lane_$*.lib \
+	    $(LAYOUT) flow/top/views.tcl 2>&1 | tee $(TOP_DIR)/views_$*.log
+
+$(TOP_DIR)/trk_top.lef: $(TOP_DIR)/trk_top_slow.lib ;

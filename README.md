@@ -100,7 +100,9 @@ failure demonstrations, the model's tests and the chain check's bad inputs.
 It prints `N passed, N failed` last.
 
 Other targets: `make lane` and `make top` (each level to GDS), `make signoff`
-(both levels rebuilt and signed off, then the own checks), `make handoff`,
+(both levels rebuilt and signed off, then the own checks), `make handoff`
+(GDS, abstract LEF, Liberty view per corner, netlist, SPEF and SDC of each
+level, in `build/handoff`),
 `make bench` (every testbench run in both simulators), `make check-floorplan`,
 `make own-checks` (after `make signoff`) and `make images` (the pictures in
 `doc/images`).
