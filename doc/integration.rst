@@ -39,6 +39,13 @@ placed DEF           top    ``place-top``              ``build/top/place.def``
 power taps           top    ``floorplan-top``          ``build/top/power_sources.toml``, copied to
                                                        ``flow/top/power_sources.toml`` by
                                                        ``top-sources``
+GDS                  top    ``top``                    ``build/top/final.gds`` (lanes merged)
+routed netlist       top    ``top``                    ``build/top/final.v`` (fill cells left out)
+DEF                  top    ``top``                    ``build/top/final.def``
+SPEF                 top    ``top``                    ``build/top/final.spef``
+abstract (LEF)       top    ``views-top``              ``build/top/trk_top.lef``
+Liberty, per corner  top    ``views-top``              ``build/top/trk_top_<corner>.lib`` (slow, typ,
+                                                       fast)
 SDC                  top    none                       ``constraints/trk_top_<mode>.sdc``
 ===================  =====  =========================  ================================================
 
@@ -49,10 +56,10 @@ input drivers removed. The edited copy lies beside each view as
 at -55 C rather than -40 C. Synthesis of the top times the lanes with the slow
 view, and placement of the top reads the slow and fast views.
 
-The top flow ends at placement. No target builds clock trees, routing,
-extraction, GDS, abstract, Liberty view, routed netlist or SPEF for the top
-yet, although the top sign-off configuration already names
-``build/top/final.def`` and ``build/top/final.gds``.
+The top's Liberty views are written the same way, one corner a session with
+the lane's view of that corner, from the top's functional constraints and its
+extracted parasitics scaled as the sign-off's corners scale them. ``make
+handoff`` gathers every view of both levels in ``build/handoff``.
 
 Outline and pins
 ================
