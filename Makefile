@@ -205,6 +205,20 @@ own-checks: check-floorplan flat-timing
 	python3 scripts/check_scan.py --top $(TOP_DIR)/final.v --lane $(LANE_DIR)/final.v
 	tools/shift_sim.sh --top $(TOP_DIR)/final.v --lane $(LANE_DIR)/final.v
 	tools/bench.sh
+	$(MAKE) gate-sim gate-sim-bad
+
+# FULL-CHIP GATE-LEVEL RUNS
+# Every testbench run on the top's final netlist with all four lanes as their
+# final netlists, and once with a lane's tile buffer broken, which must fail.
+BENCH_TESTS = $(shell python3 -c 'import json; print(" ".join(p.split("=")[1] for p in json.load(open("designs/trk_top.json"))["bench"]["plusargs"]))')
+
+.PHONY: gate-sim gate-sim-bad
+
+gate-sim:
+	tools/gate_sim.sh --top $(TOP_DIR)/final.v --lane $(LANE_DIR)/final.v $(foreach test,$(BENCH_TESTS),--test $(test))
+
+gate-sim-bad:
+	tools/gate_sim.sh --top $(TOP_DIR)/final.v --lane $(LANE_DIR)/final.v --break-sram --out $(BUILD)/gatesim_bad
 
 # HAND-OFF VIEWS
 # GDS, abstract, timing views, netlists, parasitics and constraints of both
