@@ -345,10 +345,16 @@ The lane's whole sign-off run simulated every testbench run, ``+test=mbist``
 among them, on the lane's synthesized and final netlists (in place of
 ``u_lane0`` in the RTL top) from three random starts and from all ones, and all
 passed. The top's whole run did the same on the top's synthesized and final
-netlists, in which the four lanes are simulated from their RTL, so
-``+test=mbist`` shows all 20 macros passing March C- with the spine at gate
-level and, in the lane's run, with a lane at gate level. No run simulates the
-top's netlist and all four lane netlists together.
+netlists, in which the four lanes are simulated from their RTL.
+
+``tools/gate_sim.sh`` (``make gate-sim``, part of the own checks) runs every
+testbench run in the four-state simulator on the top's final netlist with all
+four lanes as the lane's final netlist, with the kit's cell and SRAM models
+and without timing. All twelve pass on the recorded build, so ``+test=mbist``
+shows all 20 macros passing March C- on the final netlists of the whole
+block. With bit 0 of the tile buffer's BIST write data tied low in a copy of
+the lane netlist (``make gate-sim-bad``) the run fails with fail bits 20'h84210,
+as the planted RTL fault does.
 
 
 Mutants the bench does not catch

@@ -38,7 +38,7 @@ that build. The records are in `runs/`.
 | hold buffers | under 10% of cell area | 1.3% | 0.9% | mean-removal |
 | static IR drop | 0.8% a level | 0.270% | 0.306% | mean-removal |
 | scan chains, balance | 16, longest at most 5% over the mean | - | 765 to 777 flops, +0.44%, shift simulation passes on the final netlists | doc/test.rst |
-| memory BIST, 20 macros | March C- passes | passes on the lane's netlists (gate simulation) | passes on the top's netlists, lanes from RTL (gate simulation) | doc/test.rst |
+| memory BIST, 20 macros | March C- passes | passes on the lane's netlists (gate simulation) | passes on the final netlists of top and lanes together (gate simulation) | doc/test.rst |
 | DRC, LVS | clean | 0 markers, clean | 0 markers with the extra rules, clean | top-signoff |
 | router markers | 0 | 0 | 0 | mean-removal |
 | coverage, lines and branches | 90% | 97.5%, 97.1% | 98.5%, 98.3% | mean-removal |
@@ -54,8 +54,9 @@ Closed:
 - Complete RTL of both levels (`rtl/`), at `MULTIPLIERS = 3`, with the tile
   mean removed before the forward transform (design review, finding 17).
 - Self-checking top-level testbench (`tb/`): twelve runs pass in Verilator and
-  in the four-state simulator, from random starts, and at gate level in both
-  sign-off runs.
+  in the four-state simulator, from random starts, at gate level in both
+  sign-off runs, and on the final netlists of the top and its four lanes
+  together (`make gate-sim`).
 - Constraints for every mode (`constraints/`), sign-off configurations
   (`signoff/`), both levels' flows to GDS with timing views, scan stitching by
   placement with its own check and shift simulation, the floorplan check,
