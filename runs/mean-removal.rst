@@ -106,7 +106,9 @@ Own checks on the final build (``make own-checks``, commit 75c84a4):
 the floorplan and chain checks pass (16 chains of 765 to 777 flip-flops,
 +0.44% over the mean), the shift simulation passes on the final netlists of
 both levels (19 passed), every testbench run passes in both simulators (28
-passed), and flat timing passes in all five modes:
+passed) and on the final netlists of the top and its four lanes together (12
+passed, ``make gate-sim``, added after the clean rebuild below), and flat
+timing passes in all five modes:
 
 =========  ===============  ===============  ===============  ===============
 mode       setup, slow      hold, slow       setup, fast      hold, fast
