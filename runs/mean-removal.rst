@@ -107,7 +107,7 @@ the floorplan and chain checks pass (16 chains of 765 to 777 flip-flops,
 +0.44% over the mean), the shift simulation passes on the final netlists of
 both levels (19 passed), every testbench run passes in both simulators (28
 passed) and on the final netlists of the top and its four lanes together (12
-passed, ``make gate-sim``, added after the clean rebuild below), and flat
+passed, ``make gate-sim``), and flat
 timing passes in all five modes:
 
 =========  ===============  ===============  ===============  ===============
@@ -130,8 +130,10 @@ runs.
 Clean rebuild
 =============
 
-``make signoff`` from a fresh clone of commit 6c26ad4 (38 minutes on ten
+``make signoff`` from a fresh clone of commit be2ecd2 (39 minutes on eleven
 cores) rebuilt both levels to GDS byte for byte as above, gave SIGNOFF PASS at
-both levels (lock not applicable outside the project's home) and passed the
-own checks with the same figures. ``.ci/run`` on another fresh clone passed
-16 steps of 16 in 1,244 s.
+both levels (lock not applicable outside the project's home) and passed every
+own check with the same figures, the full-chip gate-level runs (12 passed) and
+their failure demonstration among them. An earlier clean run of commit 6c26ad4
+gave the same. ``.ci/run`` on a fresh clone of be2ecd2 passed 16 steps of 16
+in 1,241 s.
