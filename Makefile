@@ -205,7 +205,7 @@ own-checks: check-floorplan flat-timing
 	python3 scripts/check_scan.py --top $(TOP_DIR)/final.v --lane $(LANE_DIR)/final.v
 	tools/shift_sim.sh --top $(TOP_DIR)/final.v --lane $(LANE_DIR)/final.v
 	tools/bench.sh
-	$(MAKE) gate-sim gate-sim-bad
+	$(MAKE) gate-sim gate-sim-bad antenna-strict antenna-strict-cases
 
 # FULL-CHIP GATE-LEVEL RUNS
 # Every testbench run on the top's final netlist with all four lanes as their
@@ -219,6 +219,27 @@ gate-sim:
 
 gate-sim-bad:
 	tools/gate_sim.sh --top $(TOP_DIR)/final.v --lane $(LANE_DIR)/final.v --break-sram --out $(BUILD)/gatesim_bad
+
+# STRICT ANTENNA CHECK
+# The top's GDS, lanes merged, under the kit's antenna rules with each layer
+# charged to the gate until a diode is joined. Of the two small layouts in
+# tests/cases the good one must pass and the bad one must fail.
+ANTENNA_DIR := $(BUILD)/antenna
+
+.PHONY: antenna-strict antenna-strict-cases
+
+antenna-strict: $(TOP_DIR)/final.gds
+	python3 scripts/antenna_strict.py --gds $< --top trk_top --out $(ANTENNA_DIR)/trk_top --threads 8
+
+antenna-strict-cases:
+	@mkdir -p $(ANTENNA_DIR)
+	for kind in good bad; do klayout -b -r tests/cases/antenna_gds.py -rd kind=$$kind -rd out=$(ANTENNA_DIR)/$$kind.gds; done
+	python3 scripts/antenna_strict.py --gds $(ANTENNA_DIR)/good.gds --top ANT --out $(ANTENNA_DIR)/good --threads 2
+	@if python3 scripts/antenna_strict.py --gds $(ANTENNA_DIR)/bad.gds --top ANT --out $(ANTENNA_DIR)/bad --threads 2; then \
+	    echo "the bad layout passed the strict antenna check"; exit 1; \
+	else \
+	    echo "expected: the bad layout fails the strict antenna check"; \
+	fi
 
 # HAND-OFF VIEWS
 # GDS, abstract, timing views, netlists, parasitics and constraints of both
