@@ -106,6 +106,16 @@ The pin placer sets the pins at least two tracks apart anywhere within these
 ranges, so exact positions must be read from the top DEF of the build being
 integrated. The supply pins are the taps described under Power.
 
+The channel has no rows, so ``ring_rst_n`` and ``trst_n`` run about 1.1 mm
+from their pins to the first cell in the arm with no buffer. With the
+constraints' ``sg13g2_buf_4`` as driver, the router estimates that switching
+neighbours could lift them to 0.76 and 0.69 of the supply
+(runs/top-signoff.rst). No check of the sign-off fails on it, but a glitch
+on either is a reset. The chip should drive both pins from a buffer of at
+least that strength placed at the pin, keep switching wires from running
+beside them on the approach, and judge the noise again with its own
+neighbours.
+
 Power
 =====
 
