@@ -384,14 +384,6 @@ top 2        ``u_mbist.element`` cleared in       outside MARCH ``element`` reac
              every state but MARCH                ``bist_wdata``/``bist_expect``, which are then
                                                   ``second_operation``, 0 there; ENABLE_LOW clears it
                                                   before each MARCH anyway
-top 4        lane 3's ``cycle_bits[4]`` held at   it only shortens a pass maximum below 32, which happens
-             0                                    only for ``mF`` of a faint tile; the product is then
-                                                  scaled by a lower S and the inverse passes' block
-                                                  exponents give the scale back. In the model the step
-                                                  frame of ``exponents`` takes lane 3's ``mF`` from 21 to
-                                                  7 under this change and every result stays the same. A
-                                                  test would need a product near full scale from a tile
-                                                  whose ``mF`` is under 32, which we have not found
 top 17       lane 3 fit divider ``done`` high     the fit reads ``done`` only to load
              while busy                           ``fraction_magnitude``; the last load, in the same cycle
                                                   as before, has the final quotient, and OFFSET reads it
@@ -410,6 +402,33 @@ scan path check of ``+test=tap`` (D of chain 0's lockup latch stuck at 0, and
 lane 0's fourth lockup latch never open) and by the test-mode core reset of
 ``+test=reset_core`` (``rounded_valid`` not reset), described under RTL bench
 above.
+
+Top mutant 4 of the recorded runs, lane 3's ``cycle_bits[4]`` held at 0, is
+caught by the ``faint_load`` case, which ``+test=corners`` runs after
+``exponents``. The mutant shortens a pass maximum below 32 whose bit of weight
+16 is set. That maximum is ``mF`` of a faint tile or ``mT`` of a faint template,
+and ``mT`` stays with the template for the frames after it. The product is
+then scaled by a lower S, which the inverse passes' block exponents undo
+only while nothing saturates and the extra low bits round as before.
+
+- A product that reaches full scale saturates. In ``faint_load`` lane 3 loads
+  a template with ``mT`` = 16 and keeps it frozen, the mutant takes its
+  length as 0 instead of 5, and a bright tile against it saturates the
+  product at S = 0 instead of S = 5. The lane peak falls from 63 to 8, and
+  results 1 to 3 change.
+- Without saturation the surface is still rounded differently, because the
+  lower S keeps low bits of the product and the inverse passes shift at other
+  stages. The fit's quotients and the lane peak can then change by a few LSB.
+  Where the peak index changes, the template is aligned by another shift and
+  keeps it.
+
+In the model the ``exponents`` case still gives the same results under this
+change. ``tests/faults/lane3_exponent_bit4.patch`` applies the mutant to
+lane 3 alone, and with it ``+test=corners`` fails at result 1 of
+``faint_load`` in both simulators of the bench runner, with exactly the
+result that the model gives when it drops bit 4 from lane 3's pass maxima
+(``Tracker`` in ``model/trk_model.py`` takes the bits to drop, a lane at a
+time).
 
 Not yet done
 ============

@@ -102,6 +102,11 @@ def squares():
     return [[4095 * ((x // 16 + y // 16) % 2) for x in range(32)] for y in range(32)]
 
 
+def stripes(low, high, offset=0):
+    """Columns of low and high counts in turn, moved by offset columns."""
+    return [[high if (x + offset) % 2 == 0 else low for x in range(32)] for _ in range(32)]
+
+
 def waves(offset_x, offset_y):
     """Cosines of period 4 along both axes, moved by (offset_x, offset_y) pixels."""
     image = []
@@ -235,6 +240,25 @@ def exponents():
     return case
 
 
+# Lane 3's template is loaded from columns of 100 and 104 counts. Its mT is
+# 16, so the bit of weight 16 alone sets the template's length.
+LENGTH_BIT = 16
+
+
+def faint_load():
+    case = Case("faint_load", 3, True)
+    track = [(0.0, 0.0), (0.7, -0.4), (1.5, -0.9), (2.2, -0.3)]
+    for n, (x, y) in enumerate(track):
+        if n == 0:
+            tile = stripes(100, 104)
+            label = "loads the templates, lane 3 columns of 100 and 104 counts"
+        else:
+            tile = stripes(0, 4095, n)
+            label = f"template frozen, lane 3 columns of 0 and 4095 counts moved by {n}"
+        case.frame(place(scene(x, y, n), SOUTH_EAST, tile), f"{label}, source at ({x:+.1f}, {y:+.1f})")
+    return case
+
+
 def mbist():
     pre = Case("mbist_pre", 3, False)
     pre.frame(scene(0.0, 0.0, 0), "loads the templates")
@@ -249,7 +273,7 @@ def mbist():
 def build_cases():
     tracker = model.Tracker()
     cases = []
-    for make in (workload, corners, framing, gain, blend, halfpixel, exponents):
+    for make in (workload, corners, framing, gain, blend, halfpixel, exponents, faint_load):
         case = make()
         tracker.reset()
         case.run(tracker)
@@ -425,6 +449,45 @@ def check_exponents(case):
     return notes
 
 
+def saturated(grid):
+    return any(abs(value) >= 32767 for row in grid for point in row for value in point)
+
+
+def check_faint_load(case):
+    loading = case.results[0].lanes[SOUTH_EAST]
+    require(case.results[0].trk_data == 0, "faint_load: frame 0 gives a result")
+    require(loading.state.template_max == LENGTH_BIT and model.pass_maximum(loading.F, LENGTH_BIT) == 0,
+            f"faint_load: lane 3 loads a template with mT {loading.state.template_max}")
+    for result in case.results[1:]:
+        lane = result.lanes[SOUTH_EAST]
+        require(lane.template_valid and lane.state.template_max == LENGTH_BIT and lane.peak > 0,
+                f"faint_load: lane 3 in result {result.number} has mT {lane.state.template_max}, "
+                f"peak {lane.peak}")
+        require(not saturated(lane.product), f"faint_load: product saturates in result {result.number}")
+
+    # the same frames with lane 3's template length taken without the bit of weight 16
+    faulty = Case(case.name, case.gain, case.freeze)
+    faulty.beats = case.beats
+    faulty.labels = case.labels
+    faulty.run(model.Tracker([0, 0, 0, LENGTH_BIT]))
+    for good, bad in zip(case.results[1:], faulty.results[1:]):
+        require(saturated(bad.lanes[SOUTH_EAST].product),
+                f"faint_load: product does not saturate without bit 4 in result {good.number}")
+        require(good.trk_data != bad.trk_data, f"faint_load: result {good.number} does not depend on bit 4")
+
+    notes = [[] for _ in case.results]
+    notes[0].append(f"lane 3: mF {loading.mF}, mT {loading.state.template_max}, "
+                    f"mT {faulty.results[0].lanes[SOUTH_EAST].state.template_max} without bit 4")
+    for n, (good, bad) in enumerate(zip(case.results, faulty.results)):
+        if n == 0:
+            continue
+        lane, wrong = good.lanes[SOUTH_EAST], bad.lanes[SOUTH_EAST]
+        notes[n].append(f"lane 3: mF {lane.mF}, S {lane.S}, E {lane.E}, p {lane.fit.p}, peak {lane.peak}")
+        notes[n].append(f"without bit 4: S {wrong.S}, E {wrong.E}, p {wrong.fit.p}, peak {wrong.peak}, "
+                        f"trk_data {bad.trk_data:016x}")
+    return notes
+
+
 def check_mbist(pre, post):
     require(pre.results[1].confidence > 0, "mbist: no confidence before BIST")
     require(all(not lane.template_valid for lane in post.results[0].lanes), "mbist: template valid after BIST")
@@ -454,6 +517,7 @@ def check(cases):
     notes["blend"] = check_blend(named["blend"])
     notes["halfpixel"] = check_halfpixel(named["halfpixel"])
     notes["exponents"] = check_exponents(named["exponents"])
+    notes["faint_load"] = check_faint_load(named["faint_load"])
     check_mbist(named["mbist_pre"], named["mbist_post"])
     return notes
 

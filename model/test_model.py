@@ -247,6 +247,16 @@ def test_lfsr():
     check(period == 65535, f"LFSR period {period}")
 
 
+def test_template_length():
+    # mT of 16 is set by its bit of weight 16 alone
+    import make_cases
+    state = model.run_lane(make_cases.stripes(100, 104), model.LaneState(), 3, True).state
+    check(state.template_max == 16, f"mT {state.template_max} after a load of 4-count stripes")
+    frame = model.run_lane(make_cases.stripes(0, 4095), state, 3, True)
+    check(frame.S == frame.mF.bit_length() + 5 - 14, f"S {frame.S} for mF {frame.mF} and mT 16")
+    check(model.largest_component(frame.product) < 32767, "product saturates")
+
+
 # PEAK SEARCH AND FIT
 
 def test_tie_keeps_lower_index():
@@ -379,6 +389,19 @@ def test_case_checks_reject_short_mbist():
     raise AssertionError("BIST checks accepted a case that cannot show the LFSR")
 
 
+def test_case_checks_reject_wide_template():
+    import make_cases
+    case = make_cases.faint_load()
+    loading = make_cases.place(make_cases.scene(0.0, 0.0, 0), make_cases.SOUTH_EAST, make_cases.stripes(100, 108))
+    case.beats[:model.FRAME_BEATS] = make_cases.frame_stream(loading)
+    case.run(model.Tracker())
+    try:
+        make_cases.check_faint_load(case)
+    except make_cases.CaseError:
+        return
+    raise AssertionError("faint_load checks accepted a template whose mT has six bits")
+
+
 # FAULTS
 
 def wrong_ramp_index(u, v, sx, sy):
@@ -398,7 +421,15 @@ def last_of_ties(values):
     return best_index, best_value
 
 
+exact_pass_maximum = model.pass_maximum
+
+
+def pass_maximum_without_bit_4(grid, dropped_bits=0):
+    return exact_pass_maximum(grid, dropped_bits | 16)
+
+
 FAULTS = {
+    "exponent-bit4": ("pass_maximum", pass_maximum_without_bit_4),
     "ramp-sign": ("ramp_index", wrong_ramp_index),
     "tie-last": ("find_peak", last_of_ties),
     "no-mean": ("tile_mean", no_mean),

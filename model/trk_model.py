@@ -51,6 +51,12 @@ def largest_component(grid):
     return max(max(abs(i), abs(q)) for row in grid for i, q in row)
 
 
+def pass_maximum(grid, dropped_bits=0):
+    """mF or mT. dropped_bits is a test hook: it clears those bits of every
+    magnitude, as a stuck bit of the lane's magnitude OR would."""
+    return max(max(abs(i) & ~dropped_bits, abs(q) & ~dropped_bits) for row in grid for i, q in row)
+
+
 def transpose(grid):
     return [[grid[r][c] for r in range(POINTS)] for c in range(POINTS)]
 
@@ -325,11 +331,11 @@ class LaneFrame:
     state: LaneState                     # after the frame
 
 
-def run_lane(tile, state, gain, freeze):
+def run_lane(tile, state, gain, freeze, dropped_bits=0):
     """One frame of one lane. tile is 32 rows of 32 pixels; state is not changed."""
     mean = tile_mean(tile)
     F, forward_passes = forward_2d(tile_points(tile, mean))
-    mF = largest_component(F)
+    mF = pass_maximum(F, dropped_bits)
 
     valid = state.template_valid
     S = product_exponent(mF, state.template_max, valid)
@@ -354,7 +360,7 @@ def run_lane(tile, state, gain, freeze):
         template, template_max = state.template, state.template_max
     else:
         template = blend(aligned, state.template, gain, state.lfsr)
-        template_max = largest_component(template)
+        template_max = pass_maximum(template, dropped_bits)
 
     # Every frame has its update pass, so the LFSR also steps when the pass
     # loads the template or leaves a frozen one alone.
@@ -485,8 +491,11 @@ class FrameResult:
 
 
 class Tracker:
-    def __init__(self):
+    def __init__(self, dropped_bits=None):
         self.reset()
+
+        # test hook, per lane, for pass_maximum
+        self.dropped_bits = dropped_bits or [0] * LANES
 
     def reset(self):
         self.port = PixelPort()
@@ -503,8 +512,8 @@ class Tracker:
 
     def run_frame(self, beats, gain, freeze):
         tiles = split_frame(beats)
-        frames = [run_lane(tile, state, gain, freeze)
-                  for tile, state in zip(tiles, self.lanes)]
+        frames = [run_lane(tile, state, gain, freeze, dropped)
+                  for tile, state, dropped in zip(tiles, self.lanes, self.dropped_bits)]
         self.lanes = [frame.state for frame in frames]
         dx, dy, confidence = centroid([(f.dx, f.dy, f.peak) for f in frames])
         result = FrameResult(self.frame_number, frames, dx, dy, confidence,

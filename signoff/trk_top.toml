@@ -168,6 +168,10 @@ reason = "lockup latches where a chain changes clock or crosses a lane edge"
 patch = "tests/faults/sram_read_bit.patch"
 fails = "bench:run/test=mbist"
 
+[[fault]]
+patch = "tests/faults/lane3_exponent_bit4.patch"
+fails = "bench:run/test=corners"
+
 # COVERAGE
 [[coverage.exclude]]
 module = "trk_lane_sequencer"

@@ -1451,6 +1451,7 @@ module trk_tb;
     u_ring.expect_read(REG_STATUS, 16'h04FF, STATUS_DEFINED);
     u_ring.expect_read(REG_FRAME_COUNT, 16'(results.size()), 16'hFFFF);
     test_exponents();
+    test_faint_load();
   endtask
 
   // GAIN_K 4
@@ -1496,6 +1497,29 @@ module trk_tb;
     u_ring.expect_read(REG_STATUS, 16'h04FF, STATUS_DEFINED);
     u_ring.expect_read(REG_FRAME_COUNT, 16'(results.size()), 16'hFFFF);
     u_ring.expect_read(REG_FRAME_ERRORS, 16'h0000, 16'hFFFF);
+  endtask
+
+  // FAINT LOAD
+  // Lane 3 loads a template whose largest component is 16 and keeps it frozen,
+  // so the product of the later frames depends on bit 4 of that maximum alone.
+  task automatic test_faint_load();
+    logic [48:0] beats[$];
+    logic [63:0] results[$];
+
+    u_ring.write(REG_CONTROL, 16'h0033);
+    u_ring.expect_read(REG_CONTROL, 16'h0033, 16'hFFFF);
+    u_ring.idle(SETTINGS_RING_CYCLES);
+    clk_quarter();
+    rst_n = 1'b0;
+    #(RESET_NS);
+    rst_n = 1'b1;
+    load_case("faint_load", beats, results);
+    u_result.arm(results);
+    u_pixel.send(beats);
+    wait_results(FRAME_TIMEOUT * (results.size() + 1), "faint_load");
+    wait_idle("faint_load");
+    u_ring.expect_read(REG_STATUS, 16'h04FF, STATUS_DEFINED);
+    u_ring.expect_read(REG_FRAME_COUNT, 16'(results.size()), 16'hFFFF);
   endtask
 
 endmodule
