@@ -397,15 +397,15 @@ top 92       ``frame_number[7]`` inverted         frame numbers leave the block 
 ===========  ===================================  ==========================================================
 
 The recorded runs catch 28 of 30 mutants (18 of 20 in control logic) in the
-lane and 26 of 30 (19 of 20) at the top. Earlier survivors are caught by the
+lane and 27 of 30 (19 of 20) at the top. Earlier survivors are caught by the
 scan path check of ``+test=tap`` (D of chain 0's lockup latch stuck at 0, and
 lane 0's fourth lockup latch never open) and by the test-mode core reset of
 ``+test=reset_core`` (``rounded_valid`` not reset), described under RTL bench
 above.
 
-Top mutant 4 of the recorded runs, lane 3's ``cycle_bits[4]`` held at 0, is
-caught by the ``faint_load`` case, which ``+test=corners`` runs after
-``exponents``. The mutant shortens a pass maximum below 32 whose bit of weight
+Top mutant 4, lane 3's ``cycle_bits[4]`` held at 0, survived the earlier
+recorded runs. It is caught by the ``faint_load`` case, which
+``+test=corners`` runs after ``exponents``. The mutant shortens a pass maximum below 32 whose bit of weight
 16 is set. That maximum is ``mF`` of a faint tile or ``mT`` of a faint template,
 and ``mT`` stays with the template for the frames after it. The product is
 then scaled by a lower S, which the inverse passes' block exponents undo

@@ -40,9 +40,10 @@ that build. The records are in `runs/`.
 | scan chains, balance | 16, longest at most 5% over the mean | - | 765 to 777 flops, +0.44%, shift simulation passes on the final netlists | doc/test.rst |
 | memory BIST, 20 macros | March C- passes | passes on the lane's netlists (gate simulation) | passes on the final netlists of top and lanes together (gate simulation) | doc/test.rst |
 | DRC, LVS | clean | 0 markers, clean | 0 markers with the extra rules, clean | top-signoff |
+| antennas across the lanes' edges, strict deck | ratio 200 (220 may stand) | in the top's GDS | 0 markers | antenna-strict |
 | router markers | 0 | 0 | 0 | mean-removal |
 | coverage, lines and branches | 90% | 97.5%, 97.1% | 98.5%, 98.3% | mean-removal |
-| mutants caught, all and control | 85%, 70% | 93.3%, 90% | 86.7%, 95% | doc/test.rst |
+| mutants caught, all and control | 85%, 70% | 93.3%, 90% | 90.0%, 95% | doc/test.rst |
 | power, `+test=mbist` window | - | 43.1 mW | 179.5 mW with four lanes | mean-removal |
 
 ## Status
@@ -77,9 +78,8 @@ Known weaknesses:
 - The template is aligned to the whole-pixel shift only, so a spot held at a
   half-pixel offset reads less in each frame as the template creeps toward it
   (in the same experiment, 0.49 to 0.25 pixel over six frames).
-- Mutants the bench does not catch are listed in doc/test.rst with the
-  reason. For one (a bit of lane 3's exponent logic held at 0) the model shows
-  no change on the cases tried, but no argument covers every input.
+- Mutants the bench does not catch are listed in doc/test.rst, each with the
+  reason why no port sees it.
 - The spine's `ring_rst_n` and `trst_n` cross 1.1 mm of channel, where no
   cell can stand; the router warns that neighbouring wires could disturb them
   (runs/top-signoff.rst).
@@ -97,7 +97,8 @@ which `.ci/run` calls. It runs the sign-off command's lock, design, bench and
 coverage checks (then mutants) at both levels, the lane's flow through global
 placement with equivalence of its netlist against the RTL, the early sign-off
 of both levels, and the project's own floorplan and scan checks with their
-failure demonstrations, the model's tests and the chain check's bad inputs.
+failure demonstrations, the model's tests, the chain check's bad inputs and
+the strict antenna check's two small layouts.
 It prints `N passed, N failed` last.
 
 Other targets: `make lane` and `make top` (each level to GDS), `make signoff`
