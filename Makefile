@@ -205,7 +205,7 @@ own-checks: check-floorplan flat-timing
 	python3 scripts/check_scan.py --top $(TOP_DIR)/final.v --lane $(LANE_DIR)/final.v
 	tools/shift_sim.sh --top $(TOP_DIR)/final.v --lane $(LANE_DIR)/final.v
 	tools/bench.sh
-	$(MAKE) gate-sim gate-sim-bad antenna-strict antenna-strict-cases
+	$(MAKE) gate-sim gate-sim-bad antenna-strict antenna-strict-cases atpg atpg-cases
 
 # FULL-CHIP GATE-LEVEL RUNS
 # Every testbench run on the top's final netlist with all four lanes as their
@@ -265,3 +265,30 @@ images:
 	cp $(LANE_DIR)/place.png doc/images/trk_lane_place.png
 	cp $(TOP_DIR)/place.png doc/images/trk_top_place.png
 	cp $(TOP_DIR)/final.png doc/images/trk_top_route.png
+
+# STUCK-AT COVERAGE
+# Capture-mode fault simulation and test generation (scripts/atpg) on the final
+# netlists of both levels, the lane patterns applied in the four-state
+# simulator, and the small cases. The specification sets no coverage target,
+# so the threshold is a floor just under the recorded figures (94.10% lane,
+# 94.12% top), and a change that loses test coverage fails.
+ATPG_DIR := $(BUILD)/atpg
+ATPG_THRESHOLD ?= 94
+
+.PHONY: atpg atpg-cases
+
+$(ATPG_DIR)/faultsim: scripts/atpg/faultsim.cpp
+	@mkdir -p $(@D)
+	g++ -O2 -std=c++17 -pthread -Wall -o $@ $<
+
+atpg: $(ATPG_DIR)/faultsim
+	python3 scripts/atpg/atpg.py --level lane --binary $(ATPG_DIR)/faultsim --out $(ATPG_DIR)/lane \
+	    --netlist $(LANE_DIR)/final.v --chains-report $(LANE_DIR)/chains.rpt --threshold $(ATPG_THRESHOLD)
+	python3 scripts/atpg/atpg.py --level top --binary $(ATPG_DIR)/faultsim --out $(ATPG_DIR)/top \
+	    --netlist $(TOP_DIR)/final.v --netlist $(LANE_DIR)/final.v \
+	    --chains-report $(TOP_DIR)/chains.rpt --chains-report $(LANE_DIR)/chains.rpt --threshold $(ATPG_THRESHOLD)
+	python3 tools/atpg_pattern_sim.py --lane $(LANE_DIR)/final.v --patterns $(ATPG_DIR)/lane \
+	    --out $(ATPG_DIR)/pattern_sim --count 4 --inject 20
+
+atpg-cases: $(ATPG_DIR)/faultsim
+	python3 tests/cases/atpg_cases.py

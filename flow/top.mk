@@ -107,7 +107,7 @@ CI_CPUS ?= 0-3
 SIGNOFF := taskset -c $(CI_CPUS) signoff run
 CI_STEPS := ci-signoff-lane ci-signoff-top ci-mutants-lane ci-mutants-top ci-flow ci-equivalence \
     place-top ci-early-lane ci-early-top ci-floorplan-lane ci-floorplan-top \
-    check-floorplan-bad check-floorplan-bad-top ci-equivalence-bad ci-model ci-scan-bad antenna-strict-cases
+    check-floorplan-bad check-floorplan-bad-top ci-equivalence-bad ci-model ci-scan-bad antenna-strict-cases atpg-cases
 
 .PHONY: ci $(filter ci-%,$(CI_STEPS))
 

@@ -1,20 +1,4 @@
 #!/usr/bin/env python3
-"""Strict antenna check of a GDS, for nets that cross a hardened block's edge.
-
-The kit's antenna deck clears a whole net once any diode is on it, even one
-that only a higher metal joins, so a gate charged through the lower metals
-before the diode is reached passes.  This script derives a stricter deck from
-the kit's at run time (nothing of the kit is kept in the project): each
-layer's share of the ratio counts unless a diode is already joined at that
-layer, and the net-wide diode flag is dropped.  It runs the deck in KLayout
-and reads the marker database.
-
-A marker stands only if its cumulative ratio can be read and is at most
---allow (220, against the rule's 200: the strict deck charges a layer's whole
-area to the gate, while the diode that the next layer joins discharges part
-of it).  Any other marker, a missing report, a deck whose edits did not
-apply, or a KLayout failure makes the check fail.
-"""
 import argparse
 import os
 import re
@@ -85,7 +69,7 @@ def ratio_of(values):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.split("\n")[0])
+    parser = argparse.ArgumentParser(description="Strict antenna check of a GDS, for nets that cross a hardened block's edge")
     parser.add_argument("--gds", required=True)
     parser.add_argument("--top", required=True)
     parser.add_argument("--out", required=True, help="folder for the deck, report and log")
@@ -132,6 +116,8 @@ def main():
     for category, values in items:
         counts[category] = counts.get(category, 0) + 1
         ratio = ratio_of(values)
+        # The strict deck charges a layer's whole area to the gate even where a
+        # diode on that layer shares it, so Ant.b markers up to --allow stand.
         if category.startswith("Ant.b") and ratio is not None and ratio <= args.allow:
             standing += 1
         else:

@@ -1,17 +1,4 @@
 #!/usr/bin/env python3
-"""Writes the two small layouts that show the strict antenna check at work.
-
-Each holds one transistor gate (0.13 x 1.0 um) whose poly is joined by a
-contact to Metal1 and through Via1 to a 40 x 40 um Metal2 plate, a ratio of
-about 12,000 on Metal2 alone.  A 1 x 1 um diode joins the net:
-
-  good: on Metal1, so the plate never charges the gate unprotected;
-  bad:  only through Via2 and Metal3, so the gate sees the plate before the
-        diode.  The kit's deck passes it (a diode is on the net and the ratio
-        stays under 20,000); the strict check must fail it.
-
-Run in KLayout: klayout -b -r antenna_gds.py -rd kind=good|bad -rd out=OUT.gds
-"""
 import pya as db
 
 LAYERS = {"Activ": (1, 0), "GatPoly": (5, 0), "Cont": (6, 0), "Metal1": (8, 0), "Metal2": (10, 0),
