@@ -28,7 +28,10 @@ lane   tile mean, chains sized at CTS   final, failed   +0.371    0        +0.03
 lane   tile mean, chains sized routed   sign-off PASS   +0.577    0        +0.092           10 reserve  0          376,869      mean-removal.rst
 top    tile mean, trst_n unbuffered     sign-off        -         -        -                0           -          -            mean-removal.rst
 top    tile mean, port buffer restored  sign-off PASS   +1.042    0        +0.085           0           0          167,596      mean-removal.rst
+lane   whole run, faint_load case       sign-off PASS   +0.577    0        +0.092           10 reserve  0          376,869      faint-load.rst
+top    whole run, faint_load case       sign-off PASS   +1.042    0        +0.085           0           0          167,596      faint-load.rst
 =====  ===============================  ==============  ========  =======  ===============  ==========  =========  ===========  ===========================
 
 The testbench records are bench-random-start.rst and, for the crossing
-found on a trial netlist, crossings-reset-bypass.rst.
+found on a trial netlist, crossings-reset-bypass.rst. The strict antenna
+check of the top's GDS is recorded in antenna-strict.rst.
