@@ -20,14 +20,14 @@ were run again whole, at commit 69a0286, on the same layouts.
     SIGNOFF PASS trk_lane: 30 passed; not applicable: frozen, rebuilt, levels, goals
     SIGNOFF PASS trk_top: 32 passed; not applicable: frozen, rebuilt
 
-=========================  ===========  ===========
-figure                     before       after
-=========================  ===========  ===========
-top mutants, all           86.7%        90.0%
-top mutants, control       95%          95%
-lane mutants, all/control  93.3%/90%    93.3%/90%
-setup, hold (top)          +1.042/+0.085 ns  unchanged
-=========================  ===========  ===========
+=========================  ================  ================
+figure                     before            after
+=========================  ================  ================
+top mutants, all           86.7%             90.0%
+top mutants, control       95%               95%
+lane mutants, all/control  93.3%/90%         93.3%/90%
+top setup, hold            +1.042/+0.085 ns  +1.042/+0.085 ns
+=========================  ================  ================
 
 Every recorded figure stayed within the sign-off's 2% of ``runs/signoff.csv``.
 The own checks on the same build passed, the full-chip gate-level corners
