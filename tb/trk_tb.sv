@@ -1477,49 +1477,38 @@ module trk_tb;
   endtask
 
   // SURFACE EXPONENTS
-  // The case needs fresh templates, so it follows a core reset.
   task automatic test_exponents();
-    logic [48:0] beats[$];
-    logic [63:0] results[$];
-
-    u_ring.write(REG_CONTROL, 16'h0031);
-    u_ring.expect_read(REG_CONTROL, 16'h0031, 16'hFFFF);
-    u_ring.idle(SETTINGS_RING_CYCLES);
-    clk_quarter();
-    rst_n = 1'b0;
-    #(RESET_NS);
-    rst_n = 1'b1;
-    load_case("exponents", beats, results);
-    u_result.arm(results);
-    u_pixel.send(beats);
-    wait_results(FRAME_TIMEOUT * (results.size() + 1), "exponents");
-    wait_idle("exponents");
-    u_ring.expect_read(REG_STATUS, 16'h04FF, STATUS_DEFINED);
-    u_ring.expect_read(REG_FRAME_COUNT, 16'(results.size()), 16'hFFFF);
-    u_ring.expect_read(REG_FRAME_ERRORS, 16'h0000, 16'hFFFF);
+    run_fresh_case("exponents", 16'h0031);
   endtask
 
   // FAINT LOAD
   // Lane 3 loads a template whose largest component is 16 and keeps it frozen,
   // so the product of the later frames depends on bit 4 of that maximum alone.
   task automatic test_faint_load();
+    run_fresh_case("faint_load", 16'h0033);
+  endtask
+
+  // CASE AFTER CORE RESET
+  // These cases need fresh templates, so each follows a core reset.
+  task automatic run_fresh_case(string name, logic [15:0] control);
     logic [48:0] beats[$];
     logic [63:0] results[$];
 
-    u_ring.write(REG_CONTROL, 16'h0033);
-    u_ring.expect_read(REG_CONTROL, 16'h0033, 16'hFFFF);
+    u_ring.write(REG_CONTROL, control);
+    u_ring.expect_read(REG_CONTROL, control, 16'hFFFF);
     u_ring.idle(SETTINGS_RING_CYCLES);
     clk_quarter();
     rst_n = 1'b0;
     #(RESET_NS);
     rst_n = 1'b1;
-    load_case("faint_load", beats, results);
+    load_case(name, beats, results);
     u_result.arm(results);
     u_pixel.send(beats);
-    wait_results(FRAME_TIMEOUT * (results.size() + 1), "faint_load");
-    wait_idle("faint_load");
+    wait_results(FRAME_TIMEOUT * (results.size() + 1), name);
+    wait_idle(name);
     u_ring.expect_read(REG_STATUS, 16'h04FF, STATUS_DEFINED);
     u_ring.expect_read(REG_FRAME_COUNT, 16'(results.size()), 16'hFFFF);
+    u_ring.expect_read(REG_FRAME_ERRORS, 16'h0000, 16'hFFFF);
   endtask
 
 endmodule
