@@ -36,3 +36,15 @@ run with ``faint_load`` among them.
 A first attempt ran the two levels side by side. The top's LVS then found
 no sign-off of the lane, whose run had emptied its folder, and stopped with
 an error. That run was ended, and the top was run again after the lane.
+
+Clean rebuild
+=============
+
+``make signoff`` from a fresh clone of commit 49a83e0 (46 minutes on eleven
+cores) rebuilt both levels to GDS byte for byte as the runs above, gave
+SIGNOFF PASS at both levels (lock not applicable outside the project's home)
+and passed every own check, the strict antenna check (0 markers, 550 s) and
+the stuck-at coverage estimate (94.10% lane, 94.12% top) among them.
+``.ci/run`` on fresh clones passed 18 steps of 18, in 1,063 s at commit
+49a83e0 and in 1,054 s at commit d9fb0c6, whose only change is the bench task
+shared by ``exponents`` and ``faint_load``.
