@@ -23,8 +23,10 @@ project's own checks pass. `signoff/pending` is empty.
 
 Figures are from the whole runs of both levels at commit 69a0286, which gave
 the figures recorded in `runs/signoff.csv` (design files unchanged since
-commit 75c84a4), and from the own checks on that build. The records are in
-`runs/`.
+commit 75c84a4), and from the own checks on that build. `make signoff` from
+a clean clone of commit 49a83e0 gave the same figures (runs/faint-load.rst),
+and later commits change only the bench's task layout and documents. The
+records are in `runs/`.
 
 | target | limit | lane | top | record |
 |---|---|---|---|---|
