@@ -553,6 +553,12 @@ domain per pattern and test the crossings), SRAM outputs are X rather than
 modeled, the non-scan TAP flip-flops are constant rather than sequentially
 tested, and the SRAM macro pins are not in the fault list.
 
+Two parts of the check have no independent confirmation. The top's patterns
+have not been simulated at gate level (only the lane's, above), and the
+solver's proofs of untestable faults are not checked by another solver.
+1,022 of the top's 24,616 UT faults rest on such a proof, about 0.14% of all
+faults; the rest are tied by the reset tie cells.
+
 
 Mutants the bench does not catch
 ================================
