@@ -19,6 +19,13 @@ modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.2]
 
+# OUTLINE
+# Fixed at RTL freeze: 1752.00 x 1096.20 um, which holds the lane's cells and
+# macros at the specified 53% utilization with a 1.6:1 aspect.
+[[goal]]
+figure = "die_area_um2"
+max = 1921000
+
 # POWER AND IR DROP
 # The block allows 2% of static drop at 1.25 times the at-speed BIST power,
 # which is 1.6% at that power because the drop scales with current.

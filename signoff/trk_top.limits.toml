@@ -108,6 +108,13 @@ to_ns = "mbist_end_ns"
 figure = "bench_frame_cycles"
 max = 13000
 
+# OUTLINE
+# Fixed at RTL freeze: a square of two lanes and one 39.84 um channel a side,
+# 3543.84 um.
+[[goal]]
+figure = "die_area_um2"
+max = 12560000
+
 # LAYERS
 [routing]
 top_layer = "TopMetal1"
