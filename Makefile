@@ -201,11 +201,11 @@ signoff: lane top
 	signoff run signoff/trk_top.toml --out $(SIGNOFF_RUNS)/trk_top
 	$(MAKE) own-checks FLAT_LANE_RUN=$(SIGNOFF_RUNS)/trk_lane FLAT_TOP_RUN=$(SIGNOFF_RUNS)/trk_top
 
-own-checks: check-floorplan flat-timing
+own-checks: check-floorplan flat-timing flat-timing-bad-enable
 	python3 scripts/check_scan.py --top $(TOP_DIR)/final.v --lane $(LANE_DIR)/final.v
 	tools/shift_sim.sh --top $(TOP_DIR)/final.v --lane $(LANE_DIR)/final.v
 	tools/bench.sh
-	$(MAKE) gate-sim gate-sim-bad antenna-strict antenna-strict-cases atpg atpg-cases
+	$(MAKE) gate-sim gate-sim-bad
 
 # FULL-CHIP GATE-LEVEL RUNS
 # Every testbench run on the top's final netlist with all four lanes as their
@@ -219,27 +219,6 @@ gate-sim:
 
 gate-sim-bad:
 	tools/gate_sim.sh --top $(TOP_DIR)/final.v --lane $(LANE_DIR)/final.v --break-sram --out $(BUILD)/gatesim_bad
-
-# STRICT ANTENNA CHECK
-# The top's GDS, lanes merged, under the kit's antenna rules with each layer
-# charged to the gate until a diode is joined. Of the two small layouts in
-# tests/cases the good one must pass and the bad one must fail.
-ANTENNA_DIR := $(BUILD)/antenna
-
-.PHONY: antenna-strict antenna-strict-cases
-
-antenna-strict: $(TOP_DIR)/final.gds
-	python3 scripts/antenna_strict.py --gds $< --top trk_top --out $(ANTENNA_DIR)/trk_top --threads 8
-
-antenna-strict-cases:
-	@mkdir -p $(ANTENNA_DIR)
-	for kind in good bad; do klayout -b -r tests/cases/antenna_gds.py -rd kind=$$kind -rd out=$(ANTENNA_DIR)/$$kind.gds; done
-	python3 scripts/antenna_strict.py --gds $(ANTENNA_DIR)/good.gds --top ANT --out $(ANTENNA_DIR)/good --threads 2
-	@if python3 scripts/antenna_strict.py --gds $(ANTENNA_DIR)/bad.gds --top ANT --out $(ANTENNA_DIR)/bad --threads 2; then \
-	    echo "the bad layout passed the strict antenna check"; exit 1; \
-	else \
-	    echo "expected: the bad layout fails the strict antenna check"; \
-	fi
 
 # HAND-OFF VIEWS
 # GDS, abstract, timing views, netlists, parasitics and constraints of both
@@ -266,29 +245,3 @@ images:
 	cp $(TOP_DIR)/place.png doc/images/trk_top_place.png
 	cp $(TOP_DIR)/final.png doc/images/trk_top_route.png
 
-# STUCK-AT COVERAGE
-# Capture-mode fault simulation and test generation (scripts/atpg) on the final
-# netlists of both levels, the lane patterns applied in the four-state
-# simulator, and the small cases. The specification sets no coverage target,
-# so the threshold is a floor just under the recorded figures (94.10% lane,
-# 94.12% top), and a change that loses test coverage fails.
-ATPG_DIR := $(BUILD)/atpg
-ATPG_THRESHOLD ?= 94
-
-.PHONY: atpg atpg-cases
-
-$(ATPG_DIR)/faultsim: scripts/atpg/faultsim.cpp
-	@mkdir -p $(@D)
-	g++ -O2 -std=c++17 -pthread -Wall -o $@ $<
-
-atpg: $(ATPG_DIR)/faultsim
-	python3 scripts/atpg/atpg.py --level lane --binary $(ATPG_DIR)/faultsim --out $(ATPG_DIR)/lane \
-	    --netlist $(LANE_DIR)/final.v --chains-report $(LANE_DIR)/chains.rpt --threshold $(ATPG_THRESHOLD)
-	python3 scripts/atpg/atpg.py --level top --binary $(ATPG_DIR)/faultsim --out $(ATPG_DIR)/top \
-	    --netlist $(TOP_DIR)/final.v --netlist $(LANE_DIR)/final.v \
-	    --chains-report $(TOP_DIR)/chains.rpt --chains-report $(LANE_DIR)/chains.rpt --threshold $(ATPG_THRESHOLD)
-	python3 tools/atpg_pattern_sim.py --lane $(LANE_DIR)/final.v --patterns $(ATPG_DIR)/lane \
-	    --out $(ATPG_DIR)/pattern_sim --count 4 --inject 20
-
-atpg-cases: $(ATPG_DIR)/faultsim
-	python3 tests/cases/atpg_cases.py

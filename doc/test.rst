@@ -141,9 +141,37 @@ Entering scan mode
 5. Hold ``tms`` low from here on, so that the TAP stays in Run-Test/Idle with
    ``tdo_en`` low.
 6. Shift with ``scan_en`` high. Capture with ``scan_en`` low, with the clocks
-   pulsed at their functional periods for an at-speed capture.
+   pulsed at their functional periods for an at-speed capture. ``scan_en``
+   moves only in a dead cycle (Shift and capture timing).
 7. Leave scan mode by loading another instruction or by a TAP reset, either of
    which clears ``test_mode``.
+
+Shift and capture timing
+------------------------
+
+The tester cycle is 40 ns in shift, with the three clocks rising together.
+``scan_en`` changes only in a dead cycle, a tester cycle without a clock
+pulse, both after the last shift cycle and before the first shift cycle of
+the next pattern. An at-speed capture then gives ``clk`` two pulses 8.5 ns
+apart (launch and capture) after the dead cycle, with ``ring_clk`` and
+``tck`` held low.
+
+The shift mode's constraints hold ``scan_en`` at 1, so its tree is timed by
+the flat timing of the shift mode (``scripts/flat_timing.tcl``), which frees
+it and sets it as an input of ``clk`` that changes at the start of a 40 ns
+dead cycle. It reaches all 12,383 ``SCE`` pins (the scan flip-flops and the
+clock gates' test enables).
+
+=====================================  =========================
+figure, slow corner                    flat timing, shift mode
+=====================================  =========================
+latest arrival after the change        10.189 ns
+slack in a 40 ns dead cycle            +30.145 ns
+=====================================  =========================
+
+The tree was built for load and slew only, so it is slow, but one dead cycle
+holds it three times over. ``make flat-timing-bad-enable`` runs the same
+check with a 5 ns dead cycle, which must fail.
 
 Shift simulation
 ----------------
@@ -357,207 +385,62 @@ the lane netlist (``make gate-sim-bad``) the run fails with fail bits 20'h84210,
 as the planted RTL fault does.
 
 
-Stuck-at coverage
-=================
+Production test patterns
+========================
 
-``scripts/atpg/atpg.py`` estimates the single stuck-at coverage of the
-full-scan capture mode on the final netlist of each level. It builds a
-combinational model of one capture from the netlists and the kit Liberty
-(``scripts/atpg/model.py``) and runs ``scripts/atpg/faultsim.cpp`` on it:
-64-pattern bit-parallel fault simulation of random patterns with fault
-dropping, then for every fault left a SAT-based test generation on the fault's
-cone, which finds a pattern (simulated again to confirm it), proves the fault
-untestable, or gives up after 20,000 conflicts. The figures below are
-estimates of this capture model, made by the project's own tool. They are not
-the result of a commercial ATPG tool, and the patterns have not been
-translated for a tester or run on silicon.
+No ATPG has been run on this block, and its stuck-at and transition fault
+coverage are not measured. A production ATPG run on the final netlists of both
+levels (``build/lane/final.v`` and ``build/top/final.v``, a lane's netlist for
+each of the four instances) needs the set-up below.
 
-Model
------
+==========================  ====================================================
+item                        set-up
+==========================  ====================================================
+test-mode set-up            the SCAN_MODE load of Entering scan mode, as a
+                            test set-up sequence through the TAP; afterwards
+                            ``tms`` is held low and ``trst_n`` high
+constants in test mode      ``test_mode`` high inside (from the TAP's decode
+                            flop, ``u_tap.u_control.test_mode``), ``tms`` low,
+                            ``trst_n`` high
+scan enable                 ``scan_en``, active high; it reaches every scan
+                            flip-flop and clock gate through one buffer tree
+                            (Shift and capture timing)
+chains                      16, ``scan_in[i]`` to ``scan_out[i]``, 765 to 777
+                            flip-flops, no inversion (Scan)
+shift clocks                ``clk``, ``ring_clk`` and ``tck`` from one 25 MHz
+                            waveform, rising edge; lockup latches at every
+                            clock change and lane edge
+capture clocks              ``clk`` at 117.6 MHz for an at-speed capture in the
+                            core; ``ring_clk`` (40 ns) and ``tck`` (50 ns) in
+                            captures of their own
+cells off the chains        the 19 flip-flops of ``u_tap.u_control``, which hold
+                            SCAN_MODE; the SRAM macros, tested by the March
+                            test through their BIST ports
+resets                      ``rst_n`` and ``ring_rst_n`` reach the registers
+                            directly in test mode and may be used as
+                            controllable inputs while the clocks stand still
+==========================  ====================================================
 
-- One capture cycle. The scan flip-flops are loaded (pseudo-inputs), then
-  ``scan_en`` is 0, ``test_mode`` 1, ``rst_n``, ``ring_rst_n`` and ``trst_n``
-  high and ``tms`` low (at the top), the primary outputs are measured, each of
-  the three clocks pulses once, and the flip-flops are unloaded
-  (pseudo-outputs). All other inputs, ``scan_in`` among them, are free. The
-  lane alone is run with its own ports, ``rst_n`` and ``test_mode`` held at 1.
-- Cell functions come from the Liberty ``function`` attributes, the
-  flip-flop and latch groups (``next_state``, ``clear``, ``data_in``,
-  ``enable``) and, for the clock gate ``sg13g2_slgcp_1``, from its state
-  table (enable = ``GATE`` or ``SCE`` while ``CLK`` is low). Values are 0, 1
-  or X, each function evaluated operator by operator; a fault counts as seen
-  only where the good value is 0 or 1 and the faulty value the other.
-- Clock nets carry only whether the clock pulses. A flip-flop behind a closed
-  clock gate keeps its loaded state. A stuck-at of either value on a clock
-  pin, a clock buffer or the gate's output stops the pulse, so the flip-flops
-  behind it keep their state; that is detected where one of them would have
-  changed.
-- The SRAM macros are black boxes, conservatively: their outputs are X in every
-  pattern (the shift clocks them with random control values) and their inputs
-  are not observed. Their pins are not in the fault list; the logic that only
-  reaches a macro input, and the read data behind a macro output, count as
-  undetected.
-- The 19 TAP controller flip-flops off the chains hold the state that a
-  three-valued simulation of the SCAN_MODE load leaves in them (``trst_n`` low
-  with ``tms`` high, Run-Test/Idle, the IR scan of 1000, then ``tms`` low; the
-  states of the last cycles must stay put). None comes out X: SCAN_MODE,
-  ``test_mode`` 1, ``tdo_en`` 0, the boundary strobes 0, Run-Test/Idle. They
-  are constants in the capture and their inputs are not observed.
-- All clocks pulse in the same capture, so a flip-flop whose inputs come from
-  flip-flops of another clock would capture in a race. The 96 such flip-flops
-  of the top (the status and settings handshake data, the BIST status and run
-  level of the TAP, and the synchronizer first stages) are not observed.
-  The lane has none.
-- The lockup latches are transparent. The reset tie cells are modeled, and
-  the antenna diodes (714 at the top) are left out, having no logic. The
-  netlists hold no fill, tap or decap cell.
-- An asynchronous clear that a fault asserts clears the captured state of its
-  flip-flop; its effect on the flip-flop's output within the same capture is
-  left out, which can only lose detections.
+Paths between ``clk``, ``ring_clk`` and ``tck`` end in synchronizers or in
+handshake data, so a capture that pulses more than one of these clocks
+should mask the receiving flip-flops. The ATPG tool should treat the SRAM
+macros as black boxes with unknown outputs unless it models them.
 
-Faults and classes
-------------------
+What production test does not cover
+-----------------------------------
 
-The fault list is stuck-at 0 and 1 on every input and output pin of every cell
-with logic, uncollapsed: an output pin is a fault of its whole net, an input
-pin of that pin alone. Each fault ends in one class.
-
-=====  ====================================================================
-class  meaning
-=====  ====================================================================
-DT     detected by a capture pattern (confirmed by simulating the written
-       pattern file again)
-DI     detected by the chain test: a shift-mode simulation (``scan_en`` 1,
-       random chain contents, all other inputs X) sees it, so a chain flush
-       test, as the shift simulation applies, sees it too
-UT     proven untestable with no test constraint at all (every input free,
-       SRAM outputs free, every flip-flop and macro input observed): tied
-       values (reset tie cells) and redundant logic. Left out of the test
-       coverage
-AU     untestable in the capture model but not in that relaxed model: held by
-       ``test_mode``, ``scan_en`` or a reset, blocked by SRAM X data, or seen
-       only at a macro input or an unobserved flip-flop. Counted as undetected
-AB     the SAT bound was reached. Counted as undetected
-ND     a lockup latch enable stuck open: a hold race, invisible at zero delay.
-       Counted as undetected
-=====  ====================================================================
-
-Fault coverage is (DT + DI) / all, test coverage (DT + DI) / (all - UT).
-
-Figures
--------
-
-``make atpg`` runs both levels on the final netlists and stitch reports, then
-the pattern simulation below, in about 5.5 minutes. The specification sets no
-coverage target. The check fails below a test coverage of 94%
-(``ATPG_THRESHOLD``), a floor just under the figures of the recorded build,
-so that a change that loses coverage is seen. For the lane it runs::
-
-    python3 scripts/atpg/atpg.py --level lane --netlist build/lane/final.v \
-        --chains-report build/lane/chains.rpt --threshold 94
-
-and for the top the same with ``--level top``, both netlists and both stitch
-reports. The figures below come from the final netlists of the signed-off
-build, whose design files are unchanged since commit be2ecd2. Two runs on
-those netlists, at four threads, gave the same figures.
-
-======================================  ===========  ===========
-figure                                  lane         top (flat)
-======================================  ===========  ===========
-cells (with logic)                      25,609       111,396
-faults                                  165,752      722,552
-DT, capture patterns                    140,372      608,730
-DI, chain test only                     10,340       48,193
-UT, proven untestable                   5,583        24,616
-AU, untestable under test constraints   9,451        40,978
-AB, aborted                             0            2
-ND, zero-delay                          6            33
-fault coverage                          90.93%       90.92%
-test coverage                           94.10%       94.12%
-test coverage, capture patterns alone   87.64%       87.22%
-patterns                                1,500        5,444
-run time, 4 threads                     11 s         4.5 min
-======================================  ===========  ===========
-
-The traced chain lengths agree with the stitch reports at both levels. The
-run writes to ``build/atpg/<level>``: ``report.txt``, ``patterns.txt`` (one
-line a pattern: the number, ``L`` and the load bits of each chain in chain
-order, ``I`` and the input values, ``U`` and the expected unload of each
-chain, ``O`` and the expected outputs, measured before the capture pulse; X is
-not compared), ``patterns.map`` (the elements of each chain from ``scan_in``
-on, the input and output order and the held values), ``faults.txt``,
-``undetected_faults.txt`` and ``undetected.txt`` (by module, with the reason).
-The pattern count comes from SAT patterns with random fill, a little dynamic
-compaction and reverse-order compaction; a commercial tool would need fewer.
-
-``tools/atpg_pattern_sim.py`` applies the first and last four lane
-patterns to the lane's final netlist in the four-state simulator with the
-kit's Verilog cell and SRAM models (not the Liberty functions of the model):
-20,984 compared values, none differ. With one of 20 detected input-pin faults
-at a time tied in a copy of the netlist (one of them on a buffer of the gated
-clock tree), the pattern that the tool credits with it fails in every one of
-the 20 runs.
-
-The check fails on an unknown cell, text it cannot parse, an input pin without
-a net, a net without or with two drivers, a combinational loop, a clock that
-does not come from a clock input through buffers, inverters and clock gates,
-a missing input file, chain lengths that differ from the stitch reports, a
-detected fault that simulating the written patterns again does not confirm,
-an expected value that differs on that simulation, an aborted SAT call
-counted as anything but AB, and a test coverage below ``--threshold``.
-``make atpg-cases``, which CI runs, tries the check on small netlists in
-``tests/cases`` (``tests/cases/atpg_cases.py``): ``atpg_good.v`` passes at 100%, ``atpg_bad_unobservable.v`` (a gate seen only
-through ``!test_mode``) fails on the threshold, ``atpg_redundant.v`` (the
-consensus term of ``ab + !a c + bc``) passes with its four redundant faults
-proven untestable by SAT, and with no conflict allowed the same faults come
-out aborted and it fails; the unknown cell, stray text, open pin, missing file
-and a pattern file with inverted load bits fail with their messages (9 of 9
-as expected).
-
-What is not covered
--------------------
-
-The undetected faults of the top (AU, AB and ND, 41,013) fall in these
-groups, with the lane level's own run beside them (``undetected.txt`` in each
-run's folder lists them by module).
-
-======  =======  ==============================================================
-lane    top      group
-======  =======  ==============================================================
-3,137   12,548   logic that only reaches the functional ports of the five SRAM
-                 macros (data, address, the mask ties, enables, clock), mostly
-                 buffers and last gates. The March test uses the BIST ports, so
-                 nothing in production tests these
-3,360   13,440   logic that only reaches the BIST ports of the macros (BIST
-                 data, address, mask ties, enables). The March test drives
-                 these and would very likely see the faults
-2,136   8,544    the read data paths behind the SRAM outputs (X), and logic
-                 blocked by ``test_mode`` or a reset; about three quarters of
-                 these faults sit on cells that SRAM data reaches
-818     3,208    nets held at the stuck value in the capture: reset pins stuck
-                 inactive (a reset test would see them), and ``SCE`` stuck at 0
-                 where the chain test sees only X
-none    2,582    logic that only reaches the 96 masked flip-flops of the clock
-                 crossings (``u_status`` most of it)
-none    656      logic that only reaches the TAP controller flip-flops
-6       35       lockup latch enables stuck open (ND), aborted (AB)
-======  =======  ==============================================================
-
-The model does not cover transition or other delay faults (the capture is
-static, the clocks are not modeled in time), bridging faults, the SRAM arrays
-(the March test covers them through the BIST ports), the pad ring and its
-boundary register, and the TAP controller's own logic, which only the
-TAP tests reach. Simplifications that a commercial tool would treat with
-more care: all clocks pulse in one capture (a tool would pulse one clock
-domain per pattern and test the crossings), SRAM outputs are X rather than
-modeled, the non-scan TAP flip-flops are constant rather than sequentially
-tested, and the SRAM macro pins are not in the fault list.
-
-Two parts of the check have no independent confirmation. The top's patterns
-have not been simulated at gate level (only the lane's, above), and the
-solver's proofs of untestable faults are not checked by another solver.
-1,022 of the top's 24,616 UT faults rest on such a proof, about 0.14% of all
-faults; the rest are tied by the reset tie cells.
+- The logic that reaches only the functional ports of the SRAM macros (data,
+  address, enables, the macro clocks behind the lanes' clock gates) is observed
+  by nothing in production. The March test drives the macros through their
+  BIST ports, and the scan chains end at the macro inputs. A fault there shows
+  only in the functional test of a finished chip. A test-mode path that
+  captures the functional macro inputs in scan flip-flops would be an RTL
+  change.
+- The SRAM read data reach the scan flip-flops behind the macros only through
+  the functional read ports, so their read paths are tested only as far as
+  the March test's compare logic uses them.
+- The 19 TAP controller flip-flops are tested by the TAP instructions
+  themselves (IDCODE, BYPASS, the IR scan), not by the chains.
 
 
 Mutants the bench does not catch
@@ -636,6 +519,5 @@ time).
 Not yet done
 ============
 
-- No commercial ATPG has been run for the capture mode. The stuck-at figures
-  and patterns under Stuck-at coverage come from the project's own capture
-  model, and the patterns are not yet translated for a tester.
+- No ATPG has been run, so no stuck-at or transition fault coverage is
+  measured and no tester patterns exist.

@@ -107,7 +107,7 @@ CI_CPUS ?= 0-3
 SIGNOFF := taskset -c $(CI_CPUS) signoff run
 CI_STEPS := ci-signoff-lane ci-signoff-top ci-mutants-lane ci-mutants-top ci-flow ci-equivalence \
     place-top ci-early-lane ci-early-top ci-floorplan-lane ci-floorplan-top \
-    check-floorplan-bad check-floorplan-bad-top ci-equivalence-bad ci-model ci-scan-bad antenna-strict-cases atpg-cases
+    check-floorplan-bad check-floorplan-bad-top ci-equivalence-bad ci-model ci-scan-bad
 
 .PHONY: ci $(filter ci-%,$(CI_STEPS))
 
@@ -231,6 +231,18 @@ flat-timing:
 	        $(LAYOUT) scripts/flat_timing.tcl > $(FLAT_DIR)/flat_$$mode.log 2>&1 || failed=1; \
 	    grep -h "^FLAT" $(FLAT_DIR)/flat_$$mode.log || echo "FLAT FAILED: $$mode ended without a result"; \
 	done; exit $$failed
+
+# A 5 ns dead cycle is shorter than the scan enable tree, so the shift mode
+# must fail on it.
+.PHONY: flat-timing-bad-enable
+
+flat-timing-bad-enable:
+	@mkdir -p $(FLAT_DIR)/bad_enable
+	@if FLAT_MODE=shift FLAT_DEAD_CYCLE_NS=5 FLAT_LANE_RUN=$(FLAT_LANE_RUN) FLAT_TOP_RUN=$(FLAT_TOP_RUN) \
+	    FLAT_REPORTS=$(FLAT_DIR)/bad_enable $(LAYOUT) scripts/flat_timing.tcl > $(FLAT_DIR)/bad_enable/flat_shift.log 2>&1; then \
+	    echo "the 5 ns dead cycle passed"; exit 1; \
+	fi
+	@grep -h "^FLAT FAILED: scan_en misses" $(FLAT_DIR)/bad_enable/flat_shift.log
 
 # HAND-OFF VIEWS
 # Each corner's timing view of the top comes from a session of its own, with

@@ -33,5 +33,4 @@ top    whole run, faint_load case       sign-off PASS   +1.042    0        +0.08
 =====  ===============================  ==============  ========  =======  ===============  ==========  =========  ===========  ===========================
 
 The testbench records are bench-random-start.rst and, for the crossing
-found on a trial netlist, crossings-reset-bypass.rst. The strict antenna
-check of the top's GDS is recorded in antenna-strict.rst.
+found on a trial netlist, crossings-reset-bypass.rst.

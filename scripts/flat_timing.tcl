@@ -74,4 +74,37 @@ foreach corner $corners {
 if {[llength $failed]} {
     fail "$mode misses [join $failed {, }]"
 }
+
+# SCAN ENABLE
+# The shift mode holds scan_en at 1, so its tree is timed here. The tester moves
+# scan_en only in a dead cycle, in which no clock pulses, so the change has the
+# dead cycle from its edge to the next clock edge. Every scan flip-flop and
+# clock gate takes it on its SCE pin.
+if {$mode eq "shift"} {
+    set dead_cycle [expr {[info exists ::env(FLAT_DEAD_CYCLE_NS)] ? $::env(FLAT_DEAD_CYCLE_NS) : 40.0}]
+    unset_case_analysis [get_ports scan_en]
+    set_input_delay [expr {40.0 - $dead_cycle}] -clock clk [get_ports scan_en]
+    set enable_pins [get_pins -hierarchical */SCE]
+    set paths [find_timing_paths -from [get_ports scan_en] -path_delay max -corner slow \
+        -group_path_count [expr {2 * [llength $enable_pins]}] -endpoint_path_count 1 -sort_by_slack]
+    set reached 0
+    foreach path $paths {
+        if {[get_property [get_property $path endpoint] lib_pin_name] eq "SCE"} {
+            incr reached
+        }
+    }
+    if {$reached != [llength $enable_pins] || $reached == 0} {
+        fail "scan_en reaches $reached of [llength $enable_pins] SCE pins"
+    }
+    set path [lindex $paths 0]
+    set slack [get_property $path slack]
+    set arrival [expr {[get_property $path arrival] - (40.0 - $dead_cycle)}]
+    report_checks -from [get_ports scan_en] -corner slow -path_delay max -digits 3 \
+        > $reports/flat_scan_enable.rpt
+    puts [format "FLAT scan_en slow reaches %d SCE pins, latest %.3f ns after its change, slack %.3f ns in a %.1f ns dead cycle" \
+        $reached $arrival $slack $dead_cycle]
+    if {$slack < 0} {
+        fail "scan_en misses a $dead_cycle ns dead cycle by [format %.3f $slack] ns"
+    }
+}
 puts "FLAT $mode: pass"

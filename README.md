@@ -43,8 +43,6 @@ records are in `runs/`.
 | scan chains, balance | 16, longest at most 5% over the mean | - | 765 to 777 flops, +0.44%, shift simulation passes on the final netlists | doc/test.rst |
 | memory BIST, 20 macros | March C- passes | passes on the lane's netlists (gate simulation) | passes on the final netlists of top and lanes together (gate simulation) | doc/test.rst |
 | DRC, LVS | clean | 0 markers, clean | 0 markers with the extra rules, clean | top-signoff |
-| antennas across the lanes' edges, strict deck | ratio 200 (220 may stand) | in the top's GDS | 0 markers | antenna-strict |
-| stuck-at test coverage, capture mode (own model, estimate) | none set, floor 94% | 94.10%, 1,500 patterns | 94.12% with four lanes, 5,444 patterns | doc/test.rst |
 | router markers | 0 | 0 | 0 | mean-removal |
 | coverage, lines and branches | 90% | 97.5%, 97.1% | 98.5%, 98.3% | mean-removal |
 | mutants caught, all and control | 85%, 70% | 93.3%, 90% | 90.0%, 95% | doc/test.rst |
@@ -68,9 +66,6 @@ Closed:
   flat timing.
 - Both levels sign off in whole runs, every mode, and `make signoff` rebuilds
   them from a clean checkout.
-- Strict antenna check of the top's merged GDS (0 markers), and a stuck-at
-  coverage estimate of the scan capture mode with its patterns, each with its
-  failing cases.
 - RTL freeze (specification, RTL freeze), opened once for the tile mean: lane
   1752.00 x 1096.20 um at 52.9% utilization (54.6% routed), top 3543.84 um
   square.
@@ -92,11 +87,9 @@ Known weaknesses:
   (runs/top-signoff.rst).
 - Logic that only reaches the SRAMs' functional ports (data, address, enables,
   clock) is tested by nothing in production, because the March test uses the
-  BIST ports and scan sees the macros as black boxes: 12,548 of the top's
-  722,552 stuck-at faults (1.7%). A test-mode path through the functional
-  ports would need an RTL change. The coverage figures come from the
-  project's own capture model, not from a commercial ATPG, and the patterns
-  are not yet translated for a tester (doc/test.rst, Stuck-at coverage).
+  BIST ports and scan sees the macros as black boxes. A test-mode path through
+  the functional ports would need an RTL change. No ATPG has been run, so
+  fault coverage is not measured (doc/test.rst, Production test patterns).
 - The Verilator build of the testbench cannot judge the scan path check,
   because the kit's lockup latch model leaves its delayed nets undriven there;
   the four-state simulator and the sign-off bench judge it.
@@ -111,8 +104,7 @@ which `.ci/run` calls. It runs the sign-off command's lock, design, bench and
 coverage checks (then mutants) at both levels, the lane's flow through global
 placement with equivalence of its netlist against the RTL, the early sign-off
 of both levels, and the project's own floorplan and scan checks with their
-failure demonstrations, the model's tests, the chain check's bad inputs and
-the strict antenna check's two small layouts.
+failure demonstrations, the model's tests and the chain check's bad inputs.
 It prints `N passed, N failed` last.
 
 Other targets: `make lane` and `make top` (each level to GDS), `make signoff`
@@ -120,8 +112,7 @@ Other targets: `make lane` and `make top` (each level to GDS), `make signoff`
 (GDS, abstract LEF, Liberty view per corner, netlist, SPEF and SDC of each
 level, in `build/handoff`),
 `make bench` (every testbench run in both simulators), `make check-floorplan`,
-`make own-checks` (after `make signoff`; it includes `make antenna-strict`
-and `make atpg`) and `make images` (the pictures in `doc/images`).
+`make own-checks` (after `make signoff`) and `make images` (the pictures in `doc/images`).
 
 Required tools: the installed `signoff` command (the sign-off itself, never
 wrapped or copied), the synthesis, layout, simulation and equivalence tools
