@@ -33,4 +33,5 @@ top    whole run, faint_load case       sign-off PASS   +1.042    0        +0.08
 =====  ===============================  ==============  ========  =======  ===============  ==========  =========  ===========  ===========================
 
 The testbench records are bench-random-start.rst and, for the crossing
-found on a trial netlist, crossings-reset-bypass.rst.
+found on a trial netlist, crossings-reset-bypass.rst. The step of the top's IR
+drop from 0.107% to 0.299% is traced in top-ir-trace.rst.
