@@ -102,7 +102,7 @@ Before and after
 figure                 first whole run  recorded run     latest run       latest build,
                                                                           lanes left out
 =====================  ===============  ===============  ===============  ===============
-commit                 3c088dd          bca84fd          69a0286          current
+commit                 3c088dd          bca84fd          69a0286          69a0286 layout
 lanes' power counted   no               4 x 43.3 mW      4 x 43.06 mW     no
 top power              not recorded     180.8 mW         179.5 mW         7.28 mW
 IR drop                0.107%           0.299%           0.306%           0.132%
