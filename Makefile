@@ -152,7 +152,7 @@ export ROUTER_THREADS RCX_RULES CUT_OHMS
 cts-lane: $(LANE_DIR)/cts.odb
 route-lane: $(LANE_DIR)/route.odb
 finish-lane: $(LANE_DIR)/final.gds $(LANE_DIR)/final.png
-views-lane: $(LANE_VIEW_LIBS)
+views-lane: $(LANE_VIEW_LIBS) $(LANE_LEF)
 lane: finish-lane views-lane $(SYNTH_DIR)/trk_lane.v
 
 $(LANE_DIR)/cts.inputs: $(LANE_DIR)/place.odb $(LANE_SDC) flow/common.tcl flow/lane/cts.tcl FORCE
@@ -184,6 +184,41 @@ $(LANE_DIR)/final.png: $(LANE_DIR)/final.odb scripts/picture.tcl
 # Each corner's timing view comes from a session of its own.
 $(LANE_DIR)/trk_lane_%.lib: $(LANE_DIR)/final.odb $(LANE_SDC) flow/common.tcl flow/lane/views.tcl
 	LEVEL_DIR=$(@D) LEVEL_SDC=$(LANE_SDC) VIEW_CORNER=$* $(LAYOUT) flow/lane/views.tcl 2>&1 | tee $(LANE_DIR)/views_$*.log
+
+# ABSTRACT WITH ANTENNA AREAS
+# The slow session also writes the bare abstract and the pin table. The
+# abstract that the top reads gets each signal pin's gate and diffusion areas
+# from the table and the kit's LEFs, and is checked as it is written. The
+# placement and final stages write an abstract of the same name without them,
+# which this rule replaces, so the top no longer starts from the lane's
+# placement.
+LANE_ANTENNA := python3 scripts/lane_pin_antenna.py
+LANE_KIT_LEFS := $(CELL_LEF) $(SRAM_LEFS)
+
+$(LANE_DIR)/trk_lane_abstract.lef $(LANE_DIR)/trk_lane_pins.txt: $(LANE_DIR)/trk_lane_slow.lib ;
+
+$(LANE_LEF): $(LANE_DIR)/trk_lane_abstract.lef $(LANE_DIR)/trk_lane_pins.txt scripts/lane_pin_antenna.py
+	$(LANE_ANTENNA) annotate --abstract $(LANE_DIR)/trk_lane_abstract.lef --pins $(LANE_DIR)/trk_lane_pins.txt \
+	    --kit-lef $(LANE_KIT_LEFS) --lef $@ 2>&1 | tee $(LANE_DIR)/trk_lane_lef.log
+
+# Of the cases that tests/cases/lane_antenna_cases.py writes, the good one
+# must pass and each bad one must fail: a pin without its areas, a wrong area,
+# a line that is no LEF, and a table naming a master that the kit lacks.
+LANE_ANTENNA_CASES := $(BUILD)/lane_antenna_cases
+LANE_ANTENNA_BAD := unannotated.lef:pins.txt wrong_area.lef:pins.txt garbled.lef:pins.txt good.lef:unknown_pins.txt
+
+.PHONY: lane-antenna-cases
+
+lane-antenna-cases:
+	python3 tests/cases/lane_antenna_cases.py --out $(LANE_ANTENNA_CASES)
+	$(LANE_ANTENNA) check --lef $(LANE_ANTENNA_CASES)/good.lef --pins $(LANE_ANTENNA_CASES)/pins.txt --kit-lef $(LANE_KIT_LEFS)
+	@for case in $(LANE_ANTENNA_BAD); do \
+	    lef=$(LANE_ANTENNA_CASES)/$${case%%:*}; pins=$(LANE_ANTENNA_CASES)/$${case#*:}; \
+	    if $(LANE_ANTENNA) check --lef $$lef --pins $$pins --kit-lef $(LANE_KIT_LEFS); then \
+	        echo "FAIL: the check passed $$lef with $$pins"; exit 1; \
+	    fi; \
+	    echo "expected: the check fails $$lef with $$pins"; \
+	done
 
 # Sign-off reads the synthesized netlist from the synthesis folder.
 $(SYNTH_DIR)/trk_lane.v: $(LANE_NETLIST)

@@ -9,9 +9,6 @@ place-top: $(TOP_DIR)/place.odb
 picture-top: $(TOP_DIR)/place.png
 
 # TOP LAYOUT
-# The lane's placement writes its abstract.
-$(LANE_LEF): $(LANE_DIR)/place.odb ;
-
 $(TOP_DIR)/floorplan.inputs: $(TOP_NETLIST) $(TOP_SDC) $(LANE_LEF) $(LANE_LIB) $(LANE_LIB_FAST) flow/common.tcl flow/top/floorplan.tcl FORCE
 	$(call stamp,$(LAYOUT_VERSION) $(LIBS_SLOW) $(LIBS_FAST))
 
@@ -107,7 +104,7 @@ CI_CPUS ?= 0-3
 SIGNOFF := taskset -c $(CI_CPUS) signoff run
 CI_STEPS := ci-signoff-lane ci-signoff-top ci-mutants-lane ci-mutants-top ci-flow ci-equivalence \
     place-top ci-early-lane ci-early-top ci-floorplan-lane ci-floorplan-top \
-    check-floorplan-bad check-floorplan-bad-top ci-equivalence-bad ci-model ci-scan-bad
+    check-floorplan-bad check-floorplan-bad-top ci-equivalence-bad ci-model ci-scan-bad lane-antenna-cases
 
 .PHONY: ci $(filter ci-%,$(CI_STEPS))
 

@@ -31,3 +31,25 @@ read_spef $reports/[expr {$corner eq "typ" ? "final.spef" : "final_$corner.spef"
 write_timing_model -library_name trk_lane_$corner -cell_name trk_lane $reports/trk_lane_$corner.lib
 puts [format "VIEW %s: setup %.3f ns, hold %.3f ns, mean clock arrival %.3f ns" $corner \
     [worst_slack -max] [worst_slack -min] [mean_clock_arrival clk]]
+
+# ABSTRACT AND PIN TABLE
+# The slow session alone writes them, so that the three sessions never write
+# one file together. The table lists what each signal pin's net joins inside
+# the lane, and scripts/lane_pin_antenna.py adds the areas to the abstract.
+if {$corner eq "slow"} {
+    write_abstract_lef -edge_detail 10 $reports/trk_lane_abstract.lef
+    set table [open $reports/trk_lane_pins.txt w]
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        set net [$bterm getNet]
+        set iterms [expr {$net eq "NULL" ? {} : [$net getITerms]}]
+        if {![llength $iterms]} {
+            puts $table "[$bterm getName] [$bterm getIoType]"
+        }
+        foreach iterm $iterms {
+            set mterm [$iterm getMTerm]
+            puts $table "[$bterm getName] [$bterm getIoType] [[$mterm getMaster] getName] [$mterm getName]"
+        }
+    }
+    close $table
+}

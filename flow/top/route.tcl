@@ -61,52 +61,35 @@ proc timing_lines {prefix} {
 # signals and clocks take Metal2 to TopMetal1.
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 
-# LANE ANTENNA DIODES
-# The lane's abstract gives no antenna area for some pins (test_mode has none),
-# so a net across a lane's edge may break the ratio in the GDS while
-# check_antennas passes. Every lane input
-# gets a diode beside its pin, and every gate that a lane drives gets one
-# beside the gate. Diodes near a lane pin stand in the row next to the lane,
-# and the lanes' clock branches, kept from repairs, take theirs too.
-set diode_master [$db findMaster sg13g2_antennanp]
-set core [$block getCoreArea]
-set diodes 0
-
-proc add_diode {net x y} {
-    set inst [odb::dbInst_create $::block $::diode_master lane_antenna_$::diodes]
-    set y [expr {max([$::core yMin], min([$::core yMax] - round($::row_height * $::dbu), $y))}]
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    set kept [$net isDoNotTouch]
-    $net setDoNotTouch 0
-    [$inst findITerm A] connect $net
-    $net setDoNotTouch $kept
-    incr ::diodes
-}
-
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} continue
-        if {[$iterm isInputSignal]} {
-            set box [$iterm getBBox]
-            add_diode $net [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-        } elseif {[$iterm isOutputSignal]} {
-            foreach load [$net getITerms] {
-                if {$load eq $iterm || ![$load isInputSignal] || [[[$load getInst] getMaster] isBlock]} continue
-                lassign [[$load getInst] getLocation] x y
-                add_diode $net $x $y
+# LANE ANTENNA AREAS
+# The lane's abstract gives every signal pin the gate and diffusion areas of
+# its net inside the lane, so that repair and check_antennas count the lanes'
+# gates and drivers. A lane read without them stops the stage.
+set lane_pins 0
+set unannotated {}
+foreach lib [$db getLibs] {
+    foreach master [$lib getMasters] {
+        if {![$master isBlock]} continue
+        foreach mterm [$master getMTerms] {
+            if {[$mterm getSigType] in {POWER GROUND}} continue
+            set gate {}
+            if {[$mterm hasDefaultAntennaModel]} {
+                set gate [[$mterm getDefaultAntennaModel] getGateArea]
             }
+            if {![llength $gate] || ![llength [$mterm getDiffArea]]} {
+                lappend unannotated [$master getName]/[$mterm getName]
+            }
+            incr lane_pins
         }
     }
 }
-global_connect
-detailed_placement
-if {[catch {check_placement -verbose} message]} {
-    fail "placement: $message"
+if {!$lane_pins} {
+    fail "lane antenna areas: no block master with signal pins"
 }
-pass lane_diodes "$diodes diodes beside the lanes' inputs and the gates they drive"
+if {[llength $unannotated]} {
+    fail "lane antenna areas: [llength $unannotated] pins without gate or diffusion area, first [lindex $unannotated 0]"
+}
+pass lane_antenna_areas "$lane_pins signal pins of the blocks read with gate and diffusion areas"
 
 # GLOBAL ROUTE
 # The arm is sparse, but every wire between the ring or TAP pins and the arm
@@ -153,6 +136,9 @@ set repaired_summary [timing_lines repaired_]
 puts [join $repaired_summary \n]
 
 # ANTENNAS
+# The count on global routes leaves out what bridges can cure. The detailed
+# router then repairs the rest, with bridges and sg13g2_antennanp diodes.
+set global_antennas [check_antennas -report_file $reports/route.global.antenna.rpt]
 repair_antennas sg13g2_antennanp -ratio_margin 10
 if {[catch {check_placement -verbose} message]} {
     fail "placement: $message"
@@ -302,12 +288,19 @@ check_supplies 0
 detailed_route -check_only -output_drc $reports/route.drc.rpt
 set drc_count [router_violations]
 set antenna_count [check_antennas -report_file $reports/route.antenna.rpt]
+set antenna_diodes 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "sg13g2_antennanp"} {
+        incr antenna_diodes
+    }
+}
 
 with_output_to_variable area { report_design_area }
 set summary [join [concat $global_summary $repaired_summary $extracted_summary [list \
     "router_violations $drc_count" \
     "antenna_violations $antenna_count" \
-    "lane_diodes $diodes" \
+    "antenna_global_violations $global_antennas" \
+    "antenna_diodes $antenna_diodes" \
     "fill_cells $kept" \
     "area [string trim $area]"]] \n]
 puts $summary
