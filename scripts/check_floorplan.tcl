@@ -5,6 +5,11 @@ set utilization_tolerance 2.0
 set aspect_target 1.6
 set aspect_tolerance 0.02
 set channel_limit 40.0
+# The lanes stand one track in from the east or west edge and two from the
+# north or south edge, since their n-well and edge rails reach past their
+# outlines.
+set lane_inset_x 0.48
+set lane_inset_y 0.84
 set lane_corners {
     u_lane0 {R0   west north}
     u_lane1 {MY   east north}
@@ -313,11 +318,13 @@ if {[catch {
             lassign $place orient across along
             set inst [dict get $lanes $name]
             set box [$inst getBBox]
-            set flush [expr {($across eq "west" ? [$box xMin] == [$die xMin] : [$box xMax] == [$die xMax]) &&
-                             ($along eq "south" ? [$box yMin] == [$die yMin] : [$box yMax] == [$die yMax])}]
-            judge lane_corner [expr {$flush && [$inst getOrient] eq $orient}] \
-                [format "%s in %s at (%.2f, %.2f), expected %s flush with the %s-%s corner" \
-                    $name [$inst getOrient] [microns [$box xMin]] [microns [$box yMin]] $orient $along $across]
+            set dx [expr {round($lane_inset_x * $dbu)}]
+            set dy [expr {round($lane_inset_y * $dbu)}]
+            set placed [expr {($across eq "west" ? [$box xMin] == [$die xMin] + $dx : [$box xMax] == [$die xMax] - $dx) &&
+                              ($along eq "south" ? [$box yMin] == [$die yMin] + $dy : [$box yMax] == [$die yMax] - $dy)}]
+            judge lane_corner [expr {$placed && [$inst getOrient] eq $orient}] \
+                [format "%s in %s at (%.2f, %.2f), expected %s %.2f um inside the %s-%s corner in x and %.2f um in y" \
+                    $name [$inst getOrient] [microns [$box xMin]] [microns [$box yMin]] $orient $lane_inset_x $along $across $lane_inset_y]
         }
 
         # CHANNEL

@@ -31,14 +31,20 @@ if {[$lane_master getWidth] % round($track_pitch_x * $dbu)} {
 }
 
 # OUTLINE
-# The channel is 83 vertical tracks (39.84 um) rather than a round 40 um, so
-# that the pins of the mirrored lanes stay on the top's tracks.
-set channel [expr {83 * $track_pitch_x}]
-set side [expr {2 * $lane_width + $channel}]
-set arm_bottom $lane_height
-set arm_top [expr {$side - $lane_height}]
-set channel_west $lane_width
-set channel_east [expr {$lane_width + $channel}]
+# The channel is 81 vertical tracks (38.88 um), so that the pins of the
+# mirrored lanes stay on the top's tracks. The lane's n-well reaches 0.24 um
+# past its east and west edges, and its edge rails and their via stacks
+# 0.63 um past its north and south edges, so each lane stands one track in
+# from the die's east or west edge and two from its north or south edge, and
+# no shape crosses the top's outline.
+set channel [expr {81 * $track_pitch_x}]
+set inset_x $track_pitch_x
+set inset_y [expr {2 * $track_pitch_y}]
+set side [expr {2 * ($inset_x + $lane_width) + $channel}]
+set channel_west [expr {$inset_x + $lane_width}]
+set channel_east [expr {$channel_west + $channel}]
+set arm_bottom [expr {$inset_y + $lane_height}]
+set arm_top [expr {$side - $inset_y - $lane_height}]
 puts [format "OUTLINE lane %.2f x %.2f um, channel %.2f um, side %.2f um, arm %.2f um tall" \
     $lane_width $lane_height $channel $side [expr {$arm_top - $arm_bottom}]]
 
@@ -58,14 +64,14 @@ foreach layer $track_layers {
 make_tracks TopMetal1
 
 # LANES
-# Each lane sits in its corner, flush with the die's outer edges, mirrored so
+# Each lane sits in its corner, just inside the die's outer edges, mirrored so
 # that its pins lie on the arm next to the vertical centre line. The lanes
 # lie outside the core, which place_macro refuses, so the database places them.
 set corners [dict create \
-    u_lane0 [list 0 $arm_top R0] \
+    u_lane0 [list $inset_x $arm_top R0] \
     u_lane1 [list $channel_east $arm_top MY] \
-    u_lane2 [list 0 0 MX] \
-    u_lane3 [list $channel_east 0 R180]]
+    u_lane2 [list $inset_x $inset_y MX] \
+    u_lane3 [list $channel_east $inset_y R180]]
 set lanes {}
 foreach inst [$block getInsts] {
     if {[$inst getMaster] eq $lane_master} {
