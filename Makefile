@@ -229,7 +229,7 @@ $(SYNTH_DIR)/trk_lane.v: $(LANE_NETLIST)
 # then the project's own checks of what it does not measure.
 SIGNOFF_RUNS := $(BUILD)/signoff
 
-.PHONY: signoff own-checks handoff
+.PHONY: signoff own-checks
 
 signoff: lane top
 	signoff run signoff/trk_lane.toml --out $(SIGNOFF_RUNS)/trk_lane
@@ -256,17 +256,7 @@ gate-sim-bad:
 	tools/gate_sim.sh --top $(TOP_DIR)/final.v --lane $(LANE_DIR)/final.v --break-sram --out $(BUILD)/gatesim_bad
 
 # HAND-OFF VIEWS
-# GDS, abstract, timing views, netlists, parasitics and constraints of both
-# levels, gathered in one folder for chip integration.
-HANDOFF := $(BUILD)/handoff
-
-handoff: lane top views-top
-	mkdir -p $(HANDOFF)/lane $(HANDOFF)/top
-	cp $(LANE_DIR)/final.gds $(LANE_DIR)/final.v $(LANE_DIR)/final.spef $(LANE_DIR)/trk_lane.lef $(LANE_VIEW_LIBS) $(HANDOFF)/lane/
-	cp $(TOP_DIR)/final.gds $(TOP_DIR)/final.v $(TOP_DIR)/final.spef $(TOP_DIR)/trk_top.lef $(TOP_VIEW_LIBS) $(HANDOFF)/top/
-	cp constraints/trk_lane_*.sdc $(HANDOFF)/lane/
-	cp constraints/trk_top_*.sdc $(HANDOFF)/top/
-
+include flow/handoff.mk
 
 # LAYOUT PICTURES
 # The pictures in doc/images are made here from the placed and routed

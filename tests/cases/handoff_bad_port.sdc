@@ -1,0 +1,4 @@
+create_clock -name clk -period 8.5 [get_ports clk]
+set_propagated_clock [get_clocks clk]
+set_input_delay 3.0 -clock [get_clocks clk] [get_ports pix_vaild]
+set_input_delay 3.0 -clock [get_clocks clk] [get_ports pix_commit]
