@@ -93,7 +93,77 @@ pass lane_antenna_areas "$lane_pins signal pins of the blocks read with gate and
 
 # GLOBAL ROUTE
 # The arm is sparse, but every wire between the ring or TAP pins and the arm
-# runs down the 40 um channel between the lanes, on its vertical layers.
+# runs down the channel between the lanes, on its vertical layers.
+
+# Channel resets
+# ring_rst_n and trst_n run 1.1 mm down the channel from the constraints'
+# buf_4, with no cell on the way. The router's noise figure for them follows
+# the net's whole capacitance, to signals and supplies alike, so shields
+# would raise it. Each reset instead runs alone on Metal4, where it extracts
+# lowest of the vertical layers, straight from its pin to the arm. Blockages
+# 5 um wide leave only the Metal4 track of its pin free, from 0.5 um past the
+# pin on Metal2, Metal4 and TopMetal1 and from 3 um on Metal3 and Metal5, so
+# that other pins next to it can still step aside. Its receiver is a kept
+# buf_16, which lowers the figure further, and stands in the arm's nearest
+# row with its input in line with the pin.
+set channel_resets {ring_rst_n trst_n}
+set die [$block getDieArea]
+set centre_y [expr {([$die yMin] + [$die yMax]) / 2}]
+set arm_bottom [$die yMin]
+set arm_top [$die yMax]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {[$box yMax] <= $centre_y} {
+        set arm_bottom [expr {max($arm_bottom, [$box yMax])}]
+    } else {
+        set arm_top [expr {min($arm_top, [$box yMin])}]
+    }
+}
+set pin_clearance [ord::microns_to_dbu 0.5]
+set crossing_clearance [ord::microns_to_dbu 3]
+set inner [ord::microns_to_dbu 0.38]
+set outer [ord::microns_to_dbu 2.5]
+set tech [ord::get_db_tech]
+set metal4 [$tech findLayer Metal4]
+set reset_blockages {}
+foreach name $channel_resets {
+    set box [[$block findBTerm $name] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    if {[$box yMin] < $centre_y} {
+        set y0 [expr {[$box yMax] + $pin_clearance}]
+        set y1 $arm_bottom
+    } else {
+        set y0 $arm_top
+        set y1 [expr {[$box yMin] - $pin_clearance}]
+    }
+    foreach {x0 x1} [list [expr {$x - $outer}] [expr {$x - $inner}] [expr {$x + $inner}] [expr {$x + $outer}]] {
+        lappend reset_blockages [odb::dbObstruction_create $block $metal4 $x0 $y0 $x1 $y1]
+    }
+    foreach layer {Metal2 TopMetal1} {
+        lappend reset_blockages [odb::dbObstruction_create $block [$tech findLayer $layer] \
+            [expr {$x - $outer}] $y0 [expr {$x + $outer}] $y1]
+    }
+    foreach layer {Metal3 Metal5} {
+        lappend reset_blockages [odb::dbObstruction_create $block [$tech findLayer $layer] \
+            [expr {$x - $outer}] [expr {$y0 + $crossing_clearance}] [expr {$x + $outer}] [expr {$y1 - $crossing_clearance}]]
+    }
+    foreach load [[$block findNet $name] getITerms] {
+        set receiver [$load getInst]
+        replace_cell [$receiver getName] sg13g2_buf_16
+        set height [[$receiver getMaster] getHeight]
+        $receiver setLocation $x [expr {$y0 < $centre_y ? $y1 : $y0 - $height}]
+        set pin [$load getBBox]
+        $receiver setLocation [expr {2 * $x - ([$pin xMin] + [$pin xMax]) / 2}] [lindex [$receiver getLocation] 1]
+        set_dont_touch [$receiver getName]
+        puts "RESET $name at x [ord::dbu_to_microns $x] um, received by [$receiver getName] (sg13g2_buf_16, kept)"
+    }
+}
+detailed_placement
+if {[catch {check_placement -verbose} message]} {
+    fail "placement: $message"
+}
+
 # Metal2 and Metal3 keep part of their tracks for the detailed router's pin
 # access; the layers above reach no cell pins.
 set_global_routing_layer_adjustment Metal2 0.3
@@ -178,106 +248,23 @@ set_thread_count $::env(ROUTER_THREADS)
 detailed_route -output_drc $reports/route.drc.rpt -bottom_routing_layer Metal2 -top_routing_layer TopMetal1 -verbose 1
 set_thread_count $::env(THREADS)
 
+# The resets' blockages served the router alone.
+foreach blockage $reset_blockages {
+    odb::dbObstruction_destroy $blockage
+}
+
 # FILL
 # Plain fill cells only, since the decap cells break Metal1 spacing (M1.b).
-# The arm's rows are mostly empty, and leaving the widest empty stretches
-# without fill keeps the decks' time to the logic's area. A row in N shares
-# its n-well with the flipped row above it, so a stretch is left open only
-# where both rows of the pair are empty for at least 20 um. The two wells
-# then end at the same x at each end of it; rows opened alone left wells of
-# neighbouring rows 0.48 um apart, under the 0.62 um of NW.b.
+# Every row of the arm is filled, so that the block goes to the chip whole.
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 filler_placement $fill_cells
-set widest_gap [expr {round(20.0 * $dbu)}]
-set row_pitch [expr {round($row_height * $dbu)}]
-set row_orient [dict create]
-foreach row [$block getRows] {
-    dict set row_orient [lindex [$row getOrigin] 1] [$row getOrient]
-}
-set rows [dict create]
+set fill_count 0
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} continue
-    lassign [$inst getLocation] x y
-    dict lappend rows $y [list $x [[$inst getMaster] getWidth] [expr {[[$inst getMaster] getName] in $fill_cells}] $inst]
-}
-
-# Runs of fill of at least the widest gap in one row, as {start end} pairs.
-proc wide_runs {cells widest} {
-    set runs {}
-    set run {}
-    foreach cell [concat [lsort -integer -index 0 $cells] {{0 0 0 {}}}] {
-        lassign $cell x width is_fill
-        if {$is_fill} {
-            lappend run $cell
-            continue
-        }
-        if {[llength $run]} {
-            lassign [lindex $run 0] first
-            lassign [lindex $run end] last last_width
-            if {$last + $last_width - $first >= $widest} {
-                lappend runs [list $first [expr {$last + $last_width}]]
-            }
-        }
-        set run {}
-    }
-    return $runs
-}
-
-# The stretches that two sorted lists of runs share, of at least the widest gap.
-proc shared_runs {ours theirs widest} {
-    set shared {}
-    foreach a $ours {
-        lassign $a a0 a1
-        foreach b $theirs {
-            lassign $b b0 b1
-            set lo [expr {max($a0, $b0)}]
-            set hi [expr {min($a1, $b1)}]
-            if {$hi - $lo >= $widest} {
-                lappend shared [list $lo $hi]
-            }
-        }
-    }
-    return $shared
-}
-
-set runs [dict create]
-dict for {y cells} $rows {
-    dict set runs $y [wide_runs $cells $widest_gap]
-}
-set removed 0
-set kept 0
-dict for {y cells} $rows {
-    # The partner row shares the well: above an N row, below a flipped one.
-    set partner [expr {[dict get $row_orient $y] eq "R0" ? $y + $row_pitch : $y - $row_pitch}]
-    if {[dict exists $row_orient $partner] && [dict get $row_orient $partner] ne [dict get $row_orient $y]} {
-        set partner_runs {}
-        if {[dict exists $runs $partner]} {
-            set partner_runs [dict get $runs $partner]
-        }
-        set open [shared_runs [dict get $runs $y] $partner_runs $widest_gap]
-    } else {
-        set open [dict get $runs $y]
-    }
-    foreach cell $cells {
-        lassign $cell x width is_fill inst
-        if {!$is_fill} continue
-        set inside 0
-        foreach stretch $open {
-            lassign $stretch lo hi
-            if {$x >= $lo && $x + $width <= $hi} {
-                set inside 1
-                break
-            }
-        }
-        if {$inside} {
-            odb::dbInst_destroy $inst
-            incr removed
-        } else {
-            incr kept
-        }
+    if {[[$inst getMaster] getName] in $fill_cells} {
+        incr fill_count
     }
 }
-puts "FILL $kept fill cells kept beside the logic, $removed removed from stretches empty in both rows of a well"
+puts "FILL $fill_count fill cells"
 if {[catch {check_placement -verbose} message]} {
     fail "placement: $message"
 }
@@ -301,7 +288,7 @@ set summary [join [concat $global_summary $repaired_summary $extracted_summary [
     "antenna_violations $antenna_count" \
     "antenna_global_violations $global_antennas" \
     "antenna_diodes $antenna_diodes" \
-    "fill_cells $kept" \
+    "fill_cells $fill_count" \
     "area [string trim $area]"]] \n]
 puts $summary
 set file [open $reports/route.rpt w]
