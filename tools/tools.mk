@@ -33,3 +33,36 @@ LAYOUT = laypnr -threads $(THREADS) -no_splash -exit
 VIEWER = openroad -threads $(THREADS) -no_splash -exit
 SYNTHESIS_VERSION := $(shell gatesyn --version 2>/dev/null)
 LAYOUT_VERSION := $(shell laypnr --version 2>/dev/null)
+
+# CHANNEL NOISE
+# The router's noise figure for every net along the top's channel, from the
+# routed database and its extracted parasitics. The bad cases are the same
+# layout with the resets' capacitance doubled, and a file that is no SPEF,
+# and each must fail for its own reason.
+CHANNEL_NOISE_DB ?= $(TOP_DIR)/final.odb
+CHANNEL_NOISE_SPEF ?= $(TOP_DIR)/final.spef
+CHANNEL_NOISE_REPORT ?= $(TOP_DIR)/channel_noise.rpt
+CHANNEL_NOISE = LEVEL_SDC=$(TOP_SDC) $(LAYOUT) tools/channel_noise.tcl
+
+.PHONY: channel-noise channel-noise-bad
+
+channel-noise: $(TOP_DIR)/final.odb
+	CHANNEL_NOISE_DB=$(CHANNEL_NOISE_DB) CHANNEL_NOISE_SPEF=$(CHANNEL_NOISE_SPEF) \
+	    CHANNEL_NOISE_REPORT=$(CHANNEL_NOISE_REPORT) $(CHANNEL_NOISE) 2>&1 | tee $(basename $(CHANNEL_NOISE_REPORT)).log
+
+channel-noise-bad: $(TOP_DIR)/final.odb
+	python3 tests/cases/channel_noise_heavy.py $(TOP_DIR)/final.spef $(TOP_DIR)/channel_noise_heavy.spef \
+	    --nets ring_rst_n trst_n --factor 2
+	@for case in "heavy:$(TOP_DIR)/channel_noise_heavy.spef:nets in the channel may flip" \
+	             "unread:tests/cases/channel_noise_unread.spef:was not read"; do \
+	    name=$${case%%:*}; rest=$${case#*:}; spef=$${rest%%:*}; reason=$${rest#*:}; \
+	    log=$(TOP_DIR)/channel_noise_bad_$$name.log; \
+	    if CHANNEL_NOISE_DB=$(TOP_DIR)/final.odb CHANNEL_NOISE_SPEF=$$spef \
+	        CHANNEL_NOISE_REPORT=$(TOP_DIR)/channel_noise_bad_$$name.rpt $(CHANNEL_NOISE) > $$log 2>&1; then \
+	        echo "FAIL: the channel noise check passed $$spef"; exit 1; \
+	    fi; \
+	    if ! grep -q "CHECK FAILED: channel noise: .*$$reason" $$log; then \
+	        echo "FAIL: on $$spef the check did not fail with '$$reason'"; tail -n 3 $$log; exit 1; \
+	    fi; \
+	    grep "CHECK FAILED" $$log | sed "s|^|expected on $$name: |"; \
+	done
