@@ -240,7 +240,7 @@ own-checks: check-floorplan flat-timing flat-timing-bad-enable
 	python3 scripts/check_scan.py --top $(TOP_DIR)/final.v --lane $(LANE_DIR)/final.v
 	tools/shift_sim.sh --top $(TOP_DIR)/final.v --lane $(LANE_DIR)/final.v
 	tools/bench.sh
-	$(MAKE) gate-sim gate-sim-bad
+	$(MAKE) gate-sim gate-sim-bad channel-noise channel-noise-bad
 
 # FULL-CHIP GATE-LEVEL RUNS
 # Every testbench run on the top's final netlist with all four lanes as their
