@@ -103,7 +103,7 @@ CI_DIR := $(BUILD)/ci
 CI_CPUS ?= 0-3
 SIGNOFF := taskset -c $(CI_CPUS) signoff run
 CI_STEPS := ci-signoff-lane ci-signoff-top ci-mutants-lane ci-mutants-top ci-flow ci-equivalence \
-    place-top ci-early-lane ci-early-top ci-floorplan-lane ci-floorplan-top \
+    ci-place-top ci-early-lane ci-early-top ci-floorplan-lane ci-floorplan-top \
     check-floorplan-bad check-floorplan-bad-top ci-equivalence-bad ci-model ci-scan-bad lane-antenna-cases
 
 .PHONY: ci $(filter ci-%,$(CI_STEPS))
@@ -146,6 +146,12 @@ ci-equivalence-bad: $(LANE_DIR)/place.odb
 
 ci-early-lane: $(LANE_DIR)/place.odb
 	$(SIGNOFF) signoff/trk_lane.toml --early $(LANE_DIR)/place.def
+
+# The top is placed with the lane's views of all three corners, which its
+# early sign-off reads too. A make of its own reads the file lists once the
+# views exist.
+ci-place-top: views-lane
+	$(MAKE) --no-print-directory place-top
 
 ci-early-top: $(TOP_DIR)/place.odb
 	$(SIGNOFF) signoff/trk_top.toml --early $(TOP_DIR)/place.def
