@@ -8,58 +8,33 @@ correlation lane ``trk_lane``, runs its core at 117.6 MHz (8.5 ns) and has
 three clocks that are asynchronous to each other in normal operation. The
 ports, ring registers and TAP instructions are defined in the interface
 document (Meiningen-TRK interfaces), and the test procedures in the test note
-(Meiningen-TRK test note). These notes cover what the chip team needs to place,
-power, constrain and connect the block.
+(Meiningen-TRK test note). These notes give what the chip team needs to place,
+power, constrain, test and connect the block.
 
-Views
-=====
+Both levels are routed, signed off and simulated at gate level. Every figure
+below names the record in ``runs/`` that it comes from. Slacks, power, drop
+and cell counts are those of the recorded whole runs and will be replaced by
+the figures of the release run.
 
-Both levels are built with make from the repository root. Results land under
-``build/`` (set ``BUILD`` to move them), in ``build/lane`` for the lane and
-``build/top`` for the top. ``make lane`` builds every lane view below but the
-constraints, which are sources.
+==============================  ==========================  ==========================  ======================
+figure                          lane                        top                         record
+==============================  ==========================  ==========================  ======================
+sign-off                        SIGNOFF PASS, 30 passed     SIGNOFF PASS, 32 passed     faint-load.rst
+setup, slow corner, every mode  +0.577 ns                   +1.042 ns                   mean-removal.rst
+hold, fast corner, every mode   +0.092 ns                   +0.085 ns                   mean-removal.rst
+flat timing, both levels        -                           setup +0.474 ns,            mean-removal.rst
+                                                            hold +0.045 ns
+static IR drop                  0.270%                      0.306%                      mean-removal.rst
+power, BIST window              43.1 mW                     179.5 mW with four lanes    mean-removal.rst
+cells, synthesized              19,121                      6,169 of its own            mean-removal.rst
+cells, placed                   25,604                      9,674 of its own            faint-load.rst
+DRC, LVS, router markers        0, clean, 0                 0, clean, 0                 mean-removal.rst
+==============================  ==========================  ==========================  ======================
 
-===================  =====  =========================  ================================================
-view                 level  target                     file
-===================  =====  =========================  ================================================
-synthesized netlist  lane   ``synth-lane``             ``build/lane/synth.v``, copied to
-                                                       ``build/synth/trk_lane.v`` by ``lane``
-abstract (LEF)       lane   ``place-lane``, rewritten  ``build/lane/trk_lane.lef``
-                            by ``finish-lane``
-GDS                  lane   ``finish-lane``            ``build/lane/final.gds``
-routed netlist       lane   ``finish-lane``            ``build/lane/final.v`` (fill cells left out)
-DEF                  lane   ``finish-lane``            ``build/lane/final.def``
-SPEF                 lane   ``finish-lane``            ``build/lane/final.spef``
-Liberty, slow        lane   ``views-lane``             ``build/lane/trk_lane_slow.lib`` (1.08 V, 125 C)
-Liberty, typical     lane   ``views-lane``             ``build/lane/trk_lane_typ.lib`` (1.20 V, 25 C)
-Liberty, fast        lane   ``views-lane``             ``build/lane/trk_lane_fast.lib`` (1.32 V, -40 C)
-SDC                  lane   none                       ``constraints/trk_lane_<mode>.sdc``
-synthesized netlist  top    ``synth-top``              ``build/top/synth.v``
-placed DEF           top    ``place-top``              ``build/top/place.def``
-power taps           top    ``floorplan-top``          ``build/top/power_sources.toml``, copied to
-                                                       ``flow/top/power_sources.toml`` by
-                                                       ``top-sources``
-GDS                  top    ``top``                    ``build/top/final.gds`` (lanes merged)
-routed netlist       top    ``top``                    ``build/top/final.v`` (fill cells left out)
-DEF                  top    ``top``                    ``build/top/final.def``
-SPEF                 top    ``top``                    ``build/top/final.spef``
-abstract (LEF)       top    ``views-top``              ``build/top/trk_top.lef``
-Liberty, per corner  top    ``views-top``              ``build/top/trk_top_<corner>.lib`` (slow, typ,
-                                                       fast)
-SDC                  top    none                       ``constraints/trk_top_<mode>.sdc``
-===================  =====  =========================  ================================================
-
-The lane Liberty views are abstract timing models of the extracted lane,
-written one corner a session from the functional lane constraints with the
-input drivers removed. The edited copy lies beside each view as
-``views_<corner>.sdc``. At the fast corner the SRAM libraries are characterized
-at -55 C rather than -40 C. Synthesis of the top times the lanes with the slow
-view, and placement of the top reads the slow and fast views.
-
-The top's Liberty views are written the same way, one corner a session with
-the lane's view of that corner, from the top's functional constraints and its
-extracted parasitics scaled as the sign-off's corners scale them. ``make
-handoff`` gathers every view of both levels in ``build/handoff``.
+The placed cell counts come from the sign-off reports of the runs in
+``runs/faint-load.rst`` and leave fill out. Every testbench run also passes
+on the final netlists of the top and its four lanes together (``make
+gate-sim`` in the own checks of the same build, ``runs/faint-load.rst``).
 
 Outline and pins
 ================
@@ -69,9 +44,9 @@ channel of 39.84 um between the lane columns. The channel is 83 vertical
 tracks of 0.48 um rather than a round 40 um, so that the pins of the mirrored
 lanes stay on the routing tracks of the top. The lanes (1752.00 x 1096.20 um)
 sit in the corners, flush with the outer die edges, and the east-west arm
-between them is 3543.84 - 2 x 1096.20 = 1351.44 um tall. Standard-cell rows fill the arm
-alone, from y = 1107.54 um to 2434.32 um, and the channel carries only ring,
-TAP, scan and supply wires.
+between them is 3543.84 - 2 x 1096.20 = 1351.44 um tall. Standard-cell rows
+fill the arm alone, from y = 1107.54 um to 2434.32 um, and the channel carries
+only ring, TAP, scan and supply wires.
 
 ========  ==========  ===========  =================
 instance  tile        orientation  origin (um)
@@ -85,36 +60,40 @@ u_lane3   south-east  R180         (1791.84, 0)
 The lanes are mirrored so that their pins lie on the arm next to the vertical
 centre line of the die.
 
-The top has 184 signal pins. The pixel port and the tracking output take the
-ends of the arm, and the ring, TAP, boundary-register and scan pins stand at the
-two ends of the channel.
+The top has 184 signal pins and the two supply pins. The pixel port and the
+tracking output take the ends of the arm, and the ring, TAP,
+boundary-register and scan pins stand at the two ends of the channel. Every
+signal pin is a 0.20 x 0.72 um shape on a routing track at the die edge.
 
-=====  =============================================================  =====  ===============  =============================
-edge   ports                                                          count  layers           range
-=====  =============================================================  =====  ===============  =============================
-west   ``clk``, ``rst_n``, ``pix_tdata[47:0]``, ``pix_tuser``,        53     Metal3, Metal5   y = 1107.54 to 2434.32 um
-       ``pix_tvalid``, ``pix_tready``
-east   ``trk_data[63:0]``, ``trk_valid``, ``trk_ready``               66     Metal3, Metal5   y = 1107.54 to 2434.32 um
-north  ``ring_clk``, ``ring_rst_n``, ``ring_in_data[7:0]``,           20     Metal2, Metal4   x = 1754.00 to 1789.84 um
-       ``ring_in_valid``, ``ring_out_data[7:0]``, ``ring_out_valid``
-south  ``tck``, ``tms``, ``tdi``, ``tdo``, ``tdo_en``, ``trst_n``,    45     Metal2, Metal4   x = 1754.00 to 1789.84 um
-       the six ``bsr_`` ports, ``scan_en``, ``scan_in[15:0]``,
+=====  ===============================================  =====  ===============  =========================  =========================
+edge   ports                                            count  layers           allowed range              used in the build
+=====  ===============================================  =====  ===============  =========================  =========================
+west   ``clk``, ``rst_n``, ``pix_tdata[47:0]``,         53     Metal3, Metal5   y = 1107.54 to 2434.32 um  y = 1884.02 to 2046.34 um
+       ``pix_tuser``, ``pix_tvalid``, ``pix_tready``
+east   ``trk_data[63:0]``, ``trk_valid``,               66     Metal3, Metal5   y = 1107.54 to 2434.32 um  y = 1822.70 to 1881.70 um
+       ``trk_ready``
+north  ``ring_clk``, ``ring_rst_n``,                    20     Metal2, Metal4   x = 1754.00 to 1789.84 um  x = 1754.78 to 1785.70 um
+       ``ring_in_data[7:0]``, ``ring_in_valid``,
+       ``ring_out_data[7:0]``, ``ring_out_valid``
+south  ``tck``, ``tms``, ``tdi``, ``tdo``, ``tdo_en``,  45     Metal2, Metal4   x = 1754.00 to 1789.84 um  x = 1754.78 to 1789.54 um
+       ``trst_n``, the six ``bsr_`` ports,
+       ``scan_en``, ``scan_in[15:0]``,
        ``scan_out[15:0]``
-=====  =============================================================  =====  ===============  =============================
+=====  ===============================================  =====  ===============  =========================  =========================
 
-The pin placer sets the pins at least two tracks apart anywhere within these
-ranges, so exact positions must be read from the top DEF of the build being
-integrated. The supply pins are the taps described under Power.
+The pin placer sets the pins at least two tracks apart anywhere within the
+allowed ranges, so the positions move whenever the top is placed again. The
+last column is the span of the build of the recorded whole runs
+(``runs/faint-load.rst``). The coordinates of every pin are in the top's
+abstract, ``trk_top.lef`` of the hand-off. The supply pins are the taps
+described under Power.
 
-The channel has no rows, so ``ring_rst_n`` and ``trst_n`` run about 1.1 mm
-from their pins to the first cell in the arm with no buffer. With the
-constraints' ``sg13g2_buf_4`` as driver, the router estimates that switching
-neighbours could lift them to 0.76 and 0.69 of the supply
-(runs/top-signoff.rst). No check of the sign-off fails on it, but a glitch
-on either is a reset. The chip should drive both pins from a buffer of at
-least that strength placed at the pin, keep switching wires from running
-beside them on the approach, and judge the noise again with its own
-neighbours.
+The abstract has obstructions that reach up to 0.63 um beyond the outline on
+the north and south edges, at x = 840.60 to 926.20 um and 2617.64 to
+2703.24 um (TopMetal1, with Metal1 to Metal5 reaching 0.10 to 0.31 um). They
+are supply shapes in the central gap of the lanes, whose outer edges are the
+die's. Chip wiring and fill must keep their spacing from these shapes, not
+only from the outline.
 
 Power
 =====
@@ -128,20 +107,33 @@ The top grid is on TopMetal2 alone, as two interleaved combs.
 
 - A 20 um strap is centred over every lane TopMetal1 pin of its net and runs
   the full height of the die. The two lanes of a column share their straps,
-  which gives 46 straps a net.
+  which gives 46 straps a net. The outermost straps come within 4 um of the
+  west and east edges.
 - The ``VDD`` straps hang from a 30 um bar along the north edge, and the
-  ``VSS`` straps rise from a 30 um bar along the south edge. Each strap stops
-  10 um short of the other net's bar.
+  ``VSS`` straps rise from a 30 um bar along the south edge. Both bars run the
+  full width of the die. Each strap stops 10 um short of the other net's bar.
 - In the arm, the Metal1 rails reach the straps through via stacks two cuts
   wide.
 - TopMetal2 lines wider than 5 um keep 5 um apart where they run side by side
   for more than 50 um (the kit's TM2.bR). The grid stage checks every pair of
   neighbouring straps.
 
-The block is fed through five taps a rail. Each tap is a 30 x 30 um TopMetal2
-pin on its bar, centred on the middle of one fifth of the die width. The drop
-analysis feeds the grid at exactly these ten points, so every tap must be
-connected.
+TopMetal2 over the block belongs to the grid, and the abstract blocks it from
+x = 4 um to 3539.84 um over the full height, with the bars out to the edges.
+The chip must route nothing on TopMetal2 over the block. A chip TopMetal2 line
+wider than 5 um that runs beside the block for more than 50 um must keep 5 um
+from the bars and the outer straps, so a ring along the north or south edge
+stays 5 um outside the outline except where it joins a tap.
+
+Supply taps
+-----------
+
+The block is fed through five taps a rail, ``VDD`` on the north bar and
+``VSS`` on the south bar. Each tap is a 30 x 30 um TopMetal2 pin at the die
+edge, centred on the middle of one fifth of the die width
+(``flow/top/power_sources.toml``, written by the grid stage). The drop
+analysis feeds the grid at exactly these ten points as ideal sources, so every
+tap must be connected.
 
 ===  ========  ===========  ===========
 tap  x (um)    ``VDD`` y    ``VSS`` y
@@ -153,17 +145,37 @@ tap  x (um)    ``VDD`` y    ``VSS`` y
 5    3189.0    3528.84      15.0
 ===  ========  ===========  ===========
 
-The static drop limit is 2% at 1.25 times the power of at-speed memory BIST on
-every macro. Because the drop scales with current, this is 1.6% at the BIST
-power itself, shared as 0.8% in the lane and 0.8% at the top. The sign-off
-takes its power from the BIST window of the testbench. The figures in the
-specification (Meiningen-TRK specification, Static IR drop), about 0.2 W for
-the block and about 5.5 mV (0.46%) along a strap, are estimates from the
-planned power. The whole sign-off runs read 0.270% in the lane and 0.306% at
-the top, fed at the ten taps above.
+The y figures are the centres of the pins, which span y = 3513.84 to
+3543.84 um and 0 to 30 um.
 
-Clocks and resets
-=================
+What the ring must give
+-----------------------
+
+The sign-off power of the block is 179.5 mW at the typical corner (1.20 V,
+25 C) in the at-speed memory BIST window of the testbench, each lane counted
+at the 43.1 mW of its own run (``runs/signoff.csv``, ``runs/mean-removal.rst``).
+That is a current of about 150 mA in each rail, about 30 mA a tap if the taps
+share it evenly. The analysis did not report the split between taps.
+
+- The chip's ring must reach the north edge with ``VDD`` and the south edge
+  with ``VSS``. The block has no other supply pins.
+- It must carry 1.25 times the BIST current, about 187 mA a rail, which is the
+  load at which the drop limit below is set.
+- The drop in the ring and the supply pads up to the taps is not in the
+  block's figures, because the analysis takes the taps as ideal. It must be
+  budgeted by the chip.
+
+The static drop limit is 2% at 1.25 times the power of at-speed memory BIST
+on every macro. Because the drop scales with current, this is 1.6% at the BIST
+power itself, shared as 0.8% in the lane and 0.8% at the top. The sign-off
+reads 0.270% (3.24 mV, ``VSS``) in the lane and 0.306% (3.67 mV, ``VSS``) at
+the top, 0.58% together (``runs/mean-removal.rst``). The estimates in the
+specification (Meiningen-TRK specification, Static IR drop), about 0.2 W and
+about 5.5 mV along a strap, are from the planned power and are replaced by
+these figures.
+
+Clocks
+======
 
 =============  =====  ===================  ==================
 clock          pin    period               in shift mode
@@ -174,17 +186,41 @@ clock          pin    period               in shift mode
 =============  =====  ===================  ==================
 
 The three clocks are asynchronous to each other in every mode but scan shift,
-where the tester drives all three with one 25 MHz waveform. Every path between
-them ends in a two-stage synchronizer, or in data that a toggle handshake or a
-synchronized flag holds still. The clock trees of the top are not built yet.
-The plan brings ``clk`` from its west pin in one trunk to the spine centre,
-balanced to the insertion delay of the lanes, and gives ``ring_clk`` and
-``tck`` small trees in the arm (Meiningen-TRK specification, Floorplan and
-clocking).
+where the tester drives all three with one 25 MHz waveform, rising together.
+Every path between them ends in a two-stage synchronizer, or in data that a
+toggle handshake or a synchronized flag holds still.
+
+``clk`` runs from its west pin in one trunk to the spine centre and branches
+to the four lane clock pins and the spine registers. The spine's tree is held
+back to the lanes' register arrival, and ``ring_clk`` and ``tck`` are held
+back to the spine's mean, because scan shift drives all three from one
+waveform (``runs/top-route.rst``). The mean arrival from the pin at the
+registers is as below (sign-off reports of ``runs/faint-load.rst``). The
+Liberty views carry it in their arcs.
+
+=============  ============  ============  ============
+clock          slow          typical       fast
+=============  ============  ============  ============
+``clk``        2.450 ns      1.513 ns      1.006 ns
+``ring_clk``   2.353 ns      1.448 ns      0.956 ns
+``tck``        2.315 ns      1.456 ns      0.981 ns
+=============  ============  ============  ============
+
+In shift the constraints time the three pins as one waveform with 0.05 ns of
+hold uncertainty. Skew that the chip adds between the three pins must stay
+within that uncertainty, unless the shift mode is timed again with the chip's
+arrivals. Where a scan chain changes clock it passes a lockup latch
+(Meiningen-TRK test note, Chain plan).
+
+Resets
+======
 
 The three resets are active low and asserted asynchronously. Each must be held
-low for at least 200 ns. Each can be applied alone, since the settings and
-status handshakes carry the current values across again after any reset.
+low for at least 200 ns, which covers three periods of the slowest clock and
+every synchronizer and handshake it must clear. The figure assumes that the
+clocks run during a functional reset. Each can be applied alone, since the
+settings and status handshakes carry the current values across again after
+any reset.
 
 ================  ============  ===========================================  =============================================
 reset             clock         released through                             in test mode
@@ -199,6 +235,17 @@ reset             clock         released through                             in 
 
 Five ``tck`` cycles with ``tms`` high also reset the TAP. A TAP reset does not
 stop a running memory BIST, whereas a core reset aborts it.
+
+The order follows from ``test_mode``, which comes from a flip-flop of the TAP.
+
+- At power-up the TAP must be reset (``trst_n`` low for 200 ns and released
+  with ``tms`` high, or five ``tck`` cycles with ``tms`` high) no later than
+  ``rst_n`` and ``ring_rst_n`` are released. With ``test_mode`` high the core
+  and ring resets bypass their synchronizers.
+- In functional operation the three need no order among themselves.
+- For scan, the TAP is reset and loaded with SCAN_MODE first, and ``rst_n``
+  and ``ring_rst_n`` are then moved only while the clocks stand still
+  (Meiningen-TRK test note, Entering scan mode).
 
 Modes and constraints
 =====================
@@ -246,10 +293,11 @@ Exceptions are few.
   simulation asserts.
 
 Setup uncertainty is 3% of each period and hold uncertainty 0.05 ns, with
-derates of 0.95 and 1.05 on cells and nets. Each file takes ``at_mean_arrival`` from
-a Tcl file outside the repository (``sdc.tcl`` of the sign-off tool), and the
-mbist and tap files read the func file by a path relative to the repository
-root. Another timer needs both.
+derates of 0.95 and 1.05 on cells and nets. The files in ``constraints/``
+take ``at_mean_arrival`` from the sign-off command's Tcl helpers, outside the
+repository, and the mbist and tap files read the func file by a path relative
+to the repository root. The copies in the hand-off stand alone (Hand-off
+views).
 
 Port budgets
 ============
@@ -282,9 +330,63 @@ The budgets hold in every mode. The sign-off applies the pixel, tracking,
 ring and TAP budgets in func, mbist and tap from the top limits and in shift
 and capture from the top configuration. The boundary-register, ``tdo_en``
 and scan budgets apply in all five. The boundary cells lie nearer than the
-tester, so their ports take 10 ns, and the straight path from ``tdi`` to ``bsr_tdi`` then
-keeps 40 - 20 - 10 - 1.2 = 8.8 ns even at the 25 MHz shift rate. ``scan_en``
-is held by case analysis in every mode and has no budget.
+tester, so their ports take 10 ns, and the straight path from ``tdi`` to
+``bsr_tdi`` then keeps 40 - 20 - 10 - 1.2 = 8.8 ns even at the 25 MHz shift
+rate. ``scan_en`` is held by case analysis in every mode and has no budget in
+the constraints. Its change is timed on its own (Test hookup).
+
+The thinnest margin at a port is the hold of ``pix_tdata`` at the fast corner
+in flat timing, +0.045 ns with the minimum input delay of 0 ns
+(``runs/mean-removal.rst``). The chip's own hold margin on the pixel inputs
+must therefore come from its side of the 0 ns minimum.
+
+Test hookup
+===========
+
+The block's IEEE 1149.1 TAP is the chip's TAP. It selects scan mode, runs
+memory BIST and reads its result, and it reaches the chip's boundary register
+through the ``bsr_`` ports. There is no ``test_mode`` pin. ``test_mode`` is
+high only while SCAN_MODE is the current instruction.
+
+=====================  ================================================================
+port                   chip connection
+=====================  ================================================================
+``tck``, ``tms``,      TAP pads of the chip
+``tdi``, ``trst_n``
+``tdo``                TAP output pad, changing on the falling edge of ``tck``
+``tdo_en``             output enable of the ``tdo`` pad, high in Shift-IR and Shift-DR
+``bsr_``, six ports    the pad ring's boundary register (Boundary register)
+``scan_en``            a tester pin, active high, acting only in test mode
+``scan_in[15:0]``      tester pins, one a chain
+``scan_out[15:0]``     tester pins, one a chain
+=====================  ================================================================
+
+The 16 chains hold 765 to 777 flip-flops each, with no inversion and no
+compression (Meiningen-TRK test note, Chain plan). The instruction codes, the
+scan sequences and the March C- procedure are in the test note.
+
+At-speed capture
+----------------
+
+The chip must supply the following for scan (Meiningen-TRK test note, Shift
+and capture timing).
+
+- In shift, ``clk``, ``ring_clk`` and ``tck`` from one 25 MHz (40 ns) tester
+  waveform, rising together.
+- For an at-speed capture, a dead cycle of 40 ns with no clock pulse, then two
+  ``clk`` pulses 8.5 ns apart (launch and capture), with ``ring_clk`` and
+  ``tck`` held low. The chip's clock path to the ``clk`` pin must pass this
+  pulse pair.
+- ``scan_en`` changes only in a dead cycle, both after the last shift cycle
+  and before the first shift cycle of the next pattern. Inside the block it
+  reaches all 12,383 ``SCE`` pins 10.189 ns after its change at the pin (slow
+  corner, flat timing of the shift mode), which leaves 30.145 ns of the dead
+  cycle for the chip's path from the tester pin to ``scan_en``.
+- ``tms`` low and ``trst_n`` high while the chains shift and capture.
+
+Logic on ``ring_clk`` and ``tck`` is captured in captures of its own, at
+40 ns and 50 ns. The scan enable figures are in the test note and have no run
+record of their own.
 
 Boundary register
 =================
@@ -322,13 +424,65 @@ bits   field            value
 =====  ===============  ==========================================
 31:28  version          4'h1
 27:12  part number      16'h4D54, the block identifier of the ring
-11:1   manufacturer     11'h000, to be set by the chip
+11:1   manufacturer     11'h000
 0      fixed            1
 =====  ===============  ==========================================
 
-The manufacturer field must carry the JEDEC identity code of the chip. It is
-the ``IDCODE`` constant of the shared package (``rtl/trk_pkg.sv``), so setting
-it needs a new synthesis of the top, but not of the lane.
+The manufacturer field is a placeholder. 11'h000 names no manufacturer, and
+the field must carry the JEDEC identity code of the chip's maker (the number
+of continuation codes in bits 11:8, the code without its parity bit in bits
+7:1). The chip team must
+give that code before the release build, because the block is delivered hard
+and the value is in its netlist and layout.
+
+The value is the ``IDCODE`` constant of the shared package
+(``rtl/trk_pkg.sv``), which the testbench reads too. A new value means a new
+synthesis, layout and sign-off of the top. The package is also a source of the
+lane, so the lane is synthesized and signed off again as well, although no
+lane logic uses the constant. The value in the interface document and the test
+note changes with it.
+
+Fill
+====
+
+@@FILL@@
+Every standard-cell row of the block is filled completely, in the four lanes
+and in the arm of the top, with the kit's plain fill cells alone and no decap
+cells, because the decap cells break the kit's Metal1 spacing rule (M1.b). The
+chip's fill must therefore cover only the area outside the block's outline.
+
+Hand-off views
+==============
+
+``make handoff`` writes the views of each level into
+``build/handoff/<level>/`` (``lane`` and ``top``). The top is the block the
+chip places. The lane's views are delivered as well, because the top's views
+and checks are built on them.
+
+- GDS, with the kit's cell and SRAM layouts merged, and the lanes' GDS merged
+  into the top's.
+- Abstract LEF, whose pins carry their antenna areas. The lane's abstract
+  gives the gate and diffusion areas of its pins, which the top's antenna
+  check reads. Its ``test_mode`` pin has no gate area, because the lane does
+  not read it.
+- Liberty views at the slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
+  (1.32 V, -40 C) corners.
+- The final netlist, with fill cells left out.
+- SPEF at each of the three corners.
+- One SDC a mode, self-contained, with the values of ``at_mean_arrival``
+  written in and no file read from elsewhere.
+- The sign-off summary of the level's whole run.
+- A checksum manifest of every file above.
+
+The hand-off of release 1.0 is recorded in ``runs/@@HANDOFF@@``.
+
+The Liberty views are abstract timing models of the extracted level, written
+one corner a session from the functional constraints with the input drivers
+removed. The top's views are written with the lane's view of the same corner
+and with the top's parasitics scaled as the sign-off's corners scale them. At
+the fast corner the SRAM libraries are characterized at -55 C rather than
+-40 C. Because the views come from the functional constraints, they time the
+block in func, mbist and tap only (Known limits).
 
 Routing layers
 ==============
@@ -339,29 +493,62 @@ level  signals and clocks        supply                                    pins
 lane   Metal2 to Metal5          Metal1 rails, Metal5 straps, TopMetal1    Metal2 to Metal5, east third of
                                  straps, which are the supply pins         the south edge (R0 copy)
 top    Metal2 to TopMetal1       Metal1 rails in the arm, TopMetal2 grid   Metal3 and Metal5 west and east,
-                                                                           Metal2 and Metal4 north and south
+                                                                           Metal2 and Metal4 north and south,
+                                                                           supply taps on TopMetal2
 =====  ========================  ========================================  =================================
 
-Metal1 holds the cells' pins and rails at both levels. TopMetal2 over the
-block is taken by the grid, so chip wiring over the block should stay off it.
+Metal1 holds the cells' pins and rails at both levels. Over the block, chip
+wiring may use only the room that the abstract leaves on Metal1 to TopMetal1,
+and none of TopMetal2.
+
+Reset wires in the channel
+==========================
+
+@@CHANNEL@@
+The channel has no rows, so ``ring_rst_n`` and ``trst_n`` run about 1.1 mm
+from their pins at the north and south ends of the channel to the first cell
+in the arm, with no buffer on the way. A glitch on either wire is a reset of
+the ring or of the TAP. The chip should drive both pins from a buffer at least
+as strong as ``sg13g2_buf_4``, the drive the constraints assume, placed at the
+pin, and keep switching wires from running beside them on the approach.
 
 Known limits
 ============
 
-- The top is not yet routed. It has no clock trees, GDS, abstract, Liberty
-  view, routed netlist or SPEF, and no target builds them. Pin positions will
-  move when the top is placed again.
-- The lane timing views are written from its functional constraints alone,
-  where ``scan_en`` and ``test_mode`` are held at 0. ``scan_en`` has no timing
-  arc in any of the three views, so the top cannot time the shift enable of
-  the lanes through them.
-- ``scan_en`` is a constant in every mode, so its change between shift and
-  capture is never timed. Test patterns must give it time to settle before a
-  capture edge.
+- ``ring_rst_n`` and ``trst_n`` cross the channel without a buffer (Reset
+  wires in the channel, ``runs/top-signoff.rst``).
+- The Liberty views of both levels are written from the functional
+  constraints alone, where ``scan_en`` and ``test_mode`` are held at 0.
+  ``scan_en`` has no timing arc in any view, and the shift and capture modes
+  cannot be timed from the views. Both modes are signed off inside the block
+  and timed flat across both levels (``runs/mean-removal.rst``).
+- ``scan_en`` is a constant in every mode of the sign-off, and its change is
+  timed only by the flat timing of the shift mode against a 40 ns dead cycle
+  (Meiningen-TRK test note, Shift and capture timing). No run record holds
+  that figure.
 - The shift mode has no setup check on ``tdo`` and ``tdo_en``. The TAP must
   stay in Run-Test/Idle while the chains shift.
-- The IDCODE manufacturer field is 11'h000 until the chip sets it.
-- The ring node answers to address 4'h3 (``RING_NODE`` in the shared package).
-- The power and drop figures are estimates. No drop analysis of the routed
-  top has been run.
-- No gate-level simulation of the final netlists exists yet.
+- The IDCODE manufacturer field is 11'h000 until the chip gives its code.
+- The ring node answers to address 4'h3 (``RING_NODE`` in the shared package),
+  which no other node on the chip's ring may use.
+- Power and drop are static, at the typical corner, from activity of a
+  simulation without cell delays, so glitch power is left out, and with the
+  taps as ideal sources (``runs/mean-removal.rst``). No dynamic drop analysis
+  has been run.
+- Metal density is not checked at either level (sign-off reports of
+  ``runs/faint-load.rst``). The lane's DRC runs without the kit's extra
+  rules, which the top's DRC runs (``runs/lane-route.rst``,
+  ``runs/top-signoff.rst``).
+- The top's DRC and LVS treat the lanes as black boxes, which the lane's own
+  run checks (``runs/top-signoff.rst``).
+- The crossing check of the top takes the test-mode resets and ``trst_n`` on
+  their written reasons without verifying them (sign-off reports of
+  ``runs/faint-load.rst``).
+- The full-chip gate-level runs simulate the final netlists without timing
+  (``make gate-sim``, ``runs/faint-load.rst``). Timing is covered by the
+  sign-off and flat timing.
+- The abstract reaches up to 0.63 um beyond the outline on the north and south
+  edges (Outline and pins).
+- No ATPG has been run, so fault coverage is not measured, and the logic that
+  reaches only the SRAMs' functional ports is tested by nothing in production
+  (Meiningen-TRK test note, Production test patterns).

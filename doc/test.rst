@@ -116,6 +116,61 @@ of the chain-end latches (``clk``) last, so few latches are needed.
   latch, the stitching swaps it with the nearest earlier flip-flop of its
   domain.
 
+Chains
+------
+
+The table gives every chain of the block as the final netlists hold it. The
+lengths and latches are those of the stitch reports ``build/lane/chains.rpt``
+(the lane's four chains, the same in every lane) and ``build/top/chains.rpt``
+(the spine parts of chains 12 to 15) of the build of the recorded whole runs
+(``runs/faint-load.rst``), and the chain check traced the same lengths. A
+lane latch is ``g_chain[k].u_lockup.u_cell`` of that lane, where ``k`` is the
+lane's scan port. Latches are listed in chain order, and each is transparent
+while its clock is low.
+
+=====  ===========================  =========================  ==========================================
+chain  ports                        flip-flops                 lockup latches, clock
+=====  ===========================  =========================  ==========================================
+0      ``scan_in[0]``,              777                        ``u_lane0`` port 0, ``clk``
+       ``scan_out[0]``
+1      ``scan_in[1]``,              776                        ``u_lane0`` port 1, ``clk``
+       ``scan_out[1]``
+2      ``scan_in[2]``,              776                        ``u_lane0`` port 2, ``clk``
+       ``scan_out[2]``
+3      ``scan_in[3]``,              777                        ``u_lane1`` port 0, ``clk``
+       ``scan_out[3]``
+4      ``scan_in[4]``,              776                        ``u_lane1`` port 1, ``clk``
+       ``scan_out[4]``
+5      ``scan_in[5]``,              776                        ``u_lane1`` port 2, ``clk``
+       ``scan_out[5]``
+6      ``scan_in[6]``,              777                        ``u_lane2`` port 0, ``clk``
+       ``scan_out[6]``
+7      ``scan_in[7]``,              776                        ``u_lane2`` port 1, ``clk``
+       ``scan_out[7]``
+8      ``scan_in[8]``,              776                        ``u_lane2`` port 2, ``clk``
+       ``scan_out[8]``
+9      ``scan_in[9]``,              777                        ``u_lane3`` port 0, ``clk``
+       ``scan_out[9]``
+10     ``scan_in[10]``,             776                        ``u_lane3`` port 1, ``clk``
+       ``scan_out[10]``
+11     ``scan_in[11]``,             776                        ``u_lane3`` port 2, ``clk``
+       ``scan_out[11]``
+12     ``scan_in[12]``,             766: 387 in ``u_lane0``,   ``u_lane0`` port 3, ``clk``;
+       ``scan_out[12]``             379 in the spine           ``u_scan_lockup0.u_cell``, ``clk``
+13     ``scan_in[13]``,             766: 387 in ``u_lane1``,   ``u_lane1`` port 3, ``clk``;
+       ``scan_out[13]``             379 in the spine           ``scan_lockup_13_0``, ``ring_clk``;
+                                                               ``scan_lockup_13_1``, ``tck``;
+                                                               ``u_scan_lockup1.u_cell``, ``clk``
+14     ``scan_in[14]``,             765: 387 in ``u_lane2``,   ``u_lane2`` port 3, ``clk``;
+       ``scan_out[14]``             378 in the spine           ``u_scan_lockup2.u_cell``, ``clk``
+15     ``scan_in[15]``,             765: 387 in ``u_lane3``,   ``u_lane3`` port 3, ``clk``;
+       ``scan_out[15]``             378 in the spine           ``u_scan_lockup3.u_cell``, ``clk``
+=====  ===========================  =========================  ==========================================
+
+The spine part of chain 13 runs through the ``ring_clk`` flip-flops first,
+then the ``tck`` flip-flops and then the ``clk`` flip-flops, with an added
+latch at each change. Every latch is the kit's ``sg13g2_dllrq_1``.
+
 The figures will change as follows.
 
 - Any new synthesis changes L or T. The segment is fixed at 387 in the lane
@@ -337,19 +392,21 @@ Bit 20 is done.
 Results
 -------
 
-The RTL testbench run ``+test=mbist`` (``tools/bench.sh``) sends two frames,
-runs BIST through the TAP as above and sends three frames after it. Both
-simulators of the bench runner gave the same figures.
+The testbench run ``+test=mbist`` sends two frames, runs BIST through the TAP
+as above and sends three frames after it. It was run on the RTL
+(``tools/bench.sh``), where both simulators of the bench runner gave the same
+figures, and on the final netlists of the top and its four lanes together
+(``make gate-sim``, below).
 
-=====================================================  ===================
-figure                                                 RTL run +test=mbist
-=====================================================  ===================
-Update-IR of MBIST_RUN                                 216,361 ns
-Capture-DR of the first MBIST_STATUS with done 1       267,737 ns
-interval                                               51.4 us
-fail bits 19 to 0                                      all 0
-done                                                   1
-=====================================================  ===================
+================================================  ===================  =======================
+figure                                            RTL                  final netlists
+================================================  ===================  =======================
+Update-IR of MBIST_RUN                            216,361 ns           216,361 ns
+Capture-DR of the first MBIST_STATUS with done 1  267,737 ns           267,737 ns
+interval                                          51.4 us              51.4 us
+fail bits 19 to 0                                 all 0                all 0, asserted
+done                                              1                    1, asserted
+================================================  ===================  =======================
 
 The interval contains the 5,120 March cycles (43.52 us) and also the
 synchronizers, the wait for idle lanes, the drain and the polling interval.
@@ -378,11 +435,19 @@ netlists, in which the four lanes are simulated from their RTL.
 ``tools/gate_sim.sh`` (``make gate-sim``, part of the own checks) runs every
 testbench run in the four-state simulator on the top's final netlist with all
 four lanes as the lane's final netlist, with the kit's cell and SRAM models
-and without timing. All twelve pass on the recorded build, so ``+test=mbist``
+and without timing. The figures in the last column are from its run in the
+own checks of the build of the recorded whole runs at commit 69a0286
+(``runs/faint-load.rst``), where all twelve runs passed, so ``+test=mbist``
 shows all 20 macros passing March C- on the final netlists of the whole
-block. With bit 0 of the tile buffer's BIST write data tied low in a copy of
-the lane netlist (``make gate-sim-bad``) the run fails with fail bits 20'h84210,
-as the planted RTL fault does.
+block. Its log (``build/gatesim/mbist.log``) records the Update-IR and done
+times, the interval and the pass. It does not print the fail bits or the done
+flag, but the run passes only when MBIST_STATUS reads done 1 with all 20 fail
+bits 0 and the ring reads the same. The times equal those of the RTL run to
+the nanosecond, as expected of a simulation without timing.
+
+With bit 0 of the tile buffer's BIST write data tied low in a copy of the lane
+netlist (``make gate-sim-bad``), the same build's run fails with fail bits
+20'h84210, the four tile buffers, as the planted RTL fault does.
 
 
 Production test patterns

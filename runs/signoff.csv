@@ -7,26 +7,26 @@ trk_lane,core_area_um2,1.92054e+06
 trk_lane,die_area_um2,1.92054e+06
 trk_lane,excepted_endpoints,0
 trk_lane,exceptions,6
-trk_lane,hold_slack_ns,0.092349
+trk_lane,hold_slack_ns,0.071341
 trk_lane,period_ns,8.5
-trk_lane,power_mw,43.0637
-trk_lane,setup_slack_ns,0.577494
+trk_lane,power_mw,43.2178
+trk_lane,setup_slack_ns,0.474219
 trk_lane,synth_cells,19121
 trk_lane,timed_endpoints,26464
 trk_lane,wire_length_um,1.72901e+06
 trk_top,bench_frame_cycles,12579
 trk_top,bench_mbist_end_ns,267737
 trk_top,bench_mbist_start_ns,216361
-trk_top,cell_area_um2,167596
-trk_top,core_area_um2,4.67642e+06
+trk_top,cell_area_um2,162759
+trk_top,core_area_um2,4.6631e+06
 trk_top,die_area_um2,1.25588e+07
-trk_top,excepted_endpoints,2812
+trk_top,excepted_endpoints,2796
 trk_top,exceptions,25
-trk_top,hold_slack_ns,0.084795
+trk_top,hold_slack_ns,0.041002
 trk_top,max_delays_ns,8.5
 trk_top,period_ns,8.5
-trk_top,power_mw,179.537
-trk_top,setup_slack_ns,1.04195
+trk_top,power_mw,180.376
+trk_top,setup_slack_ns,0.620034
 trk_top,synth_cells,6169
-trk_top,timed_endpoints,19685
-trk_top,wire_length_um,1.13327e+06
+trk_top,timed_endpoints,19677
+trk_top,wire_length_um,1.12954e+06
