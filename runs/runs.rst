@@ -30,6 +30,10 @@ top    tile mean, trst_n unbuffered     sign-off        -         -        -    
 top    tile mean, port buffer restored  sign-off PASS   +1.042    0        +0.085           0           0          167,596      mean-removal.rst
 lane   whole run, faint_load case       sign-off PASS   +0.577    0        +0.092           10 reserve  0          376,869      faint-load.rst
 top    whole run, faint_load case       sign-off PASS   +1.042    0        +0.085           0           0          167,596      faint-load.rst
+top    lane antenna areas, 34 diodes    sign-off part   +0.938    0        +0.084           0           0          -            lane-antenna-abstract.rst
+top    channel resets isolated, filled  sign-off part   +1.042    0        +0.088           4 reserve   0          -            top-channel.rst
+lane   closure, kit Liberty 0.1.4       sign-off PASS   +0.474    0        +0.071           10 reserve  0          376,869      release-1.0.rst
+top    closure, lanes inset, filled     sign-off        +0.620    0        +0.041           0           0          162,759      release-1.0.rst
 =====  ===============================  ==============  ========  =======  ===============  ==========  =========  ===========  ===========================
 
 The testbench records are bench-random-start.rst and, for the crossing
