@@ -11,51 +11,69 @@ document (Meiningen-TRK interfaces), and the test procedures in the test note
 (Meiningen-TRK test note). These notes give what the chip team needs to place,
 power, constrain, test and connect the block.
 
-Both levels are routed, signed off and simulated at gate level. Every figure
-below names the record in ``runs/`` that it comes from. Slacks, power, drop
-and cell counts are those of the recorded whole runs and will be replaced by
-the figures of the release run.
+Both levels are routed, checked by whole sign-off runs and simulated at gate
+level. The figures below come from the closure runs, whole sign-off runs of
+both levels on the layouts of release 1.0, which are recorded in
+``runs/release-1.0.rst``. Sign-off times the cells with the kit's own
+Liberty, release 0.1.4, as the flow, the timing views and flat timing do
+(``signoff/*.toml``, CELL LIBERTY). The flat timing figures are still those
+of the build before the closure layouts.
 
 ==============================  ==========================  ==========================  ======================
 figure                          lane                        top                         record
 ==============================  ==========================  ==========================  ======================
-sign-off                        SIGNOFF PASS, 30 passed     SIGNOFF PASS, 32 passed     faint-load.rst
-setup, slow corner, every mode  +0.577 ns                   +1.042 ns                   mean-removal.rst
-hold, fast corner, every mode   +0.092 ns                   +0.085 ns                   mean-removal.rst
-flat timing, both levels        -                           setup +0.474 ns,            mean-removal.rst
-                                                            hold +0.045 ns
-static IR drop                  0.270%                      0.306%                      mean-removal.rst
-power, BIST window              43.1 mW                     179.5 mW with four lanes    mean-removal.rst
-cells, synthesized              19,121                      6,169 of its own            mean-removal.rst
-cells, placed                   25,604                      9,674 of its own            faint-load.rst
-DRC, LVS, router markers        0, clean, 0                 0, clean, 0                 mean-removal.rst
+sign-off                        SIGNOFF PASS, 31 passed     31 passed, record failed    release-1.0.rst
+setup, slow corner              +0.474 ns, every mode       +0.620 ns (func, capture,   release-1.0.rst
+                                                            mbist, tap), +2.778 ns
+                                                            (shift)
+hold, fast corner, every mode   +0.071 ns                   +0.041 ns                   release-1.0.rst
+flat timing, both levels        -                           setup +0.474 ns,            release-1.0.rst
+                                                            hold +0.029 ns
+static IR drop                  0.272%                      0.304%                      release-1.0.rst
+power, BIST window              43.22 mW                    180.4 mW with four lanes    release-1.0.rst
+cells, synthesized              19,121                      6,169 of its own            release-1.0.rst
+cells, placed                   25,604                      8,859 of its own            release-1.0.rst
+DRC, LVS, router markers        0, clean, 0                 0 with the extra rules,     release-1.0.rst
+                                                            clean, 0
 ==============================  ==========================  ==========================  ======================
 
-The placed cell counts come from the sign-off reports of the runs in
-``runs/faint-load.rst`` and leave fill out. Every testbench run also passes
-on the final netlists of the top and its four lanes together (``make
-gate-sim`` in the own checks of the same build, ``runs/faint-load.rst``).
+The top's closure run passed every check but the record, which compares the
+figures with ``runs/signoff.csv``. Setup slack, cell area and the count of
+excepted endpoints had moved beyond its tolerance from the figures of the
+earlier layout. The new figures were then recorded, and the release run of
+the top must end in SIGNOFF PASS.
+
+The placed cell counts come from the sign-off reports and leave fill out.
+Every testbench run passed on the final netlists of the top and its four
+lanes together in the own checks of the closure build (``make gate-sim``,
+``runs/release-1.0.rst``).
 
 Outline and pins
 ================
 
-The top is a square of 3543.84 um, twice the lane width of 1752.00 um plus a
-channel of 39.84 um between the lane columns. The channel is 83 vertical
-tracks of 0.48 um rather than a round 40 um, so that the pins of the mirrored
-lanes stay on the routing tracks of the top. The lanes (1752.00 x 1096.20 um)
-sit in the corners, flush with the outer die edges, and the east-west arm
-between them is 3543.84 - 2 x 1096.20 = 1351.44 um tall. Standard-cell rows
-fill the arm alone, from y = 1107.54 um to 2434.32 um, and the channel carries
-only ring, TAP, scan and supply wires.
+The top is a square of 3543.84 um. The lanes (1752.00 x 1096.20 um) sit in
+the corners, and the channel between the lane columns is 81 vertical tracks
+of 0.48 um (38.88 um) rather than a round 40 um, so that the pins of the
+mirrored lanes stay on the routing tracks of the top. The lane's n-well
+reaches 0.24 um past its east and west edges, and its edge rails and their
+via stacks 0.63 um past its north and south edges. Each lane therefore stands
+one track (0.48 um) inside the die's east or west edge and two tracks
+(0.84 um) inside its north or south edge::
 
-========  ==========  ===========  =================
+    side = 2 x (0.48 + 1752.00) + 38.88 = 3543.84 um
+    arm  = 3543.84 - 2 x (0.84 + 1096.20) = 1349.76 um
+
+Standard-cell rows fill the arm alone, 350 rows from y = 1111.32 um to
+2434.32 um, and the channel carries only ring, TAP, scan and supply wires.
+
+========  ==========  ===========  ===================
 instance  tile        orientation  origin (um)
-========  ==========  ===========  =================
-u_lane0   north-west  R0           (0, 2447.64)
-u_lane1   north-east  MY           (1791.84, 2447.64)
-u_lane2   south-west  MX           (0, 0)
-u_lane3   south-east  R180         (1791.84, 0)
-========  ==========  ===========  =================
+========  ==========  ===========  ===================
+u_lane0   north-west  R0           (0.48, 2446.80)
+u_lane1   north-east  MY           (1791.36, 2446.80)
+u_lane2   south-west  MX           (0.48, 0.84)
+u_lane3   south-east  R180         (1791.36, 0.84)
+========  ==========  ===========  ===================
 
 The lanes are mirrored so that their pins lie on the arm next to the vertical
 centre line of the die.
@@ -68,14 +86,14 @@ signal pin is a 0.20 x 0.72 um shape on a routing track at the die edge.
 =====  ===============================================  =====  ===============  =========================  =========================
 edge   ports                                            count  layers           allowed range              used in the build
 =====  ===============================================  =====  ===============  =========================  =========================
-west   ``clk``, ``rst_n``, ``pix_tdata[47:0]``,         53     Metal3, Metal5   y = 1107.54 to 2434.32 um  y = 1884.02 to 2046.34 um
+west   ``clk``, ``rst_n``, ``pix_tdata[47:0]``,         53     Metal3, Metal5   y = 1108.38 to 2435.16 um  y = 1879.82 to 2046.34 um
        ``pix_tuser``, ``pix_tvalid``, ``pix_tready``
-east   ``trk_data[63:0]``, ``trk_valid``,               66     Metal3, Metal5   y = 1107.54 to 2434.32 um  y = 1822.70 to 1881.70 um
+east   ``trk_data[63:0]``, ``trk_valid``,               66     Metal3, Metal5   y = 1108.38 to 2435.16 um  y = 1827.74 to 1886.74 um
        ``trk_ready``
-north  ``ring_clk``, ``ring_rst_n``,                    20     Metal2, Metal4   x = 1754.00 to 1789.84 um  x = 1754.78 to 1785.70 um
+north  ``ring_clk``, ``ring_rst_n``,                    20     Metal2, Metal4   x = 1754.48 to 1789.36 um  x = 1754.78 to 1786.66 um
        ``ring_in_data[7:0]``, ``ring_in_valid``,
        ``ring_out_data[7:0]``, ``ring_out_valid``
-south  ``tck``, ``tms``, ``tdi``, ``tdo``, ``tdo_en``,  45     Metal2, Metal4   x = 1754.00 to 1789.84 um  x = 1754.78 to 1789.54 um
+south  ``tck``, ``tms``, ``tdi``, ``tdo``, ``tdo_en``,  45     Metal2, Metal4   x = 1754.48 to 1789.36 um  x = 1754.78 to 1788.58 um
        ``trst_n``, the six ``bsr_`` ports,
        ``scan_en``, ``scan_in[15:0]``,
        ``scan_out[15:0]``
@@ -83,17 +101,14 @@ south  ``tck``, ``tms``, ``tdi``, ``tdo``, ``tdo_en``,  45     Metal2, Metal4   
 
 The pin placer sets the pins at least two tracks apart anywhere within the
 allowed ranges, so the positions move whenever the top is placed again. The
-last column is the span of the build of the recorded whole runs
-(``runs/faint-load.rst``). The coordinates of every pin are in the top's
-abstract, ``trk_top.lef`` of the hand-off. The supply pins are the taps
-described under Power.
+last column is the span of the pin shapes in the final layout of release 1.0.
+The coordinates of every pin are in the top's abstract, ``trk_top.lef`` of
+the hand-off. The supply pins are the taps described under Power.
 
-The abstract has obstructions that reach up to 0.63 um beyond the outline on
-the north and south edges, at x = 840.60 to 926.20 um and 2617.64 to
-2703.24 um (TopMetal1, with Metal1 to Metal5 reaching 0.10 to 0.31 um). They
-are supply shapes in the central gap of the lanes, whose outer edges are the
-die's. Chip wiring and fill must keep their spacing from these shapes, not
-only from the outline.
+Every shape of the top, the lanes' included, lies within the outline. ``make
+handoff`` checks the merged GDS against the outline of the top's abstract
+(``scripts/gds_outline.py``), so chip wiring and fill need only keep their
+spacing from the outline.
 
 Power
 =====
@@ -107,8 +122,8 @@ The top grid is on TopMetal2 alone, as two interleaved combs.
 
 - A 20 um strap is centred over every lane TopMetal1 pin of its net and runs
   the full height of the die. The two lanes of a column share their straps,
-  which gives 46 straps a net. The outermost straps come within 4 um of the
-  west and east edges.
+  which gives 46 straps a net. The outermost straps come within 4.48 um of
+  the west and east edges.
 - The ``VDD`` straps hang from a 30 um bar along the north edge, and the
   ``VSS`` straps rise from a 30 um bar along the south edge. Both bars run the
   full width of the die. Each strap stops 10 um short of the other net's bar.
@@ -119,7 +134,8 @@ The top grid is on TopMetal2 alone, as two interleaved combs.
   neighbouring straps.
 
 TopMetal2 over the block belongs to the grid, and the abstract blocks it from
-x = 4 um to 3539.84 um over the full height, with the bars out to the edges.
+x = 4.48 um to 3539.36 um over the full height, with the bars out to the
+edges.
 The chip must route nothing on TopMetal2 over the block. A chip TopMetal2 line
 wider than 5 um that runs beside the block for more than 50 um must keep 5 um
 from the bars and the outer straps, so a ring along the north or south edge
@@ -151,15 +167,17 @@ The y figures are the centres of the pins, which span y = 3513.84 to
 What the ring must give
 -----------------------
 
-The sign-off power of the block is 179.5 mW at the typical corner (1.20 V,
+The sign-off power of the block is 180.4 mW at the typical corner (1.20 V,
 25 C) in the at-speed memory BIST window of the testbench, each lane counted
-at the 43.1 mW of its own run (``runs/signoff.csv``, ``runs/mean-removal.rst``).
-That is a current of about 150 mA in each rail, about 30 mA a tap if the taps
-share it evenly. The analysis did not report the split between taps.
+at the 43.22 mW of its own run (``runs/release-1.0.rst``). That is a current
+of about 150 mA in each rail, about 30 mA a tap if the taps shared it evenly.
+The split is uneven. On the build before the closure layouts the solver's
+currents gave 13.6 to 42.2 mA a tap, least at the middle tap, which stands
+over the channel (Top IR drop across runs, Where the drop sits).
 
 - The chip's ring must reach the north edge with ``VDD`` and the south edge
   with ``VSS``. The block has no other supply pins.
-- It must carry 1.25 times the BIST current, about 187 mA a rail, which is the
+- It must carry 1.25 times the BIST current, about 188 mA a rail, which is the
   load at which the drop limit below is set.
 - The drop in the ring and the supply pads up to the taps is not in the
   block's figures, because the analysis takes the taps as ideal. It must be
@@ -168,11 +186,10 @@ share it evenly. The analysis did not report the split between taps.
 The static drop limit is 2% at 1.25 times the power of at-speed memory BIST
 on every macro. Because the drop scales with current, this is 1.6% at the BIST
 power itself, shared as 0.8% in the lane and 0.8% at the top. The sign-off
-reads 0.270% (3.24 mV, ``VSS``) in the lane and 0.306% (3.67 mV, ``VSS``) at
-the top, 0.58% together (``runs/mean-removal.rst``). The estimates in the
-specification (Meiningen-TRK specification, Static IR drop), about 0.2 W and
-about 5.5 mV along a strap, are from the planned power and are replaced by
-these figures.
+reads 0.272% (3.263 mV, ``VSS``) in the lane and 0.304% (3.643 mV, ``VSS``) at
+the top, 0.58% together (``runs/release-1.0.rst``). The estimates in the
+specification (Meiningen-TRK specification, Static IR drop) were made from the
+planned power and are superseded by these figures.
 
 Clocks
 ======
@@ -195,15 +212,15 @@ to the four lane clock pins and the spine registers. The spine's tree is held
 back to the lanes' register arrival, and ``ring_clk`` and ``tck`` are held
 back to the spine's mean, because scan shift drives all three from one
 waveform (``runs/top-route.rst``). The mean arrival from the pin at the
-registers is as below (sign-off reports of ``runs/faint-load.rst``). The
-Liberty views carry it in their arcs.
+registers in func is as below (sign-off reports of the closure runs,
+``runs/release-1.0.rst``). The Liberty views carry it in their arcs.
 
 =============  ============  ============  ============
 clock          slow          typical       fast
 =============  ============  ============  ============
-``clk``        2.450 ns      1.513 ns      1.006 ns
-``ring_clk``   2.353 ns      1.448 ns      0.956 ns
-``tck``        2.315 ns      1.456 ns      0.981 ns
+``clk``        2.423 ns      1.550 ns      1.067 ns
+``ring_clk``   2.227 ns      1.377 ns      0.914 ns
+``tck``        2.105 ns      1.311 ns      0.874 ns
 =============  ============  ============  ============
 
 In shift the constraints time the three pins as one waveform with 0.05 ns of
@@ -335,10 +352,12 @@ tester, so their ports take 10 ns, and the straight path from ``tdi`` to
 rate. ``scan_en`` is held by case analysis in every mode and has no budget in
 the constraints. Its change is timed on its own (Test hookup).
 
-The thinnest margin at a port is the hold of ``pix_tdata`` at the fast corner
-in flat timing, +0.045 ns with the minimum input delay of 0 ns
-(``runs/mean-removal.rst``). The chip's own hold margin on the pixel inputs
-must therefore come from its side of the 0 ns minimum.
+The thinnest margin at a port is the hold of ``pix_tdata`` at the fast
+corner. The sign-off reads +0.041 ns at ``pix_tdata[4]`` in every mode with
+the minimum input delay of 0 ns (``runs/release-1.0.rst``), and flat timing
+read +0.029 ns (``runs/release-1.0.rst``). The chip's own hold
+margin on the pixel inputs must therefore come from its side of the 0 ns
+minimum.
 
 Test hookup
 ===========
@@ -379,14 +398,14 @@ and capture timing).
   pulse pair.
 - ``scan_en`` changes only in a dead cycle, both after the last shift cycle
   and before the first shift cycle of the next pattern. Inside the block it
-  reaches all 12,383 ``SCE`` pins 10.189 ns after its change at the pin (slow
-  corner, flat timing of the shift mode), which leaves 30.145 ns of the dead
+  reaches all 12,383 ``SCE`` pins 10.301 ns after its change at the pin (slow
+  corner, flat timing of the shift mode), which leaves 30.078 ns of the dead
   cycle for the chip's path from the tester pin to ``scan_en``.
 - ``tms`` low and ``trst_n`` high while the chains shift and capture.
 
 Logic on ``ring_clk`` and ``tck`` is captured in captures of its own, at
-40 ns and 50 ns. The scan enable figures are in the test note and have no run
-record of their own.
+40 ns and 50 ns. The scan enable figures are those of the test note, recorded
+in ``runs/release-1.0.rst``.
 
 Boundary register
 =================
@@ -445,26 +464,34 @@ note changes with it.
 Fill
 ====
 
-@@FILL@@
 Every standard-cell row of the block is filled completely, in the four lanes
-and in the arm of the top, with the kit's plain fill cells alone and no decap
-cells, because the decap cells break the kit's Metal1 spacing rule (M1.b). The
-chip's fill must therefore cover only the area outside the block's outline.
+and in the arm of the top, with the kit's plain fill cells alone. The arm
+holds 314,660 of them. No decap cells are used, because they break the kit's
+Metal1 spacing rule (M1.b). The chip's fill must therefore cover only the area
+outside the block's outline.
+
+The top's sign-off DRC runs the kit's extra rules on the filled layout. It
+found 0 markers and took 4,047 s, most of it in the latch-up rule group, which
+runs on one core (``runs/release-1.0.rst``). Metal density is not checked
+(Known limits).
 
 Hand-off views
 ==============
 
 ``make handoff`` writes the views of each level into
 ``build/handoff/<level>/`` (``lane`` and ``top``). The top is the block the
-chip places. The lane's views are delivered as well, because the top's views
-and checks are built on them.
+chip places. The lane's views are delivered for information, because the
+top's views and checks are built on them.
 
 - GDS, with the kit's cell and SRAM layouts merged, and the lanes' GDS merged
   into the top's.
 - Abstract LEF, whose pins carry their antenna areas. The lane's abstract
   gives the gate and diffusion areas of its pins, which the top's antenna
   check reads. Its ``test_mode`` pin has no gate area, because the lane does
-  not read it.
+  not read it. With these areas the top needs no blanket diodes beside the
+  lanes. Repair and the router placed 24 diodes in the top, and its sign-off
+  antenna check passes (``runs/lane-antenna-abstract.rst``,
+  ``runs/release-1.0.rst``).
 - Liberty views at the slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
   (1.32 V, -40 C) corners.
 - The final netlist, with fill cells left out.
@@ -474,7 +501,10 @@ and checks are built on them.
 - The sign-off summary of the level's whole run.
 - A checksum manifest of every file above.
 
-The hand-off of release 1.0 is recorded in ``runs/@@HANDOFF@@``.
+The hand-off is recorded in ``runs/handoff.rst``. ``make handoff`` checks
+that every shape of the top's GDS lies within its outline, and that the same
+check fails on the lane's own GDS, which reaches 0.63 um beyond the lane's
+outline.
 
 The Liberty views are abstract timing models of the extracted level, written
 one corner a session from the functional constraints with the input drivers
@@ -504,28 +534,53 @@ and none of TopMetal2.
 Reset wires in the channel
 ==========================
 
-@@CHANNEL@@
 The channel has no rows, so ``ring_rst_n`` and ``trst_n`` run about 1.1 mm
-from their pins at the north and south ends of the channel to the first cell
-in the arm, with no buffer on the way. A glitch on either wire is a reset of
-the ring or of the TAP. The chip should drive both pins from a buffer at least
-as strong as ``sg13g2_buf_4``, the drive the constraints assume, placed at the
-pin, and keep switching wires from running beside them on the approach.
+from their pins at the north and south ends of the channel to their first
+cell in the arm, with no buffer on the way. A glitch on either wire is a reset
+of the ring or of the TAP. The route stage clears the Metal4 track of each
+reset pin with routing blockages that keep every other wire 2.4 um away, on
+Metal4 and on the layers over and under it, and makes the receiver in the arm
+a kept ``sg13g2_buf_16`` (``runs/top-channel.rst``).
+
+- ``trst_n`` has its pin on Metal4 and runs alone down the cleared track.
+- ``ring_rst_n`` has its pin on Metal2. The router steps it 3.4 um aside on
+  Metal3 at the pin and runs it down another Metal4 track, two tracks from
+  ``ring_in_data[6]`` the whole way.
+
+The channel noise check (``make channel-noise``, among the own checks) lists
+the 65 nets along the channel with the router's noise figure for each. On the
+final layout the router warns of none of them. For the two resets the check
+gives the headroom instead, the extra load at the pin at which the router
+first warns (at 0.62 of the supply).
+
+================  ========  ==========================  ========
+net               total fF  largest aggressor, fF       headroom
+================  ========  ==========================  ========
+``trst_n``        84.8      -                           94 fF
+``ring_rst_n``    110.2     ``ring_in_data[6]``, 52.2   14 fF
+================  ========  ==========================  ========
+
+The headroom assumes the drive of the constraints, so the chip should drive
+both pins from a buffer at least as strong as ``sg13g2_buf_4``, placed at the
+pin. The chip's wire from that buffer to ``ring_rst_n`` adds to the load and
+must stay well under 14 fF, and switching wires should not run beside either
+reset on the approach.
 
 Known limits
 ============
 
-- ``ring_rst_n`` and ``trst_n`` cross the channel without a buffer (Reset
-  wires in the channel, ``runs/top-signoff.rst``).
+- ``ring_rst_n`` has 14 fF of headroom to the router's noise warning, because
+  it runs two tracks from ``ring_in_data[6]`` down the channel. The chip's
+  wire to its pin must stay short (Reset wires in the channel).
 - The Liberty views of both levels are written from the functional
   constraints alone, where ``scan_en`` and ``test_mode`` are held at 0.
   ``scan_en`` has no timing arc in any view, and the shift and capture modes
   cannot be timed from the views. Both modes are signed off inside the block
-  and timed flat across both levels (``runs/mean-removal.rst``).
+  and timed flat across both levels (``runs/release-1.0.rst``).
 - ``scan_en`` is a constant in every mode of the sign-off, and its change is
   timed only by the flat timing of the shift mode against a 40 ns dead cycle
-  (Meiningen-TRK test note, Shift and capture timing). No run record holds
-  that figure.
+  (Meiningen-TRK test note, Shift and capture timing, recorded in
+  ``runs/release-1.0.rst``).
 - The shift mode has no setup check on ``tdo`` and ``tdo_en``. The TAP must
   stay in Run-Test/Idle while the chains shift.
 - The IDCODE manufacturer field is 11'h000 until the chip gives its code.
@@ -533,22 +588,18 @@ Known limits
   which no other node on the chip's ring may use.
 - Power and drop are static, at the typical corner, from activity of a
   simulation without cell delays, so glitch power is left out, and with the
-  taps as ideal sources (``runs/mean-removal.rst``). No dynamic drop analysis
+  taps as ideal sources (``runs/release-1.0.rst``). No dynamic drop analysis
   has been run.
-- Metal density is not checked at either level (sign-off reports of
-  ``runs/faint-load.rst``). The lane's DRC runs without the kit's extra
-  rules, which the top's DRC runs (``runs/lane-route.rst``,
-  ``runs/top-signoff.rst``).
+- Metal density is not checked at either level. The lane's DRC runs without
+  the kit's extra rules, which the top's DRC runs (sign-off reports of the
+  closure runs, ``runs/release-1.0.rst``).
 - The top's DRC and LVS treat the lanes as black boxes, which the lane's own
-  run checks (``runs/top-signoff.rst``).
+  run checks (``runs/release-1.0.rst``).
 - The crossing check of the top takes the test-mode resets and ``trst_n`` on
-  their written reasons without verifying them (sign-off reports of
-  ``runs/faint-load.rst``).
+  their written reasons without verifying them (``runs/release-1.0.rst``).
 - The full-chip gate-level runs simulate the final netlists without timing
-  (``make gate-sim``, ``runs/faint-load.rst``). Timing is covered by the
+  (``make gate-sim``, ``runs/release-1.0.rst``). Timing is covered by the
   sign-off and flat timing.
-- The abstract reaches up to 0.63 um beyond the outline on the north and south
-  edges (Outline and pins).
 - No ATPG has been run, so fault coverage is not measured, and the logic that
   reaches only the SRAMs' functional ports is tested by nothing in production
   (Meiningen-TRK test note, Production test patterns).

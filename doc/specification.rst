@@ -423,15 +423,20 @@ outline of 1752.00 x 1096.20 um (52.9%).
 Top
 ---
 
-The top is square, with side 2 x lane width + 40 um. With the lane at
-1752.00 um the die is 3543.84 um, the channel 39.84 um so that the mirrored
-lanes' pins stay on the routing tracks. The lanes
-sit in the four corners, flush with the die's outer edges and mirrored so that
-their pins lie next to the die's vertical centre line: ``u_lane0`` R0,
-``u_lane1`` MY, ``u_lane2`` MX, ``u_lane3`` R180. The north-south arm of the
-spine is a plain 40 um channel that carries only ring, TAP, scan and supply
-wires. The east-west arm, 3543.84 - 2 x 1096.20 = 1351.44 um tall, holds all
-spine logic, with rows only where cells go.
+The top is square, with side 2 x lane width plus about 40 um. With the lane
+at 1752.00 um the die is 2 x (0.48 + 1752.00) + 38.88 = 3543.84 um. The lanes
+sit in the four corners, mirrored so that their pins lie next to the die's
+vertical centre line: ``u_lane0`` R0, ``u_lane1`` MY, ``u_lane2`` MX,
+``u_lane3`` R180. The lane's n-well reaches
+0.24 um past its east and west edges, and its edge rails and their via stacks
+0.63 um past its north and south edges, so each lane stands one track
+(0.48 um) in from the die's east or west edge and two tracks (0.84 um) in from
+its north or south edge, and every shape lies within the top's outline. The
+north-south arm of the spine is then a plain channel of 38.88 um (81 tracks,
+so that the mirrored lanes' pins stay on the routing tracks) that carries only
+ring, TAP, scan and supply wires. The east-west arm, 3543.84 - 2 x (1096.20 +
+0.84) = 1349.76 um tall, holds all spine logic, and every row of it is
+filled.
 
 - Pins: pixels, ``clk`` and ``rst_n`` west, ``trk_`` east, ring north, TAP,
   boundary register and scan south.
@@ -452,9 +457,14 @@ the drop scales with current, that is 1.6% at the BIST power itself, shared
 as 0.8% in the lane and 0.8% at the top. The estimate is about 9 mW a macro at
 117.6 MHz, about 0.2 W for the block. Each comb is fed from one edge, so a
 strap drops half its current times its resistance: about 47 straps a net at
-20 um width (the grid has 46) carry about 4 mA each and drop about 5.5 mV (0.46%), and a 30 um
-bar fed at five points adds about 2 mV. These are estimates from the plan's
-power figure, to be replaced by the sign-off's figures.
+20 um width (the grid has 46) carry about 4 mA each and drop about 5.5 mV
+(0.46%), and a 30 um bar fed at five points adds about 2 mV. These were
+estimates from the plan's power figure.
+
+The sign-off of release 1.0 reads 43.22 mW a lane and 180.4 mW for the block,
+about 150 mA a rail at 1.2 V. The static drop is 0.272% (3.263 mV, ``VSS``)
+in the lane and 0.304% (3.643 mV, ``VSS``) at the top, 0.58% together against
+the 1.6% at BIST power (``runs/release-1.0.rst``).
 
 Clock trees
 -----------
@@ -486,7 +496,8 @@ level  die (um)                core (um)               utilization
 =====  ======================  ======================  ===================
 lane   1752.00 x 1096.20       1752.00 x 1096.20       52.9% floorplan,
                                                        54.6% routed
-top    3543.84 x 3543.84       3543.84 x 3543.84       lanes and arm
+top    3543.84 x 3543.84       3524.64 x 1323.00,      lanes and arm
+                               the arm's 350 rows
 =====  ======================  ======================  ===================
 
 The lane's core fills its die, and its utilization counts standard cells and

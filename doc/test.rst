@@ -122,8 +122,8 @@ Chains
 The table gives every chain of the block as the final netlists hold it. The
 lengths and latches are those of the stitch reports ``build/lane/chains.rpt``
 (the lane's four chains, the same in every lane) and ``build/top/chains.rpt``
-(the spine parts of chains 12 to 15) of the build of the recorded whole runs
-(``runs/faint-load.rst``), and the chain check traced the same lengths. A
+(the spine parts of chains 12 to 15) of the build of the closure runs
+(``runs/release-1.0.rst``), and the chain check traced the same lengths. A
 lane latch is ``g_chain[k].u_lockup.u_cell`` of that lane, where ``k`` is the
 lane's scan port. Latches are listed in chain order, and each is transparent
 while its clock is low.
@@ -220,9 +220,11 @@ clock gates' test enables).
 =====================================  =========================
 figure, slow corner                    flat timing, shift mode
 =====================================  =========================
-latest arrival after the change        10.189 ns
-slack in a 40 ns dead cycle            +30.145 ns
+latest arrival after the change        10.301 ns
+slack in a 40 ns dead cycle            +30.078 ns
 =====================================  =========================
+
+The figures are recorded in ``runs/release-1.0.rst``.
 
 The tree was built for load and slew only, so it is slow, but one dead cycle
 holds it three times over. ``make flat-timing-bad-enable`` runs the same
@@ -436,8 +438,8 @@ netlists, in which the four lanes are simulated from their RTL.
 testbench run in the four-state simulator on the top's final netlist with all
 four lanes as the lane's final netlist, with the kit's cell and SRAM models
 and without timing. The figures in the last column are from its run in the
-own checks of the build of the recorded whole runs at commit 69a0286
-(``runs/faint-load.rst``), where all twelve runs passed, so ``+test=mbist``
+own checks of the closure build (``runs/release-1.0.rst``), where all
+twelve runs passed, so ``+test=mbist``
 shows all 20 macros passing March C- on the final netlists of the whole
 block. Its log (``build/gatesim/mbist.log``) records the Update-IR and done
 times, the interval and the pass. It does not print the fail bits or the done
@@ -511,10 +513,10 @@ What production test does not cover
 Mutants the bench does not catch
 ================================
 
-The sign-off mutation check leaves these survivors in the recorded whole runs
-(numbers as drawn from the present RTL). For each, the reason below argues
-that no output of the lane or of the block changes, or says what a test would
-need.
+The sign-off mutation check leaves these survivors in the closure runs
+(``runs/release-1.0.rst``, numbers as drawn from the present RTL). For each,
+the reason below argues that no output of the lane or of the block changes,
+or says what a test would need.
 
 ===========  ===================================  ==========================================================
 level, no.   mutant                               why no port sees it
@@ -547,7 +549,7 @@ top 92       ``frame_number[7]`` inverted         frame numbers leave the block 
                                                   checks see no difference
 ===========  ===================================  ==========================================================
 
-The recorded runs catch 28 of 30 mutants (18 of 20 in control logic) in the
+The closure runs catch 28 of 30 mutants (18 of 20 in control logic) in the
 lane and 27 of 30 (19 of 20) at the top. Earlier survivors are caught by the
 scan path check of ``+test=tap`` (D of chain 0's lockup latch stuck at 0, and
 lane 0's fourth lockup latch never open) and by the test-mode core reset of
