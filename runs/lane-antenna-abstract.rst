@@ -140,6 +140,10 @@ one fails as it must::
     LANE ANTENNA FAILED: build/lane_antenna_cases/garbled.lef:28: unparsed line '    ANTENNAGATEAREA 0.414050 LAYER ;'
     LANE ANTENNA FAILED: pin scan_en: sg13g2_inv_3/A is in none of the kit LEFs
 
+On the closure layout, with the lanes inset and the rows filled
+(release-1.0.rst), the route stage placed 24 diodes, with 0 antenna
+violations, and the sign-off antenna check passed in the whole runs.
+
 Not checked
 ===========
 
