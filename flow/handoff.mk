@@ -33,24 +33,32 @@ handoff-outline:
 	fi
 
 # CONSTRAINTS
-# One session a mode reads the final DEF with the sign-off parasitics of all
-# three corners, sources the mode's SDC after the tree and writes it out. The
-# top is timed through the lane's handed-off views.
-HANDOFF_LANE_SDC := $(foreach mode,$(LANE_MODES),$(HANDOFF)/trk_lane/trk_lane_$(mode).sdc)
-HANDOFF_TOP_SDC := $(foreach mode,$(TOP_MODES),$(HANDOFF)/trk_top/trk_top_$(mode).sdc)
+# One session a mode and corner reads the final DEF with the sign-off
+# parasitics of the corner, sources the mode's SDC after the tree and writes
+# it out. The port delays count from the register nearest the mean clock
+# arrival, which differs between corners, so each corner has its own file, as
+# each corner of the sign-off has its own choice. The top is timed through
+# the lane's handed-off views. Files are named LEVEL_MODE_CORNER.sdc.
+HANDOFF_CORNERS := slow typ fast
+HANDOFF_LANE_SDC := $(foreach mode,$(LANE_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/trk_lane/trk_lane_$(mode)_$(corner).sdc))
+HANDOFF_TOP_SDC := $(foreach mode,$(TOP_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/trk_top/trk_top_$(mode)_$(corner).sdc))
+sdc_mode = $(word 1,$(subst _, ,$*))
+sdc_corner = $(word 2,$(subst _, ,$*))
 
 handoff-sdc: $(HANDOFF_LANE_SDC) $(HANDOFF_TOP_SDC)
 
-$(HANDOFF)/trk_lane/trk_lane_%.sdc: constraints/trk_lane_%.sdc scripts/handoff_sdc.tcl
+$(HANDOFF)/trk_lane/trk_lane_%.sdc: scripts/handoff_sdc.tcl FORCE
 	@mkdir -p $(HANDOFF_LOGS)
-	HANDOFF_DESIGN=trk_lane HANDOFF_DEF=$(LANE_DIR)/final.def HANDOFF_MODE_SDC=$< HANDOFF_SDC=$@ \
+	HANDOFF_DESIGN=trk_lane HANDOFF_DEF=$(LANE_DIR)/final.def HANDOFF_MODE_SDC=constraints/trk_lane_$(sdc_mode).sdc \
+	    HANDOFF_CORNER=$(sdc_corner) HANDOFF_SDC=$@ \
 	    HANDOFF_VIEWS=$(@D) HANDOFF_BLOCK_LEFS= \
 	    $(VIEWER) scripts/handoff_sdc.tcl > $(HANDOFF_LOGS)/sdc_trk_lane_$*.log 2>&1 || { tail -n 5 $(HANDOFF_LOGS)/sdc_trk_lane_$*.log; exit 1; }
 	@grep "^HANDOFF SDC" $(HANDOFF_LOGS)/sdc_trk_lane_$*.log
 
-$(HANDOFF)/trk_top/trk_top_%.sdc: constraints/trk_top_%.sdc scripts/handoff_sdc.tcl
+$(HANDOFF)/trk_top/trk_top_%.sdc: scripts/handoff_sdc.tcl FORCE
 	@mkdir -p $(HANDOFF_LOGS)
-	HANDOFF_DESIGN=trk_top HANDOFF_DEF=$(TOP_DIR)/final.def HANDOFF_MODE_SDC=$< HANDOFF_SDC=$@ \
+	HANDOFF_DESIGN=trk_top HANDOFF_DEF=$(TOP_DIR)/final.def HANDOFF_MODE_SDC=constraints/trk_top_$(sdc_mode).sdc \
+	    HANDOFF_CORNER=$(sdc_corner) HANDOFF_SDC=$@ \
 	    HANDOFF_VIEWS=$(@D) HANDOFF_BLOCK_VIEWS=$(HANDOFF)/trk_lane HANDOFF_BLOCK_LEFS=$(HANDOFF)/trk_lane/trk_lane.lef \
 	    $(VIEWER) scripts/handoff_sdc.tcl > $(HANDOFF_LOGS)/sdc_trk_top_$*.log 2>&1 || { tail -n 5 $(HANDOFF_LOGS)/sdc_trk_top_$*.log; exit 1; }
 	@grep "^HANDOFF SDC" $(HANDOFF_LOGS)/sdc_trk_top_$*.log
@@ -61,10 +69,9 @@ $(HANDOFF)/trk_top/trk_top_%.sdc: constraints/trk_top_%.sdc scripts/handoff_sdc.
 # timed by the lane's view. Setup is taken at the slow corner, hold at the fast
 # one, and both are set against the sign-off run's figures.
 #
-# One SDC serves all corners, so its reference pins are picked over the
-# three, where sign-off picks one a corner. That and rounding stay within a
-# few picoseconds, and 10 ps still catches a lost reference pin (the clock
-# tree's mean arrival, 0.6 to 2.5 ns) or a wrong parasitics corner.
+# Rounding stays within a picosecond, and 10 ps still catches a lost
+# reference pin (the clock tree's mean arrival, 0.6 to 2.5 ns) or a wrong
+# parasitics corner.
 HANDOFF_TOLERANCE_PS := 10
 
 HANDOFF_READ_LOGS := $(foreach mode,$(LANE_MODES),$(foreach corner,slow fast,$(HANDOFF_READS)/trk_lane_$(mode)_$(corner).log)) \
@@ -83,7 +90,7 @@ $(HANDOFF_READS)/%.log: FORCE
 	@mkdir -p $(@D)
 	@READ_DESIGN=$(read_design) READ_CORNER=$(read_corner) READ_LIBS="$(strip $(read_libs))" \
 	    READ_NETLIST=$(HANDOFF)/$(read_design)/$(read_design).v READ_SPEF=$(HANDOFF)/$(read_design)/$(read_design)_$(read_corner).spef \
-	    READ_SDC=$(HANDOFF)/$(read_design)/$(read_design)_$(call read_field,3).sdc \
+	    READ_SDC=$(HANDOFF)/$(read_design)/$(read_design)_$(call read_field,3)_$(read_corner).sdc \
 	    $(TIMER) scripts/handoff_read.tcl > $@ 2>&1 || true
 	@grep -h "^READ" $@
 

@@ -147,7 +147,7 @@ def read_slack(logs, design, mode, corner):
         raise HandoffError(f"no read log {log}")
     with open(log) as handle:
         text = handle.read()
-    found = re.findall(rf"^READ {design} {design}_{mode} {corner} (setup|hold) (\S+)$", text, re.M)
+    found = re.findall(rf"^READ {design} {design}_{mode}_{corner} {corner} (setup|hold) (\S+)$", text, re.M)
     if len(found) != 1:
         failure = re.search(r"^READ FAILED: .*$", text, re.M)
         raise HandoffError(f"{log}: {failure.group(0) if failure else 'no result'}")
@@ -197,7 +197,7 @@ def manifest(args):
     names = sorted(name for name in os.listdir(args.out) if name != "manifest.json")
     expected = [f"{args.design}{suffix}" for suffix in (".gds", ".lef", ".v")]
     expected += [f"{args.design}_{corner}.{kind}" for corner in CORNERS for kind in ("lib", "spef")]
-    expected += [f"{args.design}_{mode}.sdc" for mode in args.modes.split()]
+    expected += [f"{args.design}_{mode}_{corner}.sdc" for mode in args.modes.split() for corner in CORNERS]
     expected += ["signoff.json"]
     missing = [name for name in expected if name not in names]
     if missing:

@@ -9,10 +9,10 @@ proc fail {message} {
 }
 
 # LIBRARIES AND PARASITICS
-# All three corners are loaded, so that the helper picks for each clock the
-# register nearest the mean arrival at every corner, as the one file per mode
-# must serve them all.
-set corners {slow typ fast}
+# One corner a session, so that the helper picks for each clock the register
+# nearest the mean arrival at that corner, as sign-off does.
+set corner $::env(HANDOFF_CORNER)
+set corners [list $corner]
 define_corners {*}$corners
 foreach corner $corners {
     foreach lib $::env(LIBS_[string toupper $corner]) {

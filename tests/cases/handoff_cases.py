@@ -65,7 +65,7 @@ def main():
     # A port delay counted from the clock's edge, as before the tree
     write = {"HANDOFF_DESIGN": "trk_lane", "HANDOFF_DEF": os.path.join(args.lane_dir, "final.def"),
              "HANDOFF_MODE_SDC": os.path.join(HERE, "handoff_bad_pretree.sdc"), "HANDOFF_SDC": os.path.join(scratch, "pretree.sdc"),
-             "HANDOFF_VIEWS": views, "HANDOFF_BLOCK_LEFS": ""}
+             "HANDOFF_VIEWS": views, "HANDOFF_BLOCK_LEFS": "", "HANDOFF_CORNER": "slow"}
     results.append(expect_failure("pretree_delay", shlex.split(args.viewer) + ["scripts/handoff_sdc.tcl"],
                                   "has a port delay without the tree's reference pin", write))
 
