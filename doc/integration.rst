@@ -16,13 +16,13 @@ level. The figures below come from the closure runs, whole sign-off runs of
 both levels on the layouts of release 1.0, which are recorded in
 ``runs/release-1.0.rst``. Sign-off times the cells with the kit's own
 Liberty, release 0.1.4, as the flow, the timing views and flat timing do
-(``signoff/*.toml``, CELL LIBERTY). The flat timing figures are still those
-of the build before the closure layouts.
+(``signoff/*.toml``, CELL LIBERTY). The release run from a clean clone
+rebuilt the same layouts byte for byte and gave SIGNOFF PASS at both levels.
 
 ==============================  ==========================  ==========================  ======================
 figure                          lane                        top                         record
 ==============================  ==========================  ==========================  ======================
-sign-off                        SIGNOFF PASS, 31 passed     31 passed, record failed    release-1.0.rst
+sign-off, release run           SIGNOFF PASS                SIGNOFF PASS                release-1.0.rst
 setup, slow corner              +0.474 ns, every mode       +0.620 ns (func, capture,   release-1.0.rst
                                                             mbist, tap), +2.778 ns
                                                             (shift)
@@ -36,12 +36,6 @@ cells, placed                   25,604                      8,859 of its own    
 DRC, LVS, router markers        0, clean, 0                 0 with the extra rules,     release-1.0.rst
                                                             clean, 0
 ==============================  ==========================  ==========================  ======================
-
-The top's closure run passed every check but the record, which compares the
-figures with ``runs/signoff.csv``. Setup slack, cell area and the count of
-excepted endpoints had moved beyond its tolerance from the figures of the
-earlier layout. The new figures were then recorded, and the release run of
-the top must end in SIGNOFF PASS.
 
 The placed cell counts come from the sign-off reports and leave fill out.
 Every testbench run passed on the final netlists of the top and its four
@@ -496,7 +490,7 @@ top's views and checks are built on them.
   (1.32 V, -40 C) corners.
 - The final netlist, with fill cells left out.
 - SPEF at each of the three corners.
-- One SDC a mode, self-contained, with the values of ``at_mean_arrival``
+- One SDC a mode and corner, self-contained, with the values of ``at_mean_arrival``
   written in and no file read from elsewhere.
 - The sign-off summary of the level's whole run.
 - A checksum manifest of every file above.

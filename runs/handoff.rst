@@ -15,7 +15,7 @@ file                        content
 ``<level>_<corner>.lib``    timing view at slow, typ and fast, one session a corner
 ``<level>.v``               final netlist (the top's with ``trk_lane`` as a black box)
 ``<level>_<corner>.spef``   the sign-off run's extraction at slow, typ and fast
-``<level>_<mode>.sdc``      constraints of the mode, written from the final layout
+``<level>_<mode>_<c>.sdc``  constraints of the mode at each corner, from the final layout
 ``signoff.json``            verdict, figures, check results, version and commit
 ``manifest.json``           SHA-256 of every other file, the commit and whether
                             the tree was clean
@@ -40,27 +40,22 @@ are one nominal extraction with the capacitance unit set to 1.12, 1 and
 0.88 pF, and they are handed off in place of the flow's own extraction, so
 that the read below uses the parasitics that were signed off.
 
-The SDC of each mode is written by ``write_sdc`` in an OpenROAD session that
-reads the final DEF, the kit's Liberty and the sign-off SPEF of all three
-corners, and sources the mode's constraints after the clock tree. The flow's
-databases have a newer schema than OpenROAD reads, so the DEF stands in for
-them. The port delays then carry the reference pin that the sign-off helper
+The SDC of each mode is written per corner by ``write_sdc`` in an OpenROAD
+session that reads the final DEF, the kit's Liberty and the sign-off SPEF of
+that corner, and sources the mode's constraints after the clock tree. The
+flow's databases have a newer schema than OpenROAD reads, so the DEF stands
+in for them. The port delays carry the reference pin that the sign-off helper
 picks, and the script fails unless every written port delay has one and it is
 the helper's choice for its clock. No line of the written file sources or
-calls the helper. With all corners loaded, the helper picks one register for
-all three, where sign-off picks one a corner:
-
-=====  ========  ====================================  =========================================
-level  clock     written SDC (all corners)              sign-off, func mode
-=====  ========  ====================================  =========================================
-lane   clk       ``u_sequencer.tag_twiddle[3][3]``     ``read_word[22]`` at slow,
-                                                        ``u_pixels.word_c[3]`` at fast
-top    clk       ``u_centroid.trk_data[63]``           one register a corner
-top    ring_clk  ``u_ring_node.write_high[2]``         one register a corner
-top    tck       ``u_tap.idcode[30]``                  one register a corner
-=====  ========  ====================================  =========================================
-
-The lane files hold 340 port delays, the top's 354.
+calls the helper. The helper takes the register nearest the mean clock
+arrival, which differs between corners (``read_word[22]`` at slow,
+``u_butterfly.x_real[12]`` at fast for the lane's ``clk``), so each corner has
+its own file, ``<level>_<mode>_<corner>.sdc``, as each corner of the sign-off
+has its own choice. A first version wrote one file a mode with all three
+corners loaded; its reference register for the lane arrived 21.2 ps apart
+from sign-off's at the slow corner, and the read of the lane's shift mode
+failed the 10 ps tolerance. Sign-off and the hand-off both time the cells
+with the kit's Liberty, release 0.1.4.
 
 Integrator's read
 =================
@@ -68,76 +63,48 @@ Integrator's read
 ``make handoff-read`` (part of ``make handoff``) starts a fresh OpenSTA
 session for each level, mode and corner. It reads the corner's Liberty (for
 the top also the lane's view of that corner), the handed-off netlist and
-SPEF, and the written SDC. A warning while the netlist, the SPEF or the SDC is
-read fails the read. Setup is taken at the slow corner and hold at the fast
-one, against the sign-off run's ``setup_slack_<mode>_<corner>_ns`` and
-``hold_slack_<mode>_<corner>_ns``. Each level's LEF and three Liberty views
-are also read once in OpenROAD, and the LEF must give one block with both
-supply pins and its obstructions.
+SPEF, and the mode's SDC of that corner. A warning while the netlist, the
+SPEF or the SDC is read fails the read. Setup is taken at the slow corner and
+hold at the fast one, against the sign-off run's
+``setup_slack_<mode>_<corner>_ns`` and ``hold_slack_<mode>_<corner>_ns``,
+within 10 ps: rounding stays within a picosecond, and a lost reference pin
+would move port paths by the clock tree's mean arrival (0.6 to 2.5 ns). Each
+level's LEF and three Liberty views are also read once in OpenROAD. The top's
+GDS must lie within its LEF's outline, and the lane's GDS, which reaches
+0.63 um past its outline, must fail the same check.
 
-Sign-off times the cells with the flow platform's copy of the kit's cell
-Liberty, release 0.1.3, while ``LIBS_SLOW`` and ``LIBS_FAST`` name the kit's
-own, release 0.1.4, whose delay tables differ. Every read therefore runs
-twice. The read with sign-off's Liberty must come within 10 ps of the sign-off
-figure. The one written SDC a mode and its reference pins account for a few
-picoseconds, and a lost reference pin would move port paths by the clock
-tree's mean arrival (0.6 to 2.5 ns), so 10 ps separates the two. The read with
-the kit's Liberty is shown beside it and must only read cleanly.
+Release run: ``make handoff`` on the build of the clean release run
+(release-1.0.rst), with the checkout at commit 29a1603 and its tree clean::
 
-Run on the sign-off runs in ``build/signoff`` (signoff 1.6d, both PASS) and
-the layout of commit 3c543f7, with the hand-off files uncommitted:
+    HANDOFF trk_lane: PASS, signoff 1.6d, 45 inputs match, commit 29a16036cd07ff557a78f9aedeb0699c2ed80b57
+    HANDOFF trk_top: PASS, signoff 1.6d, 52 inputs match, commit 29a16036cd07ff557a78f9aedeb0699c2ed80b57
+    GDS OUTLINE pass: trk_top: shapes span (0.000, 0.000) to (3543.840, 3543.840) um, outline 3543.84 x 3543.84 um
+    GDS OUTLINE FAILED: trk_lane: shapes span (-0.240, -0.630) to (1752.240, 1096.830) um, outline 1752.00 x 1096.20 um, 0.630 um beyond it
 
-::
-
-    level    mode     check  corner  sign-off ns    read ns  diff ps  kit read ns  kit diff ps  result
-    trk_lane func     setup  slow         0.5775     0.5713     -6.2       0.4742       -103.3    pass
-    trk_lane func     hold   fast         0.0923     0.0923      0.0       0.0713        -21.0    pass
-    trk_lane shift    setup  slow        16.1262    16.1324      6.2      16.1224         -3.8    pass
-    trk_lane shift    hold   fast         0.0924     0.0924      0.0       0.0713        -21.0    pass
-    trk_lane capture  setup  slow         0.5775     0.5713     -6.2       0.4742       -103.3    pass
-    trk_lane capture  hold   fast         0.0923     0.0923      0.0       0.0713        -21.0    pass
-    trk_lane mbist    setup  slow         0.5775     0.5713     -6.2       0.4742       -103.3    pass
-    trk_lane mbist    hold   fast         0.0923     0.0923      0.0       0.0713        -21.0    pass
-    trk_top  func     setup  slow         1.0419     1.0429      0.9       0.9154       -126.5    pass
-    trk_top  func     hold   fast         0.0848     0.0855      0.7       0.0587        -26.1    pass
-    trk_top  shift    setup  slow         3.6933     3.6933      0.0       3.6681        -25.2    pass
-    trk_top  shift    hold   fast         0.0848     0.0855      0.7       0.0587        -26.1    pass
-    trk_top  capture  setup  slow         1.0419     1.0429      0.9       0.9154       -126.5    pass
-    trk_top  capture  hold   fast         0.0848     0.0855      0.7       0.0587        -26.1    pass
-    trk_top  mbist    setup  slow         1.0419     1.0429      0.9       0.9154       -126.5    pass
-    trk_top  mbist    hold   fast         0.0848     0.0855      0.7       0.0587        -26.1    pass
-    trk_top  tap      setup  slow         1.0419     1.0429      0.9       0.9154       -126.5    pass
-    trk_top  tap      hold   fast         0.0848     0.0855      0.7       0.0587        -26.1    pass
+    level    mode     check  corner  sign-off ns    read ns  diff ps  result
+    trk_lane func     setup  slow         0.4742     0.4742      0.0    pass
+    trk_lane func     hold   fast         0.0713     0.0713      0.0    pass
+    trk_lane shift    setup  slow        16.1436    16.1436      0.0    pass
+    trk_lane shift    hold   fast         0.0713     0.0713      0.0    pass
+    trk_lane capture  setup  slow         0.4742     0.4742      0.0    pass
+    trk_lane capture  hold   fast         0.0713     0.0713      0.0    pass
+    trk_lane mbist    setup  slow         0.4742     0.4742      0.0    pass
+    trk_lane mbist    hold   fast         0.0713     0.0713      0.0    pass
+    trk_top  func     setup  slow         0.6200     0.6200      0.0    pass
+    trk_top  func     hold   fast         0.0410     0.0410      0.0    pass
+    trk_top  shift    setup  slow         2.7781     2.7781      0.0    pass
+    trk_top  shift    hold   fast         0.0410     0.0410      0.0    pass
+    trk_top  capture  setup  slow         0.6200     0.6200      0.0    pass
+    trk_top  capture  hold   fast         0.0410     0.0410      0.0    pass
+    trk_top  mbist    setup  slow         0.6200     0.6200      0.0    pass
+    trk_top  mbist    hold   fast         0.0410     0.0410      0.0    pass
+    trk_top  tap      setup  slow         0.6200     0.6200      0.0    pass
+    trk_top  tap      hold   fast         0.0410     0.0410      0.0    pass
 
     VIEWS trk_lane: LEF with 173 signal pins, supplies {VDD VSS}, 526 obstructions; Liberty at slow, typ and fast
-    VIEWS trk_top: LEF with 184 signal pins, supplies {VDD VSS}, 431 obstructions; Liberty at slow, typ and fast
+    VIEWS trk_top: LEF with 184 signal pins, supplies {VDD VSS}, 453 obstructions; Liberty at slow, typ and fast
 
-What differed and why
-=====================
-
-The lane's worst setup in func, capture and mbist is the gating check from
-``rst_n`` to the clock gate ``u_clock_gate.u_cell``, an input path. The
-written SDC counts it from ``u_sequencer.tag_twiddle[3][3]``, whose clock
-arrives at 1.5080 ns at the slow corner, where sign-off's ``read_word[22]``
-arrives at 1.5018 ns, hence -6.2 ps. In shift the worst setup is the output
-path from the lockup latch of chain 1 to ``scan_out[1]``, which the same
-offset moves the other way (+6.2 ps). Hold in every mode is an inner path and
-agrees exactly. The top agrees within 0.9 ps.
-
-With the kit's Liberty the lane's worst setup moves to the inner path ending
-at ``u_butterfly.u_cmul.product_real[33]``, 0.4742 ns, which has 0.8642 ns
-with sign-off's Liberty. Both levels lose about 21 to 26 ps of hold. The lane's and top's timing views are
-characterized with the kit's Liberty, and the top is signed off through them,
-so the two levels are signed off against different cell releases.
-
-Gathering printed one note at both levels, since the runs read the testbench
-of commit 69a0286 and the tree holds that of d9fb0c6::
-
-    HANDOFF trk_lane: note: tb/trk_tb.sv has changed since the sign-off run, whose bench results are for the older file
-
-``signoff.json`` lists it under ``bench_inputs_changed_since_run``. Layout,
-views, constraints and RTL matched at both levels (44 inputs at the lane, 51
-at the top).
+The hand-off took under four minutes. Its folder holds 258 MB.
 
 Bad inputs
 ==========
@@ -151,6 +118,8 @@ Bad inputs
     HANDOFF CASE cut_view: fails as expected: VIEWS FAILED: trk_lane_fast.lib: STA-1866
     HANDOFF CASE mixed_corners: fails as expected: HANDOFF FAILED: the fast view session read /opt/pdk/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib
     HANDOFF CASES: 6 of 6 bad inputs refused
+
+on the release build as above.
 
 Not checked
 ===========
@@ -166,7 +135,6 @@ Not checked
   input of any sign-off run. Their sessions and parsing are checked, their
   figures are not.
 - The LEFs are copied as written, antenna areas included (1,837 ANTENNA
-  lines in the lane's), and neither those areas nor the GDS against the LEF
-  are checked here.
-- The tree was not clean, so the manifests record commit 3c543f7 with
-  ``tree_clean`` false.
+  lines in the lane's), and those areas are checked only by the lane's own
+  views stage (lane-antenna-abstract.rst). The GDS is checked against the
+  LEF's outline, not against its pins.

@@ -34,6 +34,9 @@ top    lane antenna areas, 34 diodes    sign-off part   +0.938    0        +0.08
 top    channel resets isolated, filled  sign-off part   +1.042    0        +0.088           4 reserve   0          -            top-channel.rst
 lane   closure, kit Liberty 0.1.4       sign-off PASS   +0.474    0        +0.071           10 reserve  0          376,869      release-1.0.rst
 top    closure, lanes inset, filled     sign-off        +0.620    0        +0.041           0           0          162,759      release-1.0.rst
+lane   release run, clean clone         sign-off PASS   +0.474    0        +0.071           10 reserve  0          376,869      release-1.0.rst
+top    release run, clean clone         sign-off PASS   +0.620    0        +0.041           0           0          162,759      release-1.0.rst
+both   hand-off read, per-corner SDC    hand-off        -         -        -                -           -          -            handoff.rst
 =====  ===============================  ==============  ========  =======  ===============  ==========  =========  ===========  ===========================
 
 The testbench records are bench-random-start.rst and, for the crossing
