@@ -258,6 +258,9 @@ gate-sim-bad:
 # HAND-OFF VIEWS
 include flow/handoff.mk
 
+# RELEASE 1.1
+include flow/observe.mk
+
 # LAYOUT PICTURES
 # The pictures in doc/images are made here from the placed and routed
 # databases and copied over.

@@ -1,0 +1,97 @@
+# RELEASE 1.1: OBSERVING THE SRAMS' FUNCTIONAL INPUTS
+# The RTL of release 1.0 stays frozen. The patch in eco/observe applies to a
+# copy, which is synthesized, and the ECO places the new cells into the routed
+# 1.0 lane. The top's database is reused as it stands.
+OBSERVE := $(BUILD)/observe
+OBSERVE_SRC := $(OBSERVE)/src
+OBSERVE_SYNTH := $(OBSERVE)/synth
+OBSERVE_LANE := $(OBSERVE)/lane
+OBSERVE_TOP := $(OBSERVE)/top
+OBSERVE_PATCHES := eco/observe/rtl.patch
+
+.PHONY: observe-sources observe-synth observe-eco observe-lane observe-top observe
+
+# PATCHED COPY
+# The design descriptions in the copy name the copy's files.
+$(OBSERVE_SRC)/.patched: $(OBSERVE_PATCHES) $(wildcard rtl/*.sv) $(wildcard tb/*.sv) designs/trk_lane.json designs/trk_top.json
+	rm -rf $(OBSERVE_SRC)
+	mkdir -p $(OBSERVE_SRC)
+	cp -r rtl tb designs $(OBSERVE_SRC)/
+	for patch in $(OBSERVE_PATCHES); do patch -d $(OBSERVE_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
+	sed -i -e 's|"rtl/|"$(OBSERVE_SRC)/rtl/|g' -e 's|"tb/|"$(OBSERVE_SRC)/tb/|g' $(OBSERVE_SRC)/designs/*.json
+	touch $@
+
+observe-sources: $(OBSERVE_SRC)/.patched
+
+OBSERVE_LANE_RTL = $(if $(wildcard $(OBSERVE_SRC)/.patched),$(call design_files,$(OBSERVE_SRC)/designs/trk_lane.json))
+
+# SYNTHESIS
+$(OBSERVE_SYNTH)/trk_lane.inputs: $(OBSERVE_SRC)/.patched $(LANE_SDC) tools/synth.tcl tools/tools.mk FORCE
+	$(call stamp,$(SYNTHESIS_VERSION) $(LIBS_SLOW) $(OBSERVE_LANE_RTL))
+
+$(OBSERVE_SYNTH)/trk_lane.v: $(OBSERVE_SYNTH)/trk_lane.inputs
+	@mkdir -p $(@D)
+	SYNTH_TOP=trk_lane SYNTH_RTL="$(call design_files,$(OBSERVE_SRC)/designs/trk_lane.json)" SYNTH_SDC=$(LANE_SDC) \
+	    SYNTH_BLACKBOXES= SYNTH_MACRO_LIBS= SYNTH_MACRO_LEFS= SYNTH_REPORTS=$(OBSERVE_SYNTH) \
+	    $(subst $(SYNTH_DIR),$(OBSERVE_SYNTH),$(SYNTHESIS)) 2>&1 | tee $(OBSERVE_SYNTH)/trk_lane.log
+
+observe-synth: $(OBSERVE_SYNTH)/trk_lane.v
+
+$(OBSERVE_LANE)/observe_cells.tcl: $(OBSERVE_SYNTH)/trk_lane.v scripts/observe_cells.py
+	@mkdir -p $(@D)
+	python3 scripts/observe_cells.py --netlist $< --out $@
+
+# ECO ON THE ROUTED LANE
+$(OBSERVE_LANE)/eco.inputs: $(LANE_DIR)/final.odb $(OBSERVE_LANE)/observe_cells.tcl $(LANE_SDC) constraints/trk_lane_shift.sdc \
+    flow/common.tcl flow/observe/eco.tcl FORCE
+	$(call stamp,$(LAYOUT_VERSION) $(LIBS_SLOW) $(LIBS_FAST) $(ROUTER_THREADS) $(CUT_OHMS))
+
+$(OBSERVE_LANE)/route.odb: export OBSERVE_START = $(LANE_DIR)/final.odb
+$(OBSERVE_LANE)/route.odb: export OBSERVE_CELLS = $(OBSERVE_LANE)/observe_cells.tcl
+$(OBSERVE_LANE)/route.odb: export OBSERVE_FUNC_SDC = $(LANE_SDC)
+$(OBSERVE_LANE)/route.odb: export OBSERVE_SHIFT_SDC = constraints/trk_lane_shift.sdc
+$(OBSERVE_LANE)/route.odb: export OBSERVE_SPEF_SLOW = $(LANE_DIR)/final_slow.spef
+$(OBSERVE_LANE)/route.odb: export OBSERVE_SPEF_FAST = $(LANE_DIR)/final_fast.spef
+
+$(OBSERVE_LANE)/route.odb: $(OBSERVE_LANE)/eco.inputs
+	$(call layout_stage,flow/observe/eco.tcl,$(LANE_SDC))
+
+# FINAL STAGE, GDS AND VIEWS
+# The lane's own final stage and view scripts run on the ECO's folder.
+$(OBSERVE_LANE)/final.inputs: $(OBSERVE_LANE)/route.odb $(LANE_SDC) flow/common.tcl flow/lane/finish.tcl FORCE
+	$(call stamp,$(LAYOUT_VERSION) $(LIBS_SLOW) $(LIBS_FAST) $(RCX_RULES) $(CUT_OHMS))
+
+$(OBSERVE_LANE)/final.odb: $(OBSERVE_LANE)/final.inputs
+	$(call layout_stage,flow/lane/finish.tcl,$(LANE_SDC))
+
+$(OBSERVE_LANE)/final.gds: $(OBSERVE_LANE)/final.odb scripts/merge_gds.py
+	$(PYTHON_EXE) scripts/merge_gds.py --def $(OBSERVE_LANE)/final.def --top trk_lane --map $(LAYER_MAP) \
+	    --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) --gds $(CELL_GDS) --out $@ 2>&1 | tee $(basename $@).gds.log
+
+$(OBSERVE_LANE)/final.png: $(OBSERVE_LANE)/final.odb scripts/picture.tcl
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(OBSERVE_LANE)/final.def PICTURE=$@ $(VIEWER) scripts/picture.tcl 2>&1 | tee $(basename $@).picture.log
+
+$(OBSERVE_LANE)/trk_lane_%.lib: $(OBSERVE_LANE)/final.odb $(LANE_SDC) flow/common.tcl flow/lane/views.tcl
+	LEVEL_DIR=$(@D) LEVEL_SDC=$(LANE_SDC) VIEW_CORNER=$* $(LAYOUT) flow/lane/views.tcl 2>&1 | tee $(OBSERVE_LANE)/views_$*.log
+
+$(OBSERVE_LANE)/trk_lane_abstract.lef $(OBSERVE_LANE)/trk_lane_pins.txt: $(OBSERVE_LANE)/trk_lane_slow.lib ;
+
+$(OBSERVE_LANE)/trk_lane.lef: $(OBSERVE_LANE)/trk_lane_abstract.lef $(OBSERVE_LANE)/trk_lane_pins.txt scripts/lane_pin_antenna.py
+	$(LANE_ANTENNA) annotate --abstract $(OBSERVE_LANE)/trk_lane_abstract.lef --pins $(OBSERVE_LANE)/trk_lane_pins.txt \
+	    --kit-lef $(LANE_KIT_LEFS) --lef $@ 2>&1 | tee $(OBSERVE_LANE)/trk_lane_lef.log
+
+OBSERVE_LANE_VIEWS := $(foreach corner,slow typ fast,$(OBSERVE_LANE)/trk_lane_$(corner).lib) $(OBSERVE_LANE)/trk_lane.lef
+
+observe-eco: $(OBSERVE_LANE)/route.odb
+observe-lane: $(OBSERVE_LANE)/final.gds $(OBSERVE_LANE)/final.png $(OBSERVE_LANE_VIEWS)
+
+# TOP WITH THE ECO'D LANES
+# The top's layout is 1.0's; only the lane's GDS under it changes.
+$(OBSERVE_TOP)/final.gds: $(TOP_DIR)/final.odb $(OBSERVE_LANE)/final.gds $(OBSERVE_LANE)/trk_lane.lef scripts/merge_top_gds.py
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) scripts/merge_top_gds.py --def $(TOP_DIR)/final.def --top trk_top --map $(LAYER_MAP) \
+	    --lef $(TECH_LEF) $(CELL_LEF) $(OBSERVE_LANE)/trk_lane.lef --gds $(STDCELL)/gds/sg13g2_stdcell.gds \
+	    --block trk_lane=$(OBSERVE_LANE)/final.gds --out $@ 2>&1 | tee $(basename $@).gds.log
+
+observe-top: $(OBSERVE_TOP)/final.gds
+observe: observe-lane observe-top

@@ -1,0 +1,760 @@
+source [file dirname [info script]]/../common.tcl
+
+read_db $::env(OBSERVE_START)
+read_libraries
+set_wire_values
+foreach {layer ohms} $::env(CUT_OHMS) {
+    set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
+}
+set db [ord::get_db]
+set block [ord::get_db_block]
+set reports $::env(LEVEL_DIR)
+set dbu [$block getDbUnitsPerMicron]
+source $::env(OBSERVE_CELLS)
+
+proc microns {value} {
+    expr {double($value) / $::dbu}
+}
+
+proc centre {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc pin_centre {iterm} {
+    set box [$iterm getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc distance {a b} {
+    expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+# START CELLS
+# Every cell of the 1.0 layout is locked, so that nothing but the new cells
+# can move, and the nets whose pins change are collected for routing.
+set start_cells [dict create]
+foreach inst [$block getInsts] {
+    dict set start_cells [$inst getName] [$inst getPlacementStatus]
+    $inst setPlacementStatus LOCKED
+}
+# The router sees every change from here on. Layers and adjustments are
+# those of the lane's route stage.
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_global_routing_layer_adjustment Metal2 0.3
+set_global_routing_layer_adjustment Metal3 0.3
+set_global_routing_layer_adjustment Metal4 0.05
+set_global_routing_layer_adjustment Metal5 0.05
+global_route -start_incremental
+
+set touched [dict create]
+proc touch {net} {
+    if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set ::touched [$net getName] $net
+    }
+}
+
+# CLOCK ARRIVALS BEFORE THE CHANGE
+# Taken on the 1.0 parasitics, so that each new flip-flop can join a leaf
+# whose registers arrive like their neighbours.
+set ::clock_tree_built 1
+read_constraints $::env(OBSERVE_FUNC_SDC)
+set_propagated_clock [all_clocks]
+foreach corner $corners {
+    read_spef -corner $corner $::env(OBSERVE_SPEF_[string toupper $corner])
+}
+
+proc clock_arrival {pin} {
+    with_output_to_variable text { report_arrival -scene slow -digits 6 $pin }
+    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        fail "clock: no rising clk arrival at $pin"
+    }
+    expr {($early + $late) / 2}
+}
+
+# Leaf nets of the ungated tree: driven by a buffer whose input goes back to
+# the clock port through buffers and inverters alone.
+proc ungated {net} {
+    while {1} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getName] eq "clk"} {
+                return 1
+            }
+        }
+        set driver [driver_of $net]
+        if {$driver eq "NULL" || ![regexp {^sg13g2_(buf|inv)_} [[[$driver getInst] getMaster] getName]]} {
+            return 0
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+}
+
+set registers {}
+set leaves {}
+foreach net [$block getNets] {
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" &&
+            [string match sg13g2_*df* [[[$iterm getInst] getMaster] getName]]} {
+            lappend sinks $iterm
+        }
+    }
+    if {![llength $sinks] || ![ungated $net]} continue
+    foreach iterm $sinks {
+        lappend registers [list $iterm [pin_centre $iterm]]
+    }
+    lappend leaves [list $net $driver [llength $sinks]]
+}
+puts "ECO [llength $leaves] ungated leaf nets, [llength $registers] registers on them"
+
+# NEW CELLS
+# The trees come from the resynthesized lane, with the names they have there
+# under their instance, brackets escaped as the database holds the others.
+# Flip-flops become their scan twins at once, as the scan stage of the flow
+# makes them.
+proc escaped {name} {
+    string map {[ \\[ ] \\]} $name
+}
+
+set high_master [$db findMaster sg13g2_tiehi]
+set scan_enable [[$block findBTerm scan_en] getNet]
+set new_cells {}
+set observe_flops {}
+set anchors [dict create]
+foreach tree $observe_trees {
+    lassign $tree prefix wrapper cells
+    set macro [$block findInst $wrapper.u_macro]
+    if {$macro eq "NULL"} {
+        fail "eco: no macro $wrapper.u_macro"
+    }
+    foreach cell $cells {
+        lassign $cell master_name cell_name connections
+        set name [escaped $prefix.$cell_name]
+        if {[string match sg13g2_df* $master_name]} {
+            set master_name [regsub {^sg13g2_df} $master_name sg13g2_sdf]
+        }
+        set master [$db findMaster $master_name]
+        if {$master eq "NULL" || [$block findInst $name] ne "NULL"} {
+            fail "eco: cannot create $name as $master_name"
+        }
+        set inst [odb::dbInst_create $block $master $name]
+        lappend new_cells $inst
+        foreach {pin reference} $connections {
+            set iterm [$inst findITerm $pin]
+            switch -glob $reference {
+                net:* {
+                    set net_name [escaped $prefix.[string range $reference 4 end]]
+                    set net [$block findNet $net_name]
+                    if {$net eq "NULL"} {
+                        set net [odb::dbNet_create $block $net_name]
+                    }
+                    $iterm connect $net
+                }
+                macro:* {
+                    set macro_pin [$macro findITerm [string range $reference 6 end]]
+                    if {$macro_pin eq "NULL" || [$macro_pin getNet] eq "NULL"} {
+                        fail "eco: $wrapper.u_macro has no net on [string range $reference 6 end]"
+                    }
+                    $iterm connect [$macro_pin getNet]
+                    touch [$macro_pin getNet]
+                    dict set anchors $name [pin_centre $macro_pin]
+                }
+                high {
+                    set tie [odb::dbInst_create $block $high_master "${name}_tie"]
+                    set tie_net [odb::dbNet_create $block "${name}_high"]
+                    [$tie findITerm L_HI] connect $tie_net
+                    $iterm connect $tie_net
+                    lappend new_cells $tie
+                }
+                clock {}
+                default {
+                    fail "eco: unknown reference $reference on $name/$pin"
+                }
+            }
+        }
+        if {[$inst findITerm SCE] ne "NULL"} {
+            lappend observe_flops $inst
+        }
+    }
+}
+puts "ECO [llength $new_cells] cells created, [llength $observe_flops] observe flip-flops"
+
+# TARGET PLACES
+# Each tree's leaves sit between the macro pins they tap, and each cell at the
+# mean of the cells and pins it joins, found by repeated averaging.
+set place [dict create]
+foreach inst $new_cells {
+    set name [$inst getName]
+    if {[dict exists $anchors $name]} {
+        dict set place $name [dict get $anchors $name]
+    }
+}
+foreach inst $new_cells {
+    if {![dict exists $place [$inst getName]]} {
+        dict set place [$inst getName] [lindex [dict values $anchors] 0]
+    }
+}
+for {set round 0} {$round < 40} {incr round} {
+    foreach inst $new_cells {
+        set sum_x 0.0
+        set sum_y 0.0
+        set count 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial] || $net eq $scan_enable} continue
+            foreach other [$net getITerms] {
+                set other_inst [$other getInst]
+                if {$other_inst eq $inst} continue
+                if {[dict exists $place [$other_inst getName]]} {
+                    lassign [dict get $place [$other_inst getName]] x y
+                } else {
+                    lassign [pin_centre $other] x y
+                }
+                set sum_x [expr {$sum_x + $x}]
+                set sum_y [expr {$sum_y + $y}]
+                incr count
+            }
+        }
+        if {$count} {
+            dict set place [$inst getName] [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+        }
+    }
+}
+
+# LEGAL PLACES FROM FILL
+# A new cell takes the nearest run of abutting fill cells that is wide enough,
+# starting where a fill cell starts. Only the fill cells it covers are
+# removed, and what is left of a partly covered one is filled again.
+set fill_masters {sg13g2_fill_2 sg13g2_fill_1}
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set runs [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $fill_masters} continue
+    lassign [$inst getLocation] x y
+    dict lappend runs $y [list $x [expr {$x + [[$inst getMaster] getWidth]}] $inst]
+}
+set row_orient [dict create]
+foreach row [$block getRows] {
+    lassign [$row getOrigin] x y
+    dict set row_orient $y [$row getOrient]
+}
+set free {}
+dict for {y cells} $runs {
+    set cells [lsort -integer -index 0 $cells]
+    set start {}
+    foreach cell $cells {
+        lassign $cell x0 x1 inst
+        if {[llength $start] && $x0 == [lindex $start 1]} {
+            lset start 1 $x1
+            lset start 2 [concat [lindex $start 2] [list $inst]]
+        } else {
+            if {[llength $start]} {
+                lappend free [list $y {*}$start]
+            }
+            set start [list $x0 $x1 [list $inst]]
+        }
+    }
+    if {[llength $start]} {
+        lappend free [list $y {*}$start]
+    }
+}
+puts "ECO [llength $free] runs of fill"
+
+set removed_fill {}
+set refill 0
+set fill_one [$db findMaster sg13g2_fill_1]
+set fill_two [$db findMaster sg13g2_fill_2]
+set fill_step [$fill_two getWidth]
+
+proc fill_gap {y x0 x1} {
+    set x $x0
+    while {$x < $x1} {
+        set master [expr {$x1 - $x >= [$::fill_two getWidth] ? $::fill_two : $::fill_one}]
+        set inst [odb::dbInst_create $::block $master "eco_fill_$::refill"]
+        incr ::refill
+        $inst setOrient [dict get $::row_orient $y]
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        set x [expr {$x + [$master getWidth]}]
+    }
+}
+
+proc place_on_fill {inst target} {
+    set width [[$inst getMaster] getWidth]
+    set tx [expr {round([lindex $target 0])}]
+    set ty [expr {round([lindex $target 1])}]
+    set best {}
+    set index 0
+    foreach run $::free {
+        lassign $run y x0 x1 fills
+        if {$x1 - $x0 >= $width} {
+            set x [expr {max($x0, min($x1 - $width, $tx - $width / 2))}]
+            set x [expr {$x0 + (($x - $x0) / $::fill_step) * $::fill_step}]
+            set cost [expr {abs($x + $width / 2 - $tx) + abs($y - $ty)}]
+            if {![llength $best] || $cost < [lindex $best 0]} {
+                set best [list $cost $index $x]
+            }
+        }
+        incr index
+    }
+    if {![llength $best]} {
+        fail "eco: no fill run takes [$inst getName]"
+    }
+    lassign $best cost index x
+    lassign [lindex $::free $index] y x0 x1 fills
+    set kept_left $x0
+    set kept_right $x1
+    set left {}
+    set right {}
+    foreach fill $fills {
+        lassign [$fill getLocation] fx fy
+        set fx1 [expr {$fx + [[$fill getMaster] getWidth]}]
+        if {$fx1 <= $x} {
+            lappend left $fill
+            continue
+        }
+        if {$fx >= $x + $width} {
+            lappend right $fill
+            continue
+        }
+        lappend ::removed_fill [$fill getName]
+        odb::dbInst_destroy $fill
+        if {$fx < $x} {
+            fill_gap $y $fx $x
+        }
+        if {$fx1 > $x + $width} {
+            fill_gap $y [expr {$x + $width}] $fx1
+        }
+    }
+    $inst setOrient [dict get $::row_orient $y]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    # The run splits around the cell; refilled pieces are not taken again.
+    set ::free [lreplace $::free $index $index]
+    if {[llength $left]} {
+        set end [lindex [lsort -integer [lmap fill $left {expr {[lindex [$fill getLocation] 0] + [[$fill getMaster] getWidth]}}]] end]
+        lappend ::free [list $y $x0 $end $left]
+    }
+    if {[llength $right]} {
+        set begin [lindex [lsort -integer [lmap fill $right {lindex [$fill getLocation] 0}]] 0]
+        lappend ::free [list $y $begin $x1 $right]
+    }
+    return $cost
+}
+
+proc place_new {cells} {
+    set far 0
+    foreach inst $cells {
+        set cost [place_on_fill $inst [dict get $::place [$inst getName]]]
+        set far [expr {max($far, $cost)}]
+    }
+    return $far
+}
+
+# Flip-flops first, then the trees from the root down, and each tie beside its flop.
+set order {}
+foreach inst $observe_flops {
+    lappend order $inst
+}
+foreach inst $new_cells {
+    if {$inst ni $observe_flops && ![string match *_tie [$inst getName]]} {
+        lappend order $inst
+    }
+}
+foreach inst $new_cells {
+    if {[string match *_tie [$inst getName]]} {
+        set flop [$block findInst [string range [$inst getName] 0 end-4]]
+        dict set place [$inst getName] [centre $flop]
+        lappend order $inst
+    }
+}
+set far [place_new $order]
+puts [format "ECO %d cells placed on fill, farthest %.1f um from its target, %d fill cells removed, %d added" \
+    [llength $order] [microns $far] [llength $removed_fill] $refill]
+
+# CLOCK
+# Each observe flip-flop joins the nearest ungated leaf with room under the
+# fanout limit of 8 whose registers arrive within 0.1 ns of the mean of the
+# eight registers nearest the flip-flop. Failing that, a new leaf buffer like
+# the nearest leaf's is fed from that leaf's input net.
+set fanout_limit 8
+set clock_lines {}
+set leaf_load [dict create]
+foreach leaf $leaves {
+    lassign $leaf net driver sinks
+    dict set leaf_load [$net getName] $sinks
+}
+set new_leaves 0
+foreach flop $observe_flops {
+    set here [centre $flop]
+    set nearest [lsort -integer -index 0 [lmap register $registers {
+        list [distance $here [lindex $register 1]] [lindex $register 0]
+    }]]
+    set neighbour_sum 0.0
+    foreach item [lrange $nearest 0 7] {
+        set iterm [lindex $item 1]
+        set neighbour_sum [expr {$neighbour_sum + [clock_arrival [[$iterm getInst] getName]/CLK]}]
+    }
+    set neighbour_mean [expr {$neighbour_sum / 8}]
+    set choice {}
+    foreach leaf [lsort -integer -index 0 [lmap leaf $leaves {
+        list [distance $here [pin_centre [lindex $leaf 1]]] {*}$leaf
+    }]] {
+        lassign $leaf gap net driver sinks
+        if {[dict get $leaf_load [$net getName]] >= $fanout_limit} continue
+        if {$gap > [ord::microns_to_dbu 150]} break
+        set sink NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                set sink $iterm
+                break
+            }
+        }
+        set arrival [clock_arrival [[$sink getInst] getName]/[[$sink getMTerm] getName]]
+        if {abs($arrival - $neighbour_mean) <= 0.1} {
+            set choice [list $net $arrival $gap]
+            break
+        }
+    }
+    if {[llength $choice]} {
+        lassign $choice net arrival gap
+        [$flop findITerm CLK] connect $net
+        touch $net
+        dict incr leaf_load [$net getName]
+        lappend clock_lines [format "%-42s leaf %-28s %6.1f um, leaf %.3f ns, neighbours %.3f ns" \
+            [$flop getName] [$net getName] [microns $gap] $arrival $neighbour_mean]
+        continue
+    }
+    set parent NULL
+    foreach leaf [lsort -integer -index 0 [lmap leaf $leaves {
+        list [distance $here [pin_centre [lindex $leaf 1]]] {*}$leaf
+    }]] {
+        lassign $leaf gap net driver sinks
+        set candidate [[[$driver getInst] findITerm A] getNet]
+        set loads 0
+        foreach iterm [$candidate getITerms] {
+            incr loads [$iterm isInputSignal]
+        }
+        if {$loads < $fanout_limit} {
+            set parent $candidate
+            break
+        }
+    }
+    if {$parent eq "NULL"} {
+        fail "clock: no tree net with room for a leaf buffer near [$flop getName]"
+    }
+    set buffer [odb::dbInst_create $block [[$driver getInst] getMaster] "[$flop getName]_clockbuf"]
+    set leaf_net [odb::dbNet_create $block "[$flop getName]_clock"]
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm X] connect $leaf_net
+    [$flop findITerm CLK] connect $leaf_net
+    touch $parent
+    touch $leaf_net
+    dict set place [$buffer getName] $here
+    place_new [list $buffer]
+    lappend new_cells $buffer
+    incr new_leaves
+    lappend clock_lines [format "%-42s new leaf buffer on %-20s, neighbours %.3f ns" \
+        [$flop getName] [$parent getName] $neighbour_mean]
+}
+puts "ECO [llength $observe_flops] flip-flops on the clock tree, $new_leaves new leaf buffers"
+
+# SHIFT ENABLE
+# Each observe flip-flop takes the nearest branch of the shift enable's buffer
+# tree that has room under the fanout limit.
+set enable_branches {}
+foreach name [dict keys $start_cells] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [$inst findITerm SCE] eq "NULL"} continue
+    set iterm [$inst findITerm SCE]
+    set net [$iterm getNet]
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || [lsearch -exact $enable_branches $net] >= 0} continue
+    lappend enable_branches $net
+}
+set enable_load [dict create]
+foreach net $enable_branches {
+    set loads 0
+    foreach iterm [$net getITerms] {
+        incr loads [$iterm isInputSignal]
+    }
+    dict set enable_load [$net getName] $loads
+}
+foreach flop $observe_flops {
+    set here [centre $flop]
+    set choice NULL
+    foreach item [lsort -integer -index 0 [lmap net $enable_branches {
+        list [distance $here [pin_centre [driver_of $net]]] $net
+    }]] {
+        set net [lindex $item 1]
+        if {[dict get $enable_load [$net getName]] < $fanout_limit} {
+            set choice $net
+            break
+        }
+    }
+    if {$choice eq "NULL"} {
+        fail "scan: no branch of the shift enable with room near [$flop getName]"
+    }
+    [$flop findITerm SCE] connect $choice
+    dict incr enable_load [$choice getName]
+    touch $choice
+    lappend clock_lines [format "%-42s shift enable %s" [$flop getName] [$choice getName]]
+}
+
+# SCAN CHAINS
+# Each chain is traced from its scan input through the SCD pins, seeing
+# through buffers, inverters and delay cells. An observe flip-flop goes where
+# it adds the least wire, on whichever chain that is.
+proc through {inst} {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
+        return [[$inst findITerm [expr {[string match sg13g2_inv* $master] ? "Y" : "X"}]] getNet]
+    }
+    return NULL
+}
+
+proc next_link {net} {
+    set pending [list $net]
+    while {[llength $pending]} {
+        set pending [lassign $pending current]
+        foreach iterm [$current getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set pin [[$iterm getMTerm] getName]
+            if {$pin eq "SCD" || ($pin eq "D" && [[$inst getMaster] getName] eq "sg13g2_dllrq_1")} {
+                return $iterm
+            }
+            set out [through $inst]
+            if {$out ne "NULL"} {
+                lappend pending $out
+            }
+        }
+    }
+    return NULL
+}
+
+proc trace_chain {chain} {
+    set net [[$::block findBTerm "scan_in\[$chain\]"] getNet]
+    set links {}
+    while {1} {
+        set link [next_link $net]
+        if {$link eq "NULL"} {
+            fail "scan: chain $chain ends at [$net getName] without its lockup latch"
+        }
+        lappend links $link
+        set inst [$link getInst]
+        if {[[$inst getMaster] getName] eq "sg13g2_dllrq_1"} {
+            return $links
+        }
+        set net [[$inst findITerm Q] getNet]
+    }
+}
+
+set chain_names {0 1 2}
+set chains [dict create]
+foreach chain $chain_names {
+    dict set chains $chain [trace_chain $chain]
+}
+proc link_place {chain index} {
+    if {$index < 0} {
+        set bpin [lindex [[$::block findBTerm "scan_in\[$chain\]"] getBPins] 0]
+        set box [$bpin getBBox]
+        return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    centre [[lindex [dict get $::chains $chain] $index] getInst]
+}
+
+proc best_gap {chain flop} {
+    set here [centre $flop]
+    set links [dict get $::chains $chain]
+    set best {}
+    for {set index 0} {$index < [llength $links]} {incr index} {
+        set before [link_place $chain [expr {$index - 1}]]
+        set after [link_place $chain $index]
+        set added [expr {[distance $before $here] + [distance $here $after] - [distance $before $after]}]
+        if {![llength $best] || $added < [lindex $best 0]} {
+            set best [list $added $index]
+        }
+    }
+    return $best
+}
+
+set stitch_lines {}
+set shift_ends {}
+foreach flop $observe_flops {
+    set best {}
+    foreach chain $chain_names {
+        lassign [best_gap $chain $flop] added index
+        if {![llength $best] || $added < [lindex $best 0]} {
+            set best [list $added $index $chain]
+        }
+    }
+    lassign $best added index chain
+    set link [lindex [dict get $chains $chain] $index]
+    set net [$link getNet]
+    $link disconnect
+    [$flop findITerm SCD] connect $net
+    $link connect [[$flop findITerm Q] getNet]
+    touch $net
+    touch [[$flop findITerm Q] getNet]
+    dict set chains $chain [linsert [dict get $chains $chain] $index [$flop findITerm SCD]]
+    lappend stitch_lines [format "%-42s chain %s at %4d, %6.1f um added" [$flop getName] $chain $index [microns $added]]
+    lappend shift_ends [$flop findITerm SCD] $link
+}
+foreach chain $chain_names {
+    set links [dict get $chains $chain]
+    if {[llength [trace_chain $chain]] != [llength $links]} {
+        fail "scan: chain $chain traces [llength [trace_chain $chain]] links after stitching, not [llength $links]"
+    }
+}
+
+# Chain report in the form of the flow's stitch report
+set scan_flops 0
+set lines {}
+foreach chain {0 1 2 3} {
+    set links [lrange [trace_chain $chain] 0 end-1]
+    set wire 0
+    set previous [link_place $chain -1]
+    foreach link [concat $links [lindex [trace_chain $chain] end]] {
+        set wire [expr {$wire + [distance $previous [centre [$link getInst]]]}]
+        set previous [centre [$link getInst]]
+    }
+    incr scan_flops [llength $links]
+    lappend lines [format "%-5s %6d %5d %9.0f  %-40s %s" $chain [llength $links] 0 [microns $wire] \
+        [[[lindex $links 0] getInst] getName] [[[lindex $links end] getInst] getName]]
+    puts "SCAN chain $chain: [llength $links] flip-flops"
+}
+set file [open $reports/chains.rpt w]
+puts $file "level lane"
+puts $file "scan_flops $scan_flops"
+puts $file "shift_enable [$scan_enable getName]"
+puts $file [format "%-5s %6s %5s %9s  %-40s %s" chain length locks wire_um first last]
+puts $file [join $lines \n]
+close $file
+
+# SUPPLIES
+global_connect
+
+# HOLD BEFORE ROUTING
+# The new shift paths are timed with the shift mode's case analysis on
+# placement estimates, and delay cells go before each SCD pin short of the
+# margin, one at a time.
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_case_analysis 1 [get_ports {scan_en test_mode}]
+estimate_parasitics -placement
+set hold_margin 0.1
+set delay_master sg13g2_dlygate4sd3_1
+set delay_cells {}
+
+proc hold_slack {pin} {
+    with_output_to_variable text { report_checks -to $pin -path_delay min -corner fast -digits 4 }
+    if {![regexp {([-0-9.]+)\s+slack \((MET|VIOLATED)\)} $text -> slack]} {
+        fail "hold: no hold check at $pin"
+    }
+    return $slack
+}
+
+set hold_lines {}
+foreach iterm $shift_ends {
+    set pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    set before [hold_slack $pin]
+    set slack $before
+    set added 0
+    while {$slack < $hold_margin} {
+        if {$added == 4} {
+            fail "hold: $pin at [format %.3f $slack] ns after four delay cells"
+        }
+        set name "eco_hold_[llength $delay_cells]"
+        set inst [insert_buffer -buffer_cell $delay_master -load_pins [get_pins $pin] \
+            -buffer_name $name -net_name "${name}_net"]
+        set inst [$block findInst [get_full_name $inst]]
+        dict set place [$inst getName] [pin_centre $iterm]
+        place_new [list $inst]
+        lappend delay_cells $inst
+        lappend new_cells $inst
+        foreach other [$inst getITerms] {
+            touch [$other getNet]
+        }
+        estimate_parasitics -placement
+        set slack [hold_slack $pin]
+        incr added
+    }
+    lappend hold_lines [format "%-48s shift hold %.3f ns, %d delay cells, then %.3f ns" $pin $before $added $slack]
+}
+puts [join $hold_lines \n]
+puts "ECO [llength $delay_cells] delay cells for shift hold"
+
+# SUPPLIES
+global_connect
+check_supplies 0
+if {[catch {check_placement -verbose} message]} {
+    fail "placement: $message"
+}
+pass placement "new cells legal among the locked start cells"
+
+# ROUTING
+# Nets whose pins changed lose their wires and are routed again; the router
+# also moves neighbours as it needs.
+dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+puts "ECO [dict size $touched] nets to route"
+global_route -end_incremental
+set_thread_count $::env(ROUTER_THREADS)
+detailed_route -output_drc $reports/route.drc.rpt -bottom_routing_layer Metal2 -top_routing_layer Metal5 -verbose 1
+set_thread_count $::env(THREADS)
+
+# CHECKS
+detailed_route -check_only -output_drc $reports/route.drc.rpt
+set report [open $reports/route.drc.rpt]
+set drc_count [llength [regexp -all -inline {violation type:} [read $report]]]
+close $report
+set antenna_count [check_antennas -report_file $reports/route.antenna.rpt]
+
+# START CELLS
+# Each start cell keeps its place; the fill cells removed under the new cells
+# are listed for the frozen check.
+foreach inst [$block getInsts] {
+    if {[dict exists $start_cells [$inst getName]]} {
+        $inst setPlacementStatus [dict get $start_cells [$inst getName]]
+    }
+}
+set file [open $reports/eco_removed_fill.txt w]
+puts $file [join [lsort $removed_fill] \n]
+close $file
+
+set summary [join [list \
+    "cells_added [llength $new_cells]" \
+    "observe_flops [llength $observe_flops]" \
+    "clock_leaf_buffers $new_leaves" \
+    "shift_hold_delay_cells [llength $delay_cells]" \
+    "fill_removed [llength $removed_fill]" \
+    "fill_added $refill" \
+    "nets_routed [dict size $touched]" \
+    "router_violations $drc_count" \
+    "antenna_violations $antenna_count"] \n]
+set file [open $reports/eco.rpt w]
+puts $file $summary
+puts $file [join $clock_lines \n]
+puts $file [join $stitch_lines \n]
+puts $file [join $hold_lines \n]
+close $file
+puts $summary
+if {$drc_count || $antenna_count} {
+    fail "route: $drc_count router violations, $antenna_count antenna violations after the ECO"
+}
+
+save_stage route
