@@ -260,6 +260,8 @@ include flow/handoff.mk
 
 # RELEASE 1.1
 include flow/observe.mk
+include flow/observe_equiv.mk
+include flow/observe_force.mk
 
 # LAYOUT PICTURES
 # The pictures in doc/images are made here from the placed and routed
