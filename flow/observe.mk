@@ -95,3 +95,20 @@ $(OBSERVE_TOP)/final.gds: $(TOP_DIR)/final.odb $(OBSERVE_LANE)/final.gds $(OBSER
 
 observe-top: $(OBSERVE_TOP)/final.gds
 observe: observe-lane observe-top
+
+# CLOCK ARRIVALS AND SRAM LEADS
+# A limit of 1 ps, which no flip-flop meets, must fail.
+OBSERVE_CLOCK = LEVEL_DIR=$(OBSERVE_LANE) LEVEL_SDC=$(LANE_SDC) OBSERVE_START_REPORT=$(LANE_DIR)/final.rpt \
+    $(LAYOUT) scripts/observe_clock.tcl
+
+.PHONY: observe-clock observe-clock-bad
+
+observe-clock: $(OBSERVE_LANE)/final.odb
+	OBSERVE_CLOCK_REPORT=$(OBSERVE_LANE)/clock.rpt $(OBSERVE_CLOCK) 2>&1 | tee $(OBSERVE_LANE)/clock.log
+
+observe-clock-bad: $(OBSERVE_LANE)/final.odb
+	@if OBSERVE_CLOCK_LIMIT=0.001 OBSERVE_CLOCK_REPORT=$(OBSERVE_LANE)/clock_bad.rpt $(OBSERVE_CLOCK) \
+	    > $(OBSERVE_LANE)/clock_bad.log 2>&1; then \
+	    echo "FAIL: the clock report passed a limit of 1 ps"; exit 1; \
+	fi
+	@grep "CHECK FAILED: clock: .* observe flip-flops arrive over 0.001 ns" $(OBSERVE_LANE)/clock_bad.log | cut -c1-160
