@@ -231,10 +231,21 @@ SIGNOFF_RUNS := $(BUILD)/signoff
 
 .PHONY: signoff own-checks
 
-signoff: lane top
-	signoff run signoff/trk_lane.toml --out $(SIGNOFF_RUNS)/trk_lane
-	signoff run signoff/trk_top.toml --out $(SIGNOFF_RUNS)/trk_top
+# Release 1.1 is the ECO on release 1.0's databases, so both are built, and
+# the four runs go side by side, since the extra DRC rules of each run on one
+# core.
+SIGNOFF_CONFIGS := trk_lane trk_top trk_lane_observe trk_top_observe
+
+signoff: lane top observe
+	$(MAKE) --no-print-directory -j4 $(foreach config,$(SIGNOFF_CONFIGS),signoff-$(config))
 	$(MAKE) own-checks FLAT_LANE_RUN=$(SIGNOFF_RUNS)/trk_lane FLAT_TOP_RUN=$(SIGNOFF_RUNS)/trk_top
+	$(MAKE) observe-checks
+
+.PHONY: $(foreach config,$(SIGNOFF_CONFIGS),signoff-$(config))
+
+$(foreach config,$(SIGNOFF_CONFIGS),signoff-$(config)): signoff-%:
+	signoff run signoff/$*.toml --out $(SIGNOFF_RUNS)/$* > $(BUILD)/signoff_$*.log 2>&1; \
+	    status=$$?; tail -n 3 $(BUILD)/signoff_$*.log; exit $$status
 
 own-checks: check-floorplan flat-timing flat-timing-bad-enable
 	python3 scripts/check_scan.py --top $(TOP_DIR)/final.v --lane $(LANE_DIR)/final.v

@@ -89,3 +89,36 @@ further finding.
    quarter-pixel move reads 55/256 pixel along x and
    32/256 along y.
 == ====================================================== ======== ============================================================ ==========================================
+
+Release 1.1
+===========
+
+The plan for observing the SRAMs' functional inputs (specification, Release
+1.1) was reviewed in one round before the ECO. Its counts were recomputed (76
+and 59 pins a macro, 363 a lane, 19 groups, at least 344 XOR cells and 19
+flip-flops within the 600-cell goal) and five cases were worked through. The
+rows keep the numbers of that review.
+
+== ====================================================== ======== ============================================================ ==========================================
+#  failing case                                           severity fix                                                          covered by
+== ====================================================== ======== ============================================================ ==========================================
+11 One clock gate for the 19 observe flip-flops would     high     No gate. Each observe flip-flop joins a nearby ungated leaf  lane ECO sign-off (electrical, clocks,
+   drive 19 pins across the 1752 um lane, against the              with room under the fanout limit, or a new leaf buffer on a  slack in every mode); ``make
+   fanout limit of 8 and with 0.5 to 0.7 pF of wire,               tree net, within 0.1 ns of its neighbours, and shift hold is observe-clock``
+   and its late branch would eat the chain flip-flops'             checked before routing.
+   shift hold.
+12 The taps sit among the address and enable pins round   medium   The ECO's routing is incremental, and every lead is measured ``make observe-clock`` (leads before and
+   each macro's ``A_CLK``, so rerouting can move an                again on extracted wires against its 0.5 to 0.7 ns window.   after); lane ECO sign-off hold at the
+   SRAM clock lead by up to 0.07 ns and take ``u_w0``              Chain sizing would run again if one left it.                 fast corner
+   (0.549 ns) under the 0.5 ns floor.
+13 A bench case cannot check the observe parity: in RTL   medium   The parity is checked at gate level on the chip's netlists,  ``make observe-capture-sim`` and
+   the flip-flops reach no port, and the chains exist              by loading the chains, pulsing one capture and shifting out, ``make observe-force-sim``, each with its
+   only after layout.                                              and by forcing each macro-pin net in turn.                   failing netlist
+14 Equivalence with ``test_mode`` low fails for the       low      ``scan_en`` is held low, ``scan_out`` is left out and        ``make observe-equivalence``, with its
+   wrong reason: inside the lane ``scan_en`` alone                 ``test_mode`` stays free.                                    two failing netlists
+   selects the chains, and the ECO'd chains are longer.
+15 "No start cell moved" would fail at once, since the    low      The frozen check of the lane's sign-off passes over fill     lane ECO sign-off, frozen
+   fill cells removed under the new cells are start                cells, so the removed fill needs no exception; a run that
+   cells.                                                          named it under ``except`` failed for matching no change.
+                                                                   The ECO lists them in ``eco_removed_fill.txt``.
+== ====================================================== ======== ============================================================ ==========================================

@@ -502,3 +502,43 @@ top    3543.84 x 3543.84       3524.64 x 1323.00,      lanes and arm
 
 The lane's core fills its die, and its utilization counts standard cells and
 macros over the core. Coverage is part of the continuous integration.
+
+Release 1.1
+===========
+
+Release 1.1 observes the SRAMs' functional inputs in production test. In 1.0
+each macro's ``A_ADDR``, ``A_DIN``, ``A_MEN``, ``A_WEN`` and ``A_REN`` come
+straight from lane registers and end only at macro pins, so scan, which sees
+the macros as black boxes, and March C-, which uses the BIST ports, both miss
+a stuck-at fault on those nets, their repair buffers and the branches of
+``bank_din`` to the four banks that share it. That is 76 pins on each 512x64
+macro and 59 on the 256x48, 363 a lane.
+
+Each SRAM wrapper holds a ``trk_sram_observe``. The functional inputs, in
+their order along the macro's edge, are cut into groups of consecutive pins,
+and each group's parity is taken into one flip-flop ``parity_held[g]`` on
+every rising edge of ``clk``. The flip-flops are not gated and have no
+functional load. They are scan flip-flops on the lane's chains 0 to 2, so a
+capture loads each group's parity and the shift unloads it.
+
+=========  ====  ======  ==========================================================
+macro      pins  groups  pins of each group, in order along the edge
+=========  ====  ======  ==========================================================
+512x64     76    4       ``A_DIN[18:0]``; ``A_DIN[31:19]``, ``A_ADDR[6]``,
+                         ``A_ADDR[7]``, ``A_MEN``, ``A_ADDR[1]``, ``A_ADDR[0]``,
+                         ``A_WEN``; ``A_REN``, ``A_ADDR[3]``, ``A_ADDR[2]``,
+                         ``A_ADDR[5]``, ``A_ADDR[4]``, ``A_ADDR[8]``,
+                         ``A_DIN[44:32]``; ``A_DIN[63:45]``
+256x48     59    3       ``A_DIN[19:0]``; ``A_DIN[23:20]``, ``A_ADDR[6]``,
+                         ``A_ADDR[7]``, ``A_MEN``, ``A_ADDR[1]``, ``A_ADDR[0]``,
+                         ``A_WEN``, ``A_REN``, ``A_ADDR[3]``, ``A_ADDR[2]``,
+                         ``A_ADDR[5]``, ``A_ADDR[4]``, ``A_DIN[28:24]``;
+                         ``A_DIN[47:29]``
+=========  ====  ======  ==========================================================
+
+The 1.0 RTL stays frozen. The change is a patch (``eco/observe/rtl.patch``)
+that the build applies to a copy, and the layout is a functional ECO on the
+routed 1.0 lane: the parity trees are tapped on the nets at the macro pins,
+after any buffer, so that every branch is observed. The top's layout is
+1.0's, with the ECO'd lanes under it. The lane's ports, pins, outline and
+functional behaviour are unchanged.

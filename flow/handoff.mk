@@ -7,19 +7,29 @@ LANE_MODES := func shift capture mbist
 TOP_MODES := func shift capture mbist tap
 TIMER := sta -no_splash -exit
 
-.PHONY: handoff handoff-outline handoff-sdc handoff-read handoff-views-read handoff-cases
+# Release 1.0 by default; make handoff-observe gives the same steps the
+# folders and runs of release 1.1.
+HANDOFF_LANE_DIR ?= $(LANE_DIR)
+HANDOFF_TOP_DIR ?= $(TOP_DIR)
+HANDOFF_LANE_RUN ?= $(SIGNOFF_RUNS)/trk_lane
+HANDOFF_TOP_RUN ?= $(SIGNOFF_RUNS)/trk_top
+
+.PHONY: handoff handoff-views handoff-outline handoff-sdc handoff-read handoff-views-read handoff-cases
 
 handoff: views-top
+	$(MAKE) --no-print-directory handoff-views
+
+handoff-views:
 	rm -rf $(HANDOFF)
-	python3 scripts/handoff.py gather --design trk_lane --level-dir $(LANE_DIR) --run $(SIGNOFF_RUNS)/trk_lane --out $(HANDOFF)/trk_lane
-	python3 scripts/handoff.py gather --design trk_top --level-dir $(TOP_DIR) --run $(SIGNOFF_RUNS)/trk_top --out $(HANDOFF)/trk_top
+	python3 scripts/handoff.py gather --design trk_lane --level-dir $(HANDOFF_LANE_DIR) --run $(HANDOFF_LANE_RUN) --out $(HANDOFF)/trk_lane
+	python3 scripts/handoff.py gather --design trk_top --level-dir $(HANDOFF_TOP_DIR) --run $(HANDOFF_TOP_RUN) --out $(HANDOFF)/trk_top
 	$(MAKE) --no-print-directory handoff-outline
 	$(MAKE) --no-print-directory handoff-sdc
 	$(MAKE) --no-print-directory handoff-read
-	python3 scripts/handoff.py manifest --design trk_lane --level-dir $(LANE_DIR) --run $(SIGNOFF_RUNS)/trk_lane \
+	python3 scripts/handoff.py manifest --design trk_lane --level-dir $(HANDOFF_LANE_DIR) --run $(HANDOFF_LANE_RUN) \
 	    --out $(HANDOFF)/trk_lane --modes "$(LANE_MODES)"
-	python3 scripts/handoff.py manifest --design trk_top --level-dir $(TOP_DIR) --run $(SIGNOFF_RUNS)/trk_top \
-	    --out $(HANDOFF)/trk_top --modes "$(TOP_MODES)" --block $(HANDOFF)/trk_lane:trk_lane:$(LANE_DIR)
+	python3 scripts/handoff.py manifest --design trk_top --level-dir $(HANDOFF_TOP_DIR) --run $(HANDOFF_TOP_RUN) \
+	    --out $(HANDOFF)/trk_top --modes "$(TOP_MODES)" --block $(HANDOFF)/trk_lane:trk_lane:$(HANDOFF_LANE_DIR)
 
 # OUTLINE
 # Every shape of the top's GDS lies within its abstract's outline. The lane's
@@ -49,7 +59,7 @@ handoff-sdc: $(HANDOFF_LANE_SDC) $(HANDOFF_TOP_SDC)
 
 $(HANDOFF)/trk_lane/trk_lane_%.sdc: scripts/handoff_sdc.tcl FORCE
 	@mkdir -p $(HANDOFF_LOGS)
-	HANDOFF_DESIGN=trk_lane HANDOFF_DEF=$(LANE_DIR)/final.def HANDOFF_MODE_SDC=constraints/trk_lane_$(sdc_mode).sdc \
+	HANDOFF_DESIGN=trk_lane HANDOFF_DEF=$(HANDOFF_LANE_DIR)/final.def HANDOFF_MODE_SDC=constraints/trk_lane_$(sdc_mode).sdc \
 	    HANDOFF_CORNER=$(sdc_corner) HANDOFF_SDC=$@ \
 	    HANDOFF_VIEWS=$(@D) HANDOFF_BLOCK_LEFS= \
 	    $(VIEWER) scripts/handoff_sdc.tcl > $(HANDOFF_LOGS)/sdc_trk_lane_$*.log 2>&1 || { tail -n 5 $(HANDOFF_LOGS)/sdc_trk_lane_$*.log; exit 1; }
@@ -57,7 +67,7 @@ $(HANDOFF)/trk_lane/trk_lane_%.sdc: scripts/handoff_sdc.tcl FORCE
 
 $(HANDOFF)/trk_top/trk_top_%.sdc: scripts/handoff_sdc.tcl FORCE
 	@mkdir -p $(HANDOFF_LOGS)
-	HANDOFF_DESIGN=trk_top HANDOFF_DEF=$(TOP_DIR)/final.def HANDOFF_MODE_SDC=constraints/trk_top_$(sdc_mode).sdc \
+	HANDOFF_DESIGN=trk_top HANDOFF_DEF=$(HANDOFF_TOP_DIR)/final.def HANDOFF_MODE_SDC=constraints/trk_top_$(sdc_mode).sdc \
 	    HANDOFF_CORNER=$(sdc_corner) HANDOFF_SDC=$@ \
 	    HANDOFF_VIEWS=$(@D) HANDOFF_BLOCK_VIEWS=$(HANDOFF)/trk_lane HANDOFF_BLOCK_LEFS=$(HANDOFF)/trk_lane/trk_lane.lef \
 	    $(VIEWER) scripts/handoff_sdc.tcl > $(HANDOFF_LOGS)/sdc_trk_top_$*.log 2>&1 || { tail -n 5 $(HANDOFF_LOGS)/sdc_trk_top_$*.log; exit 1; }
@@ -96,9 +106,9 @@ $(HANDOFF_READS)/%.log: FORCE
 
 handoff-read: $(HANDOFF_READ_LOGS) handoff-views-read
 	@status=0; \
-	python3 scripts/handoff.py compare --design trk_lane --run $(SIGNOFF_RUNS)/trk_lane --logs $(HANDOFF_READS) \
+	python3 scripts/handoff.py compare --design trk_lane --run $(HANDOFF_LANE_RUN) --logs $(HANDOFF_READS) \
 	    --modes "$(LANE_MODES)" --tolerance-ps $(HANDOFF_TOLERANCE_PS) --table $(HANDOFF_READS)/trk_lane.txt || status=1; \
-	python3 scripts/handoff.py compare --design trk_top --run $(SIGNOFF_RUNS)/trk_top --logs $(HANDOFF_READS) \
+	python3 scripts/handoff.py compare --design trk_top --run $(HANDOFF_TOP_RUN) --logs $(HANDOFF_READS) \
 	    --modes "$(TOP_MODES)" --tolerance-ps $(HANDOFF_TOLERANCE_PS) --table $(HANDOFF_READS)/trk_top.txt || status=1; \
 	exit $$status
 

@@ -86,7 +86,15 @@ observe-eco: $(OBSERVE_LANE)/route.odb
 observe-lane: $(OBSERVE_LANE)/final.gds $(OBSERVE_LANE)/final.png $(OBSERVE_LANE_VIEWS)
 
 # TOP WITH THE ECO'D LANES
-# The top's layout is 1.0's; only the lane's GDS under it changes.
+# The top's layout is 1.0's, copied as it stands; only the lane's GDS under
+# it and the lane's views change.
+OBSERVE_TOP_COPIES := final.odb final.def final.v final.spef final.rpt
+
+$(addprefix $(OBSERVE_TOP)/,$(OBSERVE_TOP_COPIES)): $(OBSERVE_TOP)/%: $(TOP_DIR)/final.odb
+	@mkdir -p $(@D)
+	cp $(TOP_DIR)/$* $@
+
+$(OBSERVE_TOP)/final.gds: $(addprefix $(OBSERVE_TOP)/,$(OBSERVE_TOP_COPIES))
 $(OBSERVE_TOP)/final.gds: $(TOP_DIR)/final.odb $(OBSERVE_LANE)/final.gds $(OBSERVE_LANE)/trk_lane.lef scripts/merge_top_gds.py
 	@mkdir -p $(@D)
 	$(PYTHON_EXE) scripts/merge_top_gds.py --def $(TOP_DIR)/final.def --top trk_top --map $(LAYER_MAP) \
@@ -112,3 +120,26 @@ observe-clock-bad: $(OBSERVE_LANE)/final.odb
 	    echo "FAIL: the clock report passed a limit of 1 ps"; exit 1; \
 	fi
 	@grep "CHECK FAILED: clock: .* observe flip-flops arrive over 0.001 ns" $(OBSERVE_LANE)/clock_bad.log | cut -c1-160
+
+# HAND-OFF OF RELEASE 1.1
+# The top's views of each corner are written again over the ECO'd lane's
+# views, a session a corner, and the hand-off steps then take the 1.1 folders
+# and sign-off runs.
+OBSERVE_TOP_VIEWS := $(foreach corner,slow typ fast,$(OBSERVE_TOP)/trk_top_$(corner).lib) $(OBSERVE_TOP)/trk_top.lef
+HANDOFF_OBSERVE := $(BUILD)/handoff-1.1
+
+$(OBSERVE_TOP)/trk_top_%.lib: $(OBSERVE_TOP)/final.odb $(OBSERVE_TOP)/final.spef $(OBSERVE_LANE)/trk_lane_%.lib $(TOP_SDC) \
+    flow/common.tcl flow/top/views.tcl
+	LEVEL_DIR=$(@D) LEVEL_SDC=$(TOP_SDC) VIEW_CORNER=$* VIEW_LANE_LIB=$(OBSERVE_LANE)/trk_lane_$*.lib \
+	    $(LAYOUT) flow/top/views.tcl 2>&1 | tee $(OBSERVE_TOP)/views_$*.log
+
+$(OBSERVE_TOP)/trk_top.lef: $(OBSERVE_TOP)/trk_top_slow.lib ;
+
+.PHONY: observe-views-top handoff-observe
+
+observe-views-top: $(OBSERVE_TOP_VIEWS) $(OBSERVE_TOP)/final.gds
+
+handoff-observe: observe-views-top
+	$(MAKE) --no-print-directory handoff-views HANDOFF=$(HANDOFF_OBSERVE) \
+	    HANDOFF_LANE_DIR=$(OBSERVE_LANE) HANDOFF_TOP_DIR=$(OBSERVE_TOP) \
+	    HANDOFF_LANE_RUN=$(SIGNOFF_RUNS)/trk_lane_observe HANDOFF_TOP_RUN=$(SIGNOFF_RUNS)/trk_top_observe

@@ -8,12 +8,12 @@ patience = 3
 
 [files]
 synth = "build/top/synth.v"
-def = "build/top/final.def"
+def = "build/observe/top/final.def"
 gds = "build/observe/top/final.gds"
 
 # RELEASE 1.1
-# The top's layout of release 1.0 as it stands, with the ECO'd lanes under it:
-# their GDS merged and their views read. The start is that same layout.
+# The top's layout of release 1.0, copied as it stands, with the ECO'd lanes
+# under it: their GDS merged and their views read.
 [frozen]
 start = "build/top/final.def"
 keep = ["netlist", "placement", "base_layers", "pins", "pin_order", "outline"]
