@@ -273,6 +273,7 @@ include flow/handoff.mk
 include flow/observe.mk
 include flow/observe_equiv.mk
 include flow/observe_force.mk
+include flow/observe_shift.mk
 
 # LAYOUT PICTURES
 # The pictures in doc/images are made here from the placed and routed

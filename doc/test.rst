@@ -270,6 +270,71 @@ simulation passes (19 passed, 0 failed): every chain returns its pattern after
 exactly its length, no reset net is asserted, ``test_mode`` stays high and
 ``tdo_en`` stays low.
 
+Capture simulation
+------------------
+
+Release 1.1 adds 19 parity flip-flops a lane (``u_observe.parity_held[g]`` in
+each of the five wrappers), which register the parity of groups of the
+macros' functional input pins and are read only through the chains. The
+capture simulation checks them on the top's netlist of release 1.0 with four
+copies of the observed lane. ``make observe-capture-sim`` (from
+``flow/observe_shift.mk``) first runs the shift simulation above unchanged on
+that pair, then ``tools/capture_sim.sh``, which runs in four steps.
+
+1. The chain check and the stitch reports, as in the shift simulation. The
+   observed lane's chains 0 to 2 are longer than in release 1.0, and the
+   check accepts them only by its rule that the longest chain is at most 5%
+   over the mean of the 16.
+2. ``eco/observe/capture_table.py`` finds all 76 parity flip-flops on the
+   traced chains and fails if one is missing or belongs to no group. For each
+   it writes the chain, the position and the XOR of its group's pins, taken
+   by hierarchical reference on the pins of ``u_macro`` in the wrapper. A
+   group is a run of consecutive pins along the macro's edge:
+
+   ==========  ======  =====================================================
+   wrapper     groups  pins in edge order, least significant first
+   ==========  ======  =====================================================
+   512x64      4 x 19  ``A_DIN[0:31]``, ``A_ADDR[6]``, ``A_ADDR[7]``,
+                       ``A_MEN``, ``A_ADDR[1]``, ``A_ADDR[0]``, ``A_WEN``,
+                       ``A_REN``, ``A_ADDR[3]``, ``A_ADDR[2]``, ``A_ADDR[5]``,
+                       ``A_ADDR[4]``, ``A_ADDR[8]``, ``A_DIN[32:63]``
+   256x48      20, 20,  the same without ``A_ADDR[8]``, with ``A_DIN[0:23]``
+               19       before and ``A_DIN[24:47]`` after
+   ==========  ======  =====================================================
+
+3. The testbench ``eco/observe/tb/trk_capture_tb.sv`` enters scan mode as
+   above and shifts for the longest chain plus 100 cycles. It then runs 16
+   patterns. For each, ``scan_en`` falls in a dead cycle, ``clk`` gives one
+   pulse with ``ring_clk`` and ``tck`` held low, and ``scan_en`` rises in a
+   dead cycle. The group parities are sampled 1 ns before that rising edge.
+   The unload of each pattern is the load of the next, and the last runs on
+   for another 100 cycles.
+4. Every parity flip-flop's unloaded bit must equal its group's parity.
+
+The netlists run without timing, so a single pulse shows as much as the
+at-speed pair would. Only the parity flip-flops are compared after capture,
+because no other flip-flop's capture is modelled. A wrong group or a tree input
+on the wrong pin changes a flip-flop's value in about half of the patterns,
+which is why 16 are run.
+
+The testbench prints one result each (23 in all).
+
+- Every chain returns the applied bits in order, exactly its length later.
+- No reset pin of a scan flip-flop is asserted, ``test_mode`` stays high and
+  ``tdo_en`` stays low, from the first shift to the last, captures included.
+- Each pattern has exactly one ``clk`` pulse and none of ``ring_clk`` or
+  ``tck`` while ``scan_en`` is low.
+- All 76 parity flip-flops are compared in every pattern.
+- Every compared bit equals the parity, and no parity is unknown.
+- Every parity flip-flop sees both values over the patterns, so a flip-flop
+  stuck at one value cannot pass.
+
+``make observe-capture-sim-bad`` breaks one parity flip-flop in copies of the
+observed lane (``tests/cases/observe_bad_lane.py``) and passes only if that
+flip-flop fails in all four lanes and nothing else does. It also shows that the
+table refuses a chain file with a parity flip-flop missing, renamed or absent
+altogether (``tests/cases/observe_table_cases.py``).
+
 RTL bench
 ---------
 

@@ -143,3 +143,22 @@ handoff-observe: observe-views-top
 	$(MAKE) --no-print-directory handoff-views HANDOFF=$(HANDOFF_OBSERVE) \
 	    HANDOFF_LANE_DIR=$(OBSERVE_LANE) HANDOFF_TOP_DIR=$(OBSERVE_TOP) \
 	    HANDOFF_LANE_RUN=$(SIGNOFF_RUNS)/trk_lane_observe HANDOFF_TOP_RUN=$(SIGNOFF_RUNS)/trk_top_observe
+
+# OWN CHECKS OF RELEASE 1.1
+# On the 1.0 top's netlist with the ECO'd lane's for all four lanes: the chain
+# trace and shift, one capture into the observe flip-flops, the ECO's
+# equivalence, forced-net and clock checks, the full-chip gate-level runs, and
+# flat timing of every mode from the two 1.1 sign-off runs. Each has its
+# failing case.
+.PHONY: observe-checks
+
+observe-checks:
+	python3 scripts/check_scan.py --top $(TOP_DIR)/final.v --lane $(OBSERVE_LANE)/final.v
+	$(MAKE) --no-print-directory observe-capture-sim observe-capture-sim-bad
+	$(MAKE) --no-print-directory observe-equivalence observe-equivalence-bad observe-force-sim observe-force-sim-bad
+	$(MAKE) --no-print-directory observe-clock observe-clock-bad
+	tools/gate_sim.sh --top $(TOP_DIR)/final.v --lane $(OBSERVE_LANE)/final.v --out $(OBSERVE)/gatesim \
+	    $(foreach test,$(BENCH_TESTS),--test $(test))
+	tools/gate_sim.sh --top $(TOP_DIR)/final.v --lane $(OBSERVE_LANE)/final.v --break-sram --out $(OBSERVE)/gatesim_bad
+	$(MAKE) --no-print-directory flat-timing flat-timing-bad-enable FLAT_DIR=$(OBSERVE_TOP)/flat \
+	    FLAT_LANE_RUN=$(SIGNOFF_RUNS)/trk_lane_observe FLAT_TOP_RUN=$(SIGNOFF_RUNS)/trk_top_observe
