@@ -508,6 +508,29 @@ the fast corner the SRAM libraries are characterized at -55 C rather than
 -40 C. Because the views come from the functional constraints, they time the
 block in func, mbist and tap only (Known limits).
 
+Release 1.1
+-----------
+
+Release 1.1 changes the lane only (specification, Release 1.1). Its 19 observe
+flip-flops a lane, their parity trees, clock leaf buffers and tie cells are
+placed into the routed 1.0 lane by an ECO, and the top's layout is 1.0's as it
+stands, with the ECO'd lanes' GDS merged. For the chip team:
+
+- The lane's pins, their shapes and order, their antenna areas and the outline
+  are those of 1.0; the abstract differs only in the edge detail of its
+  obstructions, where the ECO rerouted nets near the lane's edges.
+- The lane's timing views change by a few picoseconds (slow corner setup
+  0.379 ns against 0.380 ns, fast corner hold 0.086 ns against 0.076 ns, mean
+  clock arrival 1.385 ns against 1.380 ns in the views' own sessions). The
+  top's views are written again over them.
+- The chains through the lanes grow (Meiningen-TRK test note, SRAM input
+  observation), so a tester program of 1.0 needs its chain lengths and the
+  new bits.
+- ``make handoff-observe`` writes the 1.1 views of both levels into
+  ``build/handoff-1.1/`` by the same steps as ``make handoff``, from the 1.1
+  sign-off runs (``runs/eco-observe.rst``). ``make handoff`` still writes
+  the views of 1.0.
+
 Routing layers
 ==============
 

@@ -69,6 +69,45 @@ clock runs during the shift. In test mode the core and ring resets come
 straight from their pins, and the reset of the scanned ``tck`` flip-flops is
 held inactive, so no shift pattern can reset logic.
 
+SRAM input observation
+----------------------
+
+From release 1.1 each lane holds 19 observe flip-flops,
+``<wrapper>.u_observe.parity_held[g]``, which take the parity of groups of
+the macros' functional input pins on every clock (specification, Release
+1.1). They are scan flip-flops, so a capture loads each group's parity and the
+shift unloads it, and a stuck-at fault on any of the 363 macro-pin nets of a
+lane, their repair buffers or the branches of ``bank_din`` flips its group's
+bit whenever the other pins of the group are steady. Each was stitched into
+the lane chain nearest to it, which put 17 on chain 2, since that chain holds
+the read capture registers beside the macros. The positions count from the
+chain's scan input (0 is the first flip-flop) and are the same in every lane;
+lane i's chain c is chain 3i + c of the block.
+
+==========  ========  ==================================================================
+lane chain  position  observe flip-flop
+==========  ========  ==================================================================
+0           282       ``u_p`` group 2
+1           0         ``u_p`` group 0
+2           0, 1      ``u_p`` group 1, ``u_t`` group 3
+2           70        ``u_w2`` group 3
+2           127-129   ``u_w2`` groups 0, 1, 2
+2           563       ``u_w0`` group 2
+2           610       ``u_w1`` group 1
+2           627       ``u_w1`` group 3
+2           648       ``u_w1`` group 2
+2           673       ``u_w1`` group 0
+2           696       ``u_w0`` group 3
+2           736       ``u_w0`` group 1
+2           755       ``u_w0`` group 0
+2           790-792   ``u_t`` groups 0, 1, 2
+==========  ========  ==================================================================
+
+The lane's chains are then 778, 777 and 793 flip-flops long, chain 3 stays at
+387, and the block's 16 chains run from 765 to 793 against a mean of 778.4
+(+1.9%). The positions are those of the chain trace of the capture simulation
+on the ECO'd lane (``runs/eco-observe.rst``).
+
 Chain plan
 ----------
 
@@ -538,7 +577,8 @@ scan enable                 ``scan_en``, active high; it reaches every scan
                             flip-flop and clock gate through one buffer tree
                             (Shift and capture timing)
 chains                      16, ``scan_in[i]`` to ``scan_out[i]``, 765 to 777
-                            flip-flops, no inversion (Scan)
+                            flip-flops in release 1.0 and 765 to 793 in release
+                            1.1, no inversion (Scan)
 shift clocks                ``clk``, ``ring_clk`` and ``tck`` from one 25 MHz
                             waveform, rising edge; lockup latches at every
                             clock change and lane edge
@@ -561,13 +601,20 @@ macros as black boxes with unknown outputs unless it models them.
 What production test does not cover
 -----------------------------------
 
-- The logic that reaches only the functional ports of the SRAM macros (data,
-  address, enables, the macro clocks behind the lanes' clock gates) is observed
-  by nothing in production. The March test drives the macros through their
-  BIST ports, and the scan chains end at the macro inputs. A fault there shows
-  only in the functional test of a finished chip. A test-mode path that
-  captures the functional macro inputs in scan flip-flops would be an RTL
-  change.
+- In release 1.0 the logic that reaches only the functional ports of the SRAM
+  macros (data, address, enables) is observed by nothing in production. The
+  March test drives the macros through their BIST ports, and the scan chains
+  end at the macro inputs. Release 1.1 observes these 363 nets a lane through
+  the parity groups above. Still untested there are the ``A_CLK`` pins,
+  whose nets March C- tests because ``A_BIST_CLK`` shares them, the constant
+  pins ``A_BM`` and
+  ``A_DLY`` with their tie cells, which no group takes (a
+  ``A_BM`` bit stuck low would mask functional writes only, which the March
+  test through ``A_BIST_BM`` cannot see), the macros' own input stages behind
+  the pins, and faults that come in pairs within one group, whose effects
+  cancel in the parity. A single stuck-at fault on a macro-pin net is seen
+  whenever a pattern sets the other pins of its group steady, which any ATPG
+  pattern does, since scan flip-flops drive every one of them.
 - The SRAM read data reach the scan flip-flops behind the macros only through
   the functional read ports, so their read paths are tested only as far as
   the March test's compare logic uses them.
