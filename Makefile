@@ -231,9 +231,9 @@ SIGNOFF_RUNS := $(BUILD)/signoff
 
 .PHONY: signoff own-checks
 
-# Release 1.1 is the ECO on release 1.0's databases, so both are built, and
-# the four runs go side by side, since the extra DRC rules of each run on one
-# core.
+# Release 1.1 is the ECO on release 1.0's databases, so both are built. The
+# runs go side by side, since the extra DRC rules of each run on one core, but
+# a top's LVS takes its lanes as clean only once their own run has passed.
 SIGNOFF_CONFIGS := trk_lane trk_top trk_lane_observe trk_top_observe
 
 signoff: lane top observe
@@ -246,6 +246,9 @@ signoff: lane top observe
 $(foreach config,$(SIGNOFF_CONFIGS),signoff-$(config)): signoff-%:
 	signoff run signoff/$*.toml --out $(SIGNOFF_RUNS)/$* > $(BUILD)/signoff_$*.log 2>&1; \
 	    status=$$?; tail -n 3 $(BUILD)/signoff_$*.log; exit $$status
+
+signoff-trk_top: signoff-trk_lane
+signoff-trk_top_observe: signoff-trk_lane_observe
 
 own-checks: check-floorplan flat-timing flat-timing-bad-enable
 	python3 scripts/check_scan.py --top $(TOP_DIR)/final.v --lane $(LANE_DIR)/final.v

@@ -374,8 +374,7 @@ foreach inst $new_cells {
 }
 foreach inst $new_cells {
     if {[string match *_tie [$inst getName]]} {
-        set flop [$block findInst [string range [$inst getName] 0 end-4]]
-        dict set place [$inst getName] [centre $flop]
+        dict set place [$inst getName] [dict get $place [string range [$inst getName] 0 end-4]]
         lappend order $inst
     }
 }
@@ -575,11 +574,14 @@ proc link_place {chain index} {
     centre [[lindex [dict get $::chains $chain] $index] getInst]
 }
 
+# Only between two flip-flops: the nets from the scan input and into the
+# chain's latch run to the lane's edge, where the top's wires meet the pins
+# and the abstract must stay as it was.
 proc best_gap {chain flop} {
     set here [centre $flop]
     set links [dict get $::chains $chain]
     set best {}
-    for {set index 0} {$index < [llength $links]} {incr index} {
+    for {set index 1} {$index < [llength $links] - 1} {incr index} {
         set before [link_place $chain [expr {$index - 1}]]
         set after [link_place $chain $index]
         set added [expr {[distance $before $here] + [distance $here $after] - [distance $before $after]}]
