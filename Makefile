@@ -233,7 +233,8 @@ SIGNOFF_RUNS := $(BUILD)/signoff
 
 # Release 1.1 is the ECO on release 1.0's databases, so both are built. The
 # runs go side by side, since the extra DRC rules of each run on one core, but
-# a top's LVS takes its lanes as clean only once their own run has passed.
+# a top's LVS takes its lanes as clean only once their own run has passed, and
+# the two tops take turns, since the extra rules on a top hold about 27 GB.
 SIGNOFF_CONFIGS := trk_lane trk_top trk_lane_observe trk_top_observe
 
 signoff: lane top observe
@@ -248,7 +249,7 @@ $(foreach config,$(SIGNOFF_CONFIGS),signoff-$(config)): signoff-%:
 	    status=$$?; tail -n 3 $(BUILD)/signoff_$*.log; exit $$status
 
 signoff-trk_top: signoff-trk_lane
-signoff-trk_top_observe: signoff-trk_lane_observe
+signoff-trk_top_observe: signoff-trk_lane_observe signoff-trk_top
 
 own-checks: check-floorplan flat-timing flat-timing-bad-enable
 	python3 scripts/check_scan.py --top $(TOP_DIR)/final.v --lane $(LANE_DIR)/final.v

@@ -41,9 +41,25 @@ $(OBSERVE_LANE)/observe_cells.tcl: $(OBSERVE_SYNTH)/trk_lane.v scripts/observe_c
 	@mkdir -p $(@D)
 	python3 scripts/observe_cells.py --netlist $< --out $@
 
+# The top's wires over the lanes, in the lane's coordinates
+$(OBSERVE_LANE)/top_keepout.tcl: $(TOP_DIR)/final.odb $(LANE_LEF) scripts/top_keepout.py
+	@mkdir -p $(@D)
+	python3 scripts/top_keepout.py --def $(TOP_DIR)/final.def --lef $(TECH_LEF) --block-lef $(LANE_LEF) \
+	    --size $$(awk '/^MACRO trk_lane/{found=1} found && /SIZE/{print $$2, $$4; exit}' $(LANE_LEF)) \
+	    --layers Metal2 Metal3 Metal4 Metal5 --out $@
+
+# Free tracks of Metal4 and Metal5 in the 10 um edge band of the lane's
+# abstract, which the top may use
+$(OBSERVE_LANE)/edge_keepout.tcl: $(LANE_DIR)/final.odb scripts/lane_edge_keepout.py
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) scripts/lane_edge_keepout.py --def $(LANE_DIR)/final.def --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) \
+	    --size $$(awk '/^MACRO trk_lane/{found=1} found && /SIZE/{print $$2, $$4; exit}' $(LANE_LEF)) \
+	    --band 10 --layers Metal4 Metal5 --out $@
+
 # ECO ON THE ROUTED LANE
-$(OBSERVE_LANE)/eco.inputs: $(LANE_DIR)/final.odb $(OBSERVE_LANE)/observe_cells.tcl $(LANE_SDC) constraints/trk_lane_shift.sdc \
-    flow/common.tcl flow/observe/eco.tcl FORCE
+$(OBSERVE_LANE)/eco.inputs: $(LANE_DIR)/final.odb $(OBSERVE_LANE)/observe_cells.tcl $(OBSERVE_LANE)/top_keepout.tcl \
+    $(OBSERVE_LANE)/edge_keepout.tcl \
+    $(LANE_SDC) constraints/trk_lane_shift.sdc flow/common.tcl flow/observe/eco.tcl FORCE
 	$(call stamp,$(LAYOUT_VERSION) $(LIBS_SLOW) $(LIBS_FAST) $(ROUTER_THREADS) $(CUT_OHMS))
 
 $(OBSERVE_LANE)/route.odb: export OBSERVE_START = $(LANE_DIR)/final.odb
@@ -52,6 +68,8 @@ $(OBSERVE_LANE)/route.odb: export OBSERVE_FUNC_SDC = $(LANE_SDC)
 $(OBSERVE_LANE)/route.odb: export OBSERVE_SHIFT_SDC = constraints/trk_lane_shift.sdc
 $(OBSERVE_LANE)/route.odb: export OBSERVE_SPEF_SLOW = $(LANE_DIR)/final_slow.spef
 $(OBSERVE_LANE)/route.odb: export OBSERVE_SPEF_FAST = $(LANE_DIR)/final_fast.spef
+$(OBSERVE_LANE)/route.odb: export OBSERVE_KEEPOUT = $(OBSERVE_LANE)/top_keepout.tcl
+$(OBSERVE_LANE)/route.odb: export OBSERVE_EDGE_KEEPOUT = $(OBSERVE_LANE)/edge_keepout.tcl
 
 $(OBSERVE_LANE)/route.odb: $(OBSERVE_LANE)/eco.inputs
 	$(call layout_stage,flow/observe/eco.tcl,$(LANE_SDC))
@@ -156,9 +174,28 @@ observe-checks:
 	python3 scripts/check_scan.py --top $(TOP_DIR)/final.v --lane $(OBSERVE_LANE)/final.v
 	$(MAKE) --no-print-directory observe-capture-sim observe-capture-sim-bad
 	$(MAKE) --no-print-directory observe-equivalence observe-equivalence-bad observe-force-sim observe-force-sim-bad
-	$(MAKE) --no-print-directory observe-clock observe-clock-bad
+	$(MAKE) --no-print-directory observe-clock observe-clock-bad observe-top-frozen observe-top-frozen-bad
 	tools/gate_sim.sh --top $(TOP_DIR)/final.v --lane $(OBSERVE_LANE)/final.v --out $(OBSERVE)/gatesim \
 	    $(foreach test,$(BENCH_TESTS),--test $(test))
 	tools/gate_sim.sh --top $(TOP_DIR)/final.v --lane $(OBSERVE_LANE)/final.v --break-sram --out $(OBSERVE)/gatesim_bad
 	$(MAKE) --no-print-directory flat-timing flat-timing-bad-enable FLAT_DIR=$(OBSERVE_TOP)/flat \
 	    FLAT_LANE_RUN=$(SIGNOFF_RUNS)/trk_lane_observe FLAT_TOP_RUN=$(SIGNOFF_RUNS)/trk_top_observe
+
+# TOP KEPT WHOLE
+# The 1.1 top's layout, netlist and parasitics must be 1.0's byte for byte.
+# The bad case is the same layout with u_lane1 moved by one site, which must
+# fail.
+.PHONY: observe-top-frozen observe-top-frozen-bad
+
+observe-top-frozen: $(addprefix $(OBSERVE_TOP)/,$(OBSERVE_TOP_COPIES))
+	@for file in final.def final.v final.spef; do \
+	    cmp $(TOP_DIR)/$$file $(OBSERVE_TOP)/$$file || { echo "FAIL: $(OBSERVE_TOP)/$$file is not the 1.0 top's"; exit 1; }; \
+	done
+	@echo "TOP FROZEN: the 1.1 top's DEF, netlist and SPEF equal 1.0's"
+
+observe-top-frozen-bad: $(OBSERVE_TOP)/final.def
+	awk '$$2 == "u_lane1" && $$6 == "(" { $$7 += 480 } { print }' $(OBSERVE_TOP)/final.def > $(OBSERVE_TOP)/final_moved.def
+	@if cmp -s $(TOP_DIR)/final.def $(OBSERVE_TOP)/final_moved.def; then \
+	    echo "FAIL: the top with u_lane1 moved compares equal"; exit 1; \
+	fi
+	@grep "^ *- u_lane1 " $(OBSERVE_TOP)/final_moved.def | sed 's/^ */expected difference: /'

@@ -103,7 +103,7 @@ CI_DIR := $(BUILD)/ci
 CI_CPUS ?= 0-3
 SIGNOFF := taskset -c $(CI_CPUS) signoff run
 CI_STEPS := ci-signoff-lane ci-signoff-top ci-observe-bench ci-mutants-lane ci-mutants-top ci-flow ci-equivalence \
-    ci-place-top ci-observe-eco ci-early-lane ci-early-top ci-floorplan-lane ci-floorplan-top \
+    ci-place-top ci-early-lane ci-early-top ci-floorplan-lane ci-floorplan-top \
     check-floorplan-bad check-floorplan-bad-top ci-equivalence-bad ci-model ci-scan-bad lane-antenna-cases
 
 .PHONY: ci $(filter ci-%,$(CI_STEPS))
@@ -136,12 +136,6 @@ ci-signoff-lane ci-signoff-top: ci-signoff-%:
 # The patch applies to the frozen RTL and the bench passes on the patched copy.
 ci-observe-bench: observe-sources
 	$(SIGNOFF) signoff/trk_lane_observe.toml --only lock,design,bench
-
-# The ECO on the lane that ci-place-top built, with its equivalence and
-# forced-net checks and their failing cases.
-ci-observe-eco: views-lane
-	$(MAKE) --no-print-directory observe-lane
-	$(MAKE) --no-print-directory observe-equivalence observe-equivalence-bad observe-force-sim observe-force-sim-bad
 
 ci-mutants-lane ci-mutants-top: ci-mutants-%:
 	$(SIGNOFF) signoff/trk_$*.toml --only mutants

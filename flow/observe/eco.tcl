@@ -47,6 +47,26 @@ foreach inst [$block getInsts] {
     dict set start_cells [$inst getName] [$inst getPlacementStatus]
     $inst setPlacementStatus LOCKED
 }
+# TOP'S WIRES OVER THE LANE
+# The top's layout stays as it is, and some of its wires run over the lane's
+# edge, where its abstract shows free tracks. Those wires, and the free tracks
+# of Metal4 and Metal5 in the abstract's 10 um edge band, become obstructions
+# for the ECO's routing, so that the abstract keeps its edge and no new wire
+# of the lane comes near the top's.
+set keepouts {}
+source $::env(OBSERVE_KEEPOUT)
+source $::env(OBSERVE_EDGE_KEEPOUT)
+foreach box [concat $top_keepout $edge_keepout] {
+    lassign $box layer_name x0 y0 x1 y1
+    set layer [[$db getTech] findLayer $layer_name]
+    if {$layer eq "NULL"} {
+        fail "eco: no layer $layer_name for the top's keep-out"
+    }
+    lappend keepouts [odb::dbObstruction_create $block $layer \
+        [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]]
+}
+puts "ECO [llength $keepouts] keep-out boxes: [llength $top_keepout] of the top's routing, [llength $edge_keepout] of the edge band"
+
 # The router sees every change from here on. Layers and adjustments are
 # those of the lane's route stage.
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
@@ -725,6 +745,10 @@ set report [open $reports/route.drc.rpt]
 set drc_count [llength [regexp -all -inline {violation type:} [read $report]]]
 close $report
 set antenna_count [check_antennas -report_file $reports/route.antenna.rpt]
+
+foreach obstruction $keepouts {
+    odb::dbObstruction_destroy $obstruction
+}
 
 # START CELLS
 # Each start cell keeps its place; the fill cells removed under the new cells
