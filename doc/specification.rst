@@ -518,7 +518,7 @@ Each SRAM wrapper holds a ``trk_sram_observe``. The functional inputs, in
 their order along the macro's edge, are cut into groups of consecutive pins,
 and each group's parity is taken into one flip-flop ``parity_held[g]`` on
 every rising edge of ``clk``. The flip-flops are not gated and have no
-functional load. They are scan flip-flops on the lane's chains 0 to 2, so a
+functional load. They are scan flip-flops on the lane's chains 0 and 2, so a
 capture loads each group's parity and the shift unloads it.
 
 =========  ====  ======  ==========================================================

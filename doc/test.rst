@@ -79,34 +79,37 @@ the macros' functional input pins on every clock (specification, Release
 shift unloads it, and a stuck-at fault on any of the 363 macro-pin nets of a
 lane, their repair buffers or the branches of ``bank_din`` flips its group's
 bit whenever the other pins of the group are steady. Each was stitched into
-the lane chain nearest to it, which put 17 on chain 2, since that chain holds
-the read capture registers beside the macros. The positions count from the
-chain's scan input (0 is the first flip-flop) and are the same in every lane;
-lane i's chain c is chain 3i + c of the block.
+the lane chain nearest to it, between two of its flip-flops, so that no wire
+at the lane's scan pins changed. That put 16 on chain 2, which holds the read
+capture registers beside the macros, and 3 on chain 0. The positions count
+from the chain's scan input (0 is the first flip-flop) and are the same in
+every lane; lane i's chain c is chain 3i + c of the block.
 
 ==========  ========  ==================================================================
 lane chain  position  observe flip-flop
 ==========  ========  ==================================================================
 0           282       ``u_p`` group 2
-1           0         ``u_p`` group 0
-2           0, 1      ``u_p`` group 1, ``u_t`` group 3
-2           70        ``u_w2`` group 3
-2           127-129   ``u_w2`` groups 0, 1, 2
-2           563       ``u_w0`` group 2
-2           610       ``u_w1`` group 1
-2           627       ``u_w1`` group 3
-2           648       ``u_w1`` group 2
-2           673       ``u_w1`` group 0
-2           696       ``u_w0`` group 3
-2           736       ``u_w0`` group 1
-2           755       ``u_w0`` group 0
-2           790-792   ``u_t`` groups 0, 1, 2
+0           449, 473  ``u_p`` groups 0, 1
+2           1         ``u_t`` group 3
+2           23        ``u_t`` group 2
+2           36        ``u_t`` group 1
+2           54        ``u_t`` group 0
+2           72        ``u_w2`` group 3
+2           129-131   ``u_w2`` groups 0, 1, 2
+2           565       ``u_w0`` group 2
+2           612       ``u_w1`` group 1
+2           629       ``u_w1`` group 3
+2           650       ``u_w1`` group 2
+2           675       ``u_w1`` group 0
+2           698       ``u_w0`` group 3
+2           738       ``u_w0`` group 1
+2           757       ``u_w0`` group 0
 ==========  ========  ==================================================================
 
-The lane's chains are then 778, 777 and 793 flip-flops long, chain 3 stays at
-387, and the block's 16 chains run from 765 to 793 against a mean of 778.4
-(+1.9%). The positions are those of the chain trace of the capture simulation
-on the ECO'd lane (``runs/eco-observe.rst``).
+The lane's chains are then 780, 776 and 792 flip-flops long, chain 3 stays at
+387, and the block's 16 chains run from 765 to 792 against a mean of 778.4
+(+1.75%). The positions are those of the chain trace of the capture
+simulation on the ECO'd lane (``runs/eco-observe.rst``).
 
 Chain plan
 ----------
@@ -321,7 +324,7 @@ copies of the observed lane. ``make observe-capture-sim`` (from
 that pair, then ``tools/capture_sim.sh``, which runs in four steps.
 
 1. The chain check and the stitch reports, as in the shift simulation. The
-   observed lane's chains 0 to 2 are longer than in release 1.0, and the
+   observed lane's chains 0 and 2 are longer than in release 1.0, and the
    check accepts them only by its rule that the longest chain is at most 5%
    over the mean of the 16.
 2. ``eco/observe/capture_table.py`` finds all 76 parity flip-flops on the
@@ -577,7 +580,7 @@ scan enable                 ``scan_en``, active high; it reaches every scan
                             flip-flop and clock gate through one buffer tree
                             (Shift and capture timing)
 chains                      16, ``scan_in[i]`` to ``scan_out[i]``, 765 to 777
-                            flip-flops in release 1.0 and 765 to 793 in release
+                            flip-flops in release 1.0 and 765 to 792 in release
                             1.1, no inversion (Scan)
 shift clocks                ``clk``, ``ring_clk`` and ``tck`` from one 25 MHz
                             waveform, rising edge; lockup latches at every
