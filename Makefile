@@ -244,9 +244,13 @@ signoff: lane top observe
 
 .PHONY: $(foreach config,$(SIGNOFF_CONFIGS),signoff-$(config))
 
+# A configuration named in SIGNOFF_RECORD writes its figures to
+# runs/signoff.csv instead of comparing them, for its first whole run.
+SIGNOFF_RECORD ?=
+
 $(foreach config,$(SIGNOFF_CONFIGS),signoff-$(config)): signoff-%:
-	signoff run signoff/$*.toml --out $(SIGNOFF_RUNS)/$* > $(BUILD)/signoff_$*.log 2>&1; \
-	    status=$$?; tail -n 3 $(BUILD)/signoff_$*.log; exit $$status
+	signoff run signoff/$*.toml --out $(SIGNOFF_RUNS)/$* $(if $(filter $*,$(SIGNOFF_RECORD)),--record) \
+	    > $(BUILD)/signoff_$*.log 2>&1; status=$$?; tail -n 3 $(BUILD)/signoff_$*.log; exit $$status
 
 signoff-trk_top: signoff-trk_lane
 signoff-trk_top_observe: signoff-trk_lane_observe signoff-trk_top
