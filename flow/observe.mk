@@ -86,8 +86,14 @@ $(OBSERVE_LANE)/final.gds: $(OBSERVE_LANE)/final.odb scripts/merge_gds.py
 	$(PYTHON_EXE) scripts/merge_gds.py --def $(OBSERVE_LANE)/final.def --top trk_lane --map $(LAYER_MAP) \
 	    --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) --gds $(CELL_GDS) --out $@ 2>&1 | tee $(basename $@).gds.log
 
+# The picture in doc/images, made by make observe-images
 $(OBSERVE_LANE)/final.png: $(OBSERVE_LANE)/final.odb scripts/picture.tcl
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(OBSERVE_LANE)/final.def PICTURE=$@ $(VIEWER) scripts/picture.tcl 2>&1 | tee $(basename $@).picture.log
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(OBSERVE_LANE)/final.def PICTURE=$@ PICTURE_WIDTH=700 \
+	    $(VIEWER) scripts/picture.tcl 2>&1 | tee $(basename $@).picture.log
+
+.PHONY: observe-images
+observe-images: $(OBSERVE_LANE)/final.png
+	cp $< doc/images/trk_lane_observe_route.png
 
 $(OBSERVE_LANE)/trk_lane_%.lib: $(OBSERVE_LANE)/final.odb $(LANE_SDC) flow/common.tcl flow/lane/views.tcl
 	LEVEL_DIR=$(@D) LEVEL_SDC=$(LANE_SDC) VIEW_CORNER=$* $(LAYOUT) flow/lane/views.tcl 2>&1 | tee $(OBSERVE_LANE)/views_$*.log
