@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
 import glob
 import hashlib
 import json
@@ -90,9 +91,40 @@ def check_view_sessions(level_dir):
                 raise HandoffError(f"the {corner} view session read {lib}")
 
 
+# OPEN ITEMS
+# A run that is OPEN only for rows of signoff/pending whose reason starts with
+# 'tool:' is handed off with those items named; any other open item stops it.
+def tool_rows(path, design):
+    rows = []
+    if os.path.isfile(path):
+        with open(path) as handle:
+            for line in handle:
+                fields = line.split(None, 1)
+                if len(fields) == 2 and fields[1].startswith("tool:") and fields[0].split(":")[0] == design:
+                    rows.append(fields[0])
+    return rows
+
+
+def open_items(report, design):
+    items = []
+    for name, check in report["checks"].items():
+        if check["status"] in ("pass", "n/a"):
+            continue
+        failing = [item["name"] for item in check.get("items", []) if item["status"] not in ("pass", "n/a")]
+        items.extend(f"{design}:{name}:{item}" for item in (failing or ["*"]))
+    return items
+
+
 def gather(args):
     report = load_report(args.run)
-    if report["verdict"] != "PASS" or report["not_run"]:
+    tool_items = []
+    if report["verdict"] == "OPEN" and not report["not_run"]:
+        rows = tool_rows(args.pending, report["name"])
+        for item in open_items(report, report["name"]):
+            if not any(fnmatch.fnmatchcase(item, row) for row in rows):
+                raise HandoffError(f"{args.run} is OPEN for {item}, which no 'tool:' row of {args.pending} names")
+            tool_items.append(item)
+    elif report["verdict"] != "PASS" or report["not_run"]:
         raise HandoffError(f"{args.run} says {report['verdict']} with {len(report['not_run'])} checks not run: only a whole passing run is handed off")
     check_view_sessions(args.level_dir)
     checked, bench = check_inputs(report, args.level_dir)
@@ -128,6 +160,7 @@ def gather(args):
         "bench_inputs_changed_since_run": bench,
         "checks": {name: check["status"] for name, check in report["checks"].items()},
         "figures": report["figures"],
+        "open_tool_items": tool_items,
     }
     with open(os.path.join(args.out, "signoff.json"), "w") as handle:
         json.dump(summary, handle, indent=1, sort_keys=True)
@@ -136,6 +169,8 @@ def gather(args):
         print(f"HANDOFF {design}: {name} from {source}")
     for path in bench:
         print(f"HANDOFF {design}: note: {path} has changed since the sign-off run, whose bench results are for the older file")
+    for item in tool_items:
+        print(f"HANDOFF {design}: open tool item {item}")
     print(f"HANDOFF {design}: {report['verdict']}, signoff {report['version']}, {checked} inputs match, commit {head}{'' if clean else ' (tree not clean)'}")
 
 
@@ -231,6 +266,7 @@ def main():
     step.add_argument("--level-dir", required=True)
     step.add_argument("--run", required=True)
     step.add_argument("--out", required=True)
+    step.add_argument("--pending", default="signoff/pending")
 
     step = steps.add_parser("compare")
     step.add_argument("--design", required=True)

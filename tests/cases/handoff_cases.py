@@ -113,6 +113,18 @@ def main():
                                                     "--run", os.path.join(args.runs, "trk_lane"), "--out", os.path.join(scratch, "level_out")],
                                   "the fast view session read"))
 
+    # A run left OPEN for an item that no tool row names
+    def open_item(report):
+        report["verdict"] = "OPEN"
+        report["checks"]["drc"] = {"status": "fail", "items": [{"name": "rules/M1.b", "status": "fail", "text": "1 marker"}]}
+    run = tampered_run(args.runs, os.path.join(scratch, "open"), "trk_lane", open_item)
+    pending = os.path.join(scratch, "open", "pending")
+    with open(pending, "w") as handle:
+        handle.write("trk_lane:frozen:run  tool: a row for another item\n")
+    results.append(expect_failure("open_item", [sys.executable, HANDOFF, "gather", "--design", "trk_lane", "--level-dir", args.lane_dir,
+                                                "--run", run, "--out", os.path.join(scratch, "open_out"), "--pending", pending],
+                                  "is OPEN for trk_lane:drc:rules/M1.b, which no 'tool:' row"))
+
     print(f"HANDOFF CASES: {sum(results)} of {len(results)} bad inputs refused")
     sys.exit(0 if all(results) else 1)
 
