@@ -609,9 +609,9 @@ Known limits
   simulation without cell delays, so glitch power is left out, and with the
   taps as ideal sources (``runs/release-1.0.rst``). No dynamic drop analysis
   has been run.
-- Metal density is not checked at either level. The lane's DRC runs without
-  the kit's extra rules, which the top's DRC runs (sign-off reports of the
-  closure runs, ``runs/release-1.0.rst``).
+- Metal density is not checked at either level. In release 1.0 the lane's
+  DRC runs without the kit's extra rules, which the top's DRC runs; in
+  release 1.1 both levels run them (``runs/eco-observe.rst``).
 - The top's DRC and LVS treat the lanes as black boxes, which the lane's own
   run checks (``runs/release-1.0.rst``).
 - The crossing check of the top takes the test-mode resets and ``trst_n`` on
@@ -619,6 +619,7 @@ Known limits
 - The full-chip gate-level runs simulate the final netlists without timing
   (``make gate-sim``, ``runs/release-1.0.rst``). Timing is covered by the
   sign-off and flat timing.
-- No ATPG has been run, so fault coverage is not measured, and the logic that
-  reaches only the SRAMs' functional ports is tested by nothing in production
+- No ATPG has been run, so fault coverage is not measured. In release 1.0
+  the logic that reaches only the SRAMs' functional ports is tested by nothing
+  in production; release 1.1 observes those nets through parity flip-flops
   (Meiningen-TRK test note, Production test patterns).
