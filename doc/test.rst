@@ -340,8 +340,9 @@ that pair, then ``tools/capture_sim.sh``, which runs in four steps.
                        ``A_MEN``, ``A_ADDR[1]``, ``A_ADDR[0]``, ``A_WEN``,
                        ``A_REN``, ``A_ADDR[3]``, ``A_ADDR[2]``, ``A_ADDR[5]``,
                        ``A_ADDR[4]``, ``A_ADDR[8]``, ``A_DIN[32:63]``
-   256x48      20, 20,  the same without ``A_ADDR[8]``, with ``A_DIN[0:23]``
-               19       before and ``A_DIN[24:47]`` after
+   256x48      3        the same without ``A_ADDR[8]``, with ``A_DIN[0:23]``
+                        before and ``A_DIN[24:47]`` after, in groups of 20,
+                        20 and 19
    ==========  ======  =====================================================
 
 3. The testbench ``eco/observe/tb/trk_capture_tb.sv`` enters scan mode as

@@ -37,6 +37,11 @@ top    closure, lanes inset, filled     sign-off        +0.620    0        +0.04
 lane   release run, clean clone         sign-off PASS   +0.474    0        +0.071           10 reserve  0          376,869      release-1.0.rst
 top    release run, clean clone         sign-off PASS   +0.620    0        +0.041           0           0          162,759      release-1.0.rst
 both   hand-off read, per-corner SDC    hand-off        -         -        -                -           -          -            handoff.rst
+lane   observe ECO, first               final           +0.379    0        +0.086           -           0          383,419      eco-observe.rst
+top    1.1 run on the first ECO         sign-off, cut   +0.620    0        +0.041           0           1 routing  162,759      eco-observe.rst
+lane   ECO off chain ends, ties fixed   final           +0.380    0        +0.092           -           0          383,403      eco-observe.rst
+lane   ECO with top and edge keep-outs  sign-off part   +0.474    0        +0.086           -           0          383,403      eco-observe.rst
+top    routing check, new abstract      sign-off part   -         -        -                0           0          -            eco-observe.rst
 =====  ===============================  ==============  ========  =======  ===============  ==========  =========  ===========  ===========================
 
 The testbench records are bench-random-start.rst and, for the crossing
