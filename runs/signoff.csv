@@ -14,6 +14,21 @@ trk_lane,setup_slack_ns,0.474219
 trk_lane,synth_cells,19121
 trk_lane,timed_endpoints,26464
 trk_lane,wire_length_um,1.72901e+06
+trk_lane_observe,bench_frame_cycles,12579
+trk_lane_observe,bench_mbist_end_ns,267737
+trk_lane_observe,bench_mbist_start_ns,216361
+trk_lane_observe,cell_area_um2,383403
+trk_lane_observe,core_area_um2,1.92054e+06
+trk_lane_observe,die_area_um2,1.92054e+06
+trk_lane_observe,excepted_endpoints,0
+trk_lane_observe,exceptions,6
+trk_lane_observe,hold_slack_ns,0.086245
+trk_lane_observe,period_ns,8.5
+trk_lane_observe,power_mw,43.4217
+trk_lane_observe,setup_slack_ns,0.474218
+trk_lane_observe,synth_cells,19587
+trk_lane_observe,timed_endpoints,26616
+trk_lane_observe,wire_length_um,1.74639e+06
 trk_top,bench_frame_cycles,12579
 trk_top,bench_mbist_end_ns,267737
 trk_top,bench_mbist_start_ns,216361
@@ -30,3 +45,19 @@ trk_top,setup_slack_ns,0.620034
 trk_top,synth_cells,6169
 trk_top,timed_endpoints,19677
 trk_top,wire_length_um,1.12954e+06
+trk_top_observe,bench_frame_cycles,12579
+trk_top_observe,bench_mbist_end_ns,267737
+trk_top_observe,bench_mbist_start_ns,216361
+trk_top_observe,cell_area_um2,162759
+trk_top_observe,core_area_um2,4.6631e+06
+trk_top_observe,die_area_um2,1.25588e+07
+trk_top_observe,excepted_endpoints,2796
+trk_top_observe,exceptions,25
+trk_top_observe,hold_slack_ns,0.041002
+trk_top_observe,max_delays_ns,8.5
+trk_top_observe,period_ns,8.5
+trk_top_observe,power_mw,181.192
+trk_top_observe,setup_slack_ns,0.620034
+trk_top_observe,synth_cells,6169
+trk_top_observe,timed_endpoints,19677
+trk_top_observe,wire_length_um,1.12954e+06
