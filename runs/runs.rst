@@ -42,6 +42,11 @@ top    1.1 run on the first ECO         sign-off, cut   +0.620    0        +0.04
 lane   ECO off chain ends, ties fixed   final           +0.380    0        +0.092           -           0          383,403      eco-observe.rst
 lane   ECO with top and edge keep-outs  sign-off part   +0.474    0        +0.086           -           0          383,403      eco-observe.rst
 top    routing check, new abstract      sign-off part   -         -        -                0           0          -            eco-observe.rst
+lane   1.0, release run of 1.1          sign-off PASS   +0.474    0        +0.071           10 reserve  0          376,869      eco-observe.rst
+top    1.0, release run of 1.1          sign-off PASS   +0.620    0        +0.041           0           0          162,759      eco-observe.rst
+lane   1.1 release run, recorded        sign-off PASS   +0.474    0        +0.086           -           0          383,403      eco-observe.rst
+top    1.1 release run, recorded        sign-off OPEN   +0.620    0        +0.041           0           0          162,759      eco-observe.rst
+both   hand-off read of 1.1             hand-off        -         -        -                -           -          -            eco-observe.rst
 =====  ===============================  ==============  ========  =======  ===============  ==========  =========  ===========  ===========================
 
 The testbench records are bench-random-start.rst and, for the crossing

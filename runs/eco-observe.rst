@@ -1,0 +1,274 @@
+===============================
+Release 1.1: the observe ECO
+===============================
+
+Release 1.1 adds 19 observe flip-flops a lane, each holding the parity of a
+group of one SRAM macro's functional input pins (specification, Release 1.1).
+The RTL change is a patch (``eco/observe/rtl.patch``) applied to a copy of
+the frozen RTL, and the layout change is a functional ECO on the routed lane
+of release 1.0 (``flow/observe/eco.tcl``). The top's layout is 1.0's, with the
+ECO'd lanes merged into its GDS and their views read.
+
+The ECO
+=======
+
+``make observe`` patches the copy, synthesizes it with the trees kept as a
+module of their own, and lists their cells (``scripts/observe_cells.py``).
+Each tree input is named by the macro pin that its net reaches, so the ECO
+taps the net at the pin in the 1.0 layout, after its repair buffer. The ECO
+then works on the 1.0 lane's final database with every start cell locked:
+
+- the trees' 368 cells and a tie for each flip-flop are created with their
+  synthesized names, and the flip-flops as their scan twins;
+- each cell takes the nearest run of fill cells that is wide enough, starting
+  at a fill cell's edge, and only the fill it covers is removed;
+- each flip-flop joins an ungated clock leaf within 150 um that has room under
+  the fanout limit and arrives within 0.1 ns of the eight registers around
+  it, or a new leaf buffer on the nearest tree net with room;
+- each flip-flop's SCE joins the nearest branch of the shift enable tree with
+  room, and the flip-flop is stitched into the lane chain where it adds the
+  least wire, between two flip-flops;
+- shift hold on the new paths is timed with the shift mode's case analysis
+  and repaired with delay cells before routing (none were needed);
+- the 443 nets whose pins changed are routed again incrementally, with the
+  top's wires over the lanes and the free Metal4 and Metal5 tracks of the
+  abstract's 10 um edge band as obstructions.
+
+The lane's own final stage, GDS merge and view scripts then run on the ECO's
+folder.
+
+==============================  =========================================
+ECO result                      count
+==============================  =========================================
+cells added                     398: 341 ``xnor2_1``, 3 ``xor2_1``,
+                                5 ``inv_1``, 19 ``sdfrbpq_1``, 19 ``tiehi``,
+                                10 ``buf_4`` and 1 ``buf_8`` leaf buffers
+cells resized or moved          0
+fill cells                      1,813 removed, 25 added
+nets routed again               443
+router and antenna markers      0, 0
+==============================  =========================================
+
+First attempt
+=============
+
+The first ECO stitched two flip-flops at the heads of chains 1 and 2, which
+rerouted the scan input nets from the lane's pins, and placed the ties by
+their flip-flops' places before these were set, at the lane's corner. The
+lane's sign-off checks passed as far as they ran, but the top's whole run
+with the new abstract found one routing marker::
+
+    FAIL  routing      5 of 6 items passed
+            fail rules/Metal_Spacing/Metal5: 1 ... inst:u_lane2 and scan_in[7] at 1742.640 993.720 um
+
+With both faults mended the marker stayed. ``scan_in[7]`` runs over the lane's
+east edge band on Metal4 and Metal5, where the 1.0 abstract shows free
+tracks, and the ECO's new branch of a ``u_p`` data pin net, whose pin and
+repair buffer stand at that edge, ended in a via stack 0.065 um inside the
+band. The abstract writer merged it into an obstruction from y = 99.86 to
+108.63 um, 0.19 um from the top's wire. The ECO now routes with two sets of
+obstructions that it removes again before saving:
+
+- the top's wires over the lanes, read from the top's DEF and turned into
+  the lane's coordinates for each of the four placements (57 boxes,
+  ``scripts/top_keepout.py``), leaving out those that reach a lane pin;
+- the free Metal4 and Metal5 tracks of the 1.0 lane's 10 um edge band, kept
+  0.3 um clear of its shapes (757 boxes, ``scripts/lane_edge_keepout.py``).
+
+The top's routing check then passed with the new abstract. The abstract still
+differs from 1.0's on Metal2 and Metal3 beside five macro pins at the lane's
+east and west edges, whose nets the ECO taps, and where the router moved a few
+neighbouring wires; pins, antenna areas and outline are unchanged.
+
+Chains
+======
+
+Each observe flip-flop went to the chain nearest to it. The plan expected six
+or seven more on each of the three lane chains, but the macros' pin edges face
+chain 2, which holds the read capture registers, so 16 went there and 3 to
+chain 0. Spreading them six or seven a chain would have added scan wires of up
+to 1.3 mm each. The longest chain is within the 5% goal.
+
+=====================  ===============  ===============
+chain                  1.0              1.1
+=====================  ===============  ===============
+lane chain 0           777              780
+lane chain 1           776              776
+lane chain 2           776              792
+lane chain 3 (top)     387              387
+block, 16 chains       765 to 777       765 to 792
+longest over mean      +0.44%           +1.75% (778.4)
+=====================  ===============  ===============
+
+Clock
+=====
+
+Eight observe flip-flops joined existing leaves and eleven got new leaf
+buffers. On the extracted wires of the final stage they arrive within
+0.047 ns of the mean of their eight nearest registers (``make
+observe-clock``, limit 0.1 ns). The SRAM clock leads moved by at most
+0.006 ns, so no chain sizing or hold repair was needed after the route:
+
+======  ========  ========  ========  ========
+SRAM    1.0 slow  1.1 slow  1.0 fast  1.1 fast
+======  ========  ========  ========  ========
+u_w0    0.549     0.551     0.221     0.222
+u_w1    0.566     0.570     0.226     0.228
+u_w2    0.602     0.608     0.255     0.257
+u_t     0.589     0.593     0.234     0.236
+u_p     0.605     0.609     0.303     0.304
+======  ========  ========  ========  ========
+
+Leads in ns, ahead of the mean register arrival, window 0.5 to 0.7 ns at the
+slow corner.
+
+Release run
+===========
+
+``make signoff`` ran from a clean clone of commit b7a197f on ten cores, with
+the 1.1 configurations recording their first figures
+(``SIGNOFF_RECORD="trk_lane_observe trk_top_observe"``, which turns their
+record check into writing ``runs/signoff.csv``). It rebuilt release 1.0, whose
+lane and top GDS came out as in the 1.0 release run, and the ECO, whose lane
+DEF equals the working build's byte for byte. It took 183.3 minutes
+(10,998 s) and ended with exit status 0, the own checks of both releases
+included; the two tops' runs took turns, and each top waited for its lane's
+run.
+
+=================  ===============  =================================================
+configuration      result           checks
+=================  ===============  =================================================
+trk_lane           SIGNOFF PASS     30 passed; not applicable: lock, frozen,
+                                    rebuilt, levels
+trk_top            SIGNOFF PASS     31 passed; not applicable: lock, frozen,
+                                    rebuilt
+trk_lane_observe   SIGNOFF PASS     30 passed; not applicable: lock, rebuilt,
+                                    levels, record (written)
+trk_top_observe    SIGNOFF OPEN     30 passed; open: frozen (a tool item of
+                                    ``signoff/pending``); not applicable: lock,
+                                    rebuilt, record (written)
+=================  ===============  =================================================
+
+From the two 1.1 reports::
+
+    trk_lane_observe: PASS  frozen       4 of 4 items passed, 304 s
+    trk_lane_observe: PASS  drc          3 of 3 items passed, 3886 s
+    trk_lane_observe: PASS  goals        2 of 2 items passed, 0 s
+    SIGNOFF PASS trk_lane_observe: 30 passed; not applicable: lock, rebuilt, levels, record
+    trk_top_observe: OPEN  frozen       0 of 1 items passed, 6 s
+    trk_top_observe: PASS  drc          3 of 3 items passed, 4134 s
+    SIGNOFF OPEN trk_top_observe (not signed off): 30 passed; open: frozen; not applicable: lock, rebuilt, record
+
+The lane's frozen check found no start cell moved, resized or removed, pins,
+pin order and outline unchanged, and counted 398 cells added (goal at most
+600) and 995 nets routed again. The lane's DRC with the kit's extra rules
+found no marker in 3,886 s. The top's run counted each lane with the
+43.42 mW of the lane's own run, took the lanes as clean from the lane's
+passing run, and found no DRC marker with the extra rules in 4,134 s. Its
+frozen check stopped at once::
+
+    OPEN  frozen       0 of 1 items passed, 6 s
+            error run: frozen.start is the final layout itself [open: tool: ...]
+
+The top's DEF is a byte copy of 1.0's, which is what the check was meant to
+show, and ``make observe-top-frozen`` compares the DEF, netlist and SPEF with
+1.0's instead.
+
+Before and after
+================
+
+==================================  ======================  ======================
+figure                              1.0                     1.1
+==================================  ======================  ======================
+lane cells added, resized, removed  -                       398, 0, 0 (fill: 1,813
+                                                            removed, 25 added)
+lane cells placed, without fill     25,604                  26,002
+lane cell area                      376,869 um2             383,403 um2
+lane utilization                    52.9% floorplan,        54.9% routed
+                                    54.1% placed,
+                                    54.6% routed
+lane setup, every mode but shift    +0.474 ns               +0.474 ns
+lane shift setup                    +16.144 ns              +16.146 ns
+lane hold, every mode               +0.071 ns               +0.086 ns
+top setup, every mode but shift     +0.620 ns               +0.620 ns
+top shift setup                     +2.778 ns               +2.779 ns
+top hold, every mode                +0.041 ns               +0.041 ns
+flat setup, hold, five modes        +0.474, +0.029 ns       +0.474, +0.030 ns
+scan enable tree, 40 ns dead cycle  10.301 ns, +30.078 ns   10.301 ns, +30.079 ns
+SRAM clock leads, slow corner       0.549 to 0.605 ns       0.551 to 0.609 ns
+chains, lane                        777, 776, 776, 387      780, 776, 792, 387
+power, mbist window, lane           43.22 mW                43.42 mW
+power, mbist window, top            180.4 mW                181.2 mW
+IR drop, lane and top               0.272%, 0.304%          0.274%, 0.305%
+lane DRC with the extra rules       not run                 0 markers, 3,886 s
+top DRC with the extra rules        0 markers, 4,459 s      0 markers, 4,134 s
+==================================  ======================  ======================
+
+The utilization figures count standard cells without fill and the macros over
+the core. The floorplan figure, which the specification sets at 53%, is the
+synthesized cells with scan twins and ties over the core at the outline's
+derivation (``runs/lane-place.rst``); the ECO's cells come after it. The
+lane's worst hold path is BIST write data into ``u_w0``'s macro in both
+releases; it gained 15 ps, which was not traced further.
+
+Own checks
+==========
+
+The own checks ran on the release build, ``make own-checks`` for 1.0 (all
+pass, 554 s, as in the 1.0 release) and ``make observe-checks`` for 1.1 (all
+pass, 447 s):
+
+====================================  ==================================================  =========================================
+check                                 result                                              failing case
+====================================  ==================================================  =========================================
+chain trace of the 1.1 netlists       16 chains, 765 to 792, +1.75% over 778.4            scan bad cases (CI)
+shift simulation, 1.1 netlists        19 passed                                           -
+capture simulation                    76 of 76 flip-flops unload their group's parity     wrong group and moved input: the broken
+                                      in all 16 patterns, both values seen; 23 passed     flip-flop fails in all four lanes, alone
+forced-net simulation                 363 of 363 nets seen at their flip-flops, none      one tree input cut: that net missed
+                                      at another
+equivalence with the 1.0 lane         equivalent at 73 outputs and 1,354 SRAM pins,       pin on its tree gate, inverted pin: both
+                                      ``scan_en`` low                                     differ at ``u_w0.u_macro.A_DIN[0]``
+clock arrivals and SRAM leads         within 0.047 ns; leads 0.551 to 0.609 ns            a 1 ps limit fails
+top kept whole                        DEF, netlist and SPEF equal 1.0's                   ``u_lane1`` moved by one site differs
+full-chip gate-level runs, 1.1 lanes  12 passed                                           tile buffer broken: fails
+flat timing, five modes               setup +0.474 ns, hold +0.030 ns                     -
+scan enable tree                      12,459 SCE pins, latest 10.301 ns, +30.079 ns       a 5 ns dead cycle fails
+====================================  ==================================================  =========================================
+
+Hand-off
+========
+
+``make handoff-observe`` wrote the views of release 1.1 from the release
+build with the checkout at bec2b96, whose later commits change the hand-off
+script, documents and records only. Every file that the runs read matched
+(47 at the lane, 54 at the top), and the top's summary names its one open
+tool item. The integrator's read gave every figure equal to the sign-off's::
+
+    HANDOFF trk_top: open tool item trk_top_observe:frozen:run
+    HANDOFF READ trk_lane: 8 figures within 10.0 ps of sign-off
+    HANDOFF READ trk_top: 10 figures within 10.0 ps of sign-off
+
+All 18 differences are 0.0 ps. The top's GDS lies within its outline. The
+hand-off's bad cases (``make handoff-cases``, now seven with a run left OPEN
+for an item no tool row names) ran on the 1.0 hand-off and were all refused;
+they are written for the 1.0 runs, and on the 1.1 folder the moved-figure
+case fails for another reason than the one it expects.
+
+Not done and weaknesses
+=======================
+
+- The ECO's routing moved 22 of the 304 ``A_DOUT`` nets, where the new taps
+  run between the data pins. The plan asked for the SRAM clock and
+  ``A_DOUT`` nets to be held while routing, or for the route stage's chain
+  sizing and hold repair to run again after it. Neither was done. The SRAM
+  clock nets did not change, the leads moved by 6 ps at most, and sign-off
+  timed every read path again; no lane path got worse than +0.474 ns.
+- The flip-flops went to the nearest chains rather than six or seven a chain
+  (Chains).
+- The top's frozen check cannot run, because sign-off refuses a start equal
+  to the final layout; ``make observe-top-frozen`` compares the top's DEF,
+  netlist and SPEF with 1.0's instead (``signoff/pending``).
+- The parity trees themselves are checked by simulation only (forced nets,
+  capture), not by a proof against the patched RTL; the equivalence proof
+  shows only that they leave the lane's function alone.

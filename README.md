@@ -17,46 +17,66 @@ The routed top, 3543.84 um square: the four lanes in the corners, the spine's
 logic in the east-west arm, the ring and TAP wires in the channel between the
 lane columns, and the TopMetal2 grid over all.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 29a1603. `make signoff` from a clean clone of commit
-04349ab, whose design, flow and constraint files are those of the release
-(the commits between change the hand-off scripts and documents only), rebuilt
-both levels to GDS in 94.9 minutes on eight cores, gave SIGNOFF PASS at both
-levels and passed every own check. `make handoff` then wrote the views of both
-levels from that build with the checkout at 29a1603, and read them back as an
-integrator would, every figure equal to the sign-off's (`runs/release-1.0.rst`,
-`runs/handoff.rst`). `.ci/run` passed on a clean clone of 04349ab, 17 of 17
-steps. Later commits change documents only. The release note is
-`doc/release-1.0.rst`, and the integration notes and test note are in `doc/`.
+Release 1.1 is commit bec2b96. It observes the SRAMs' functional inputs in
+production test: each macro's address, data and enable pins feed the parity of
+their groups into 19 scan flip-flops a lane, 76 in the block, added as a
+functional ECO on the routed 1.0 lane with the 1.0 RTL frozen
+(`eco/observe/rtl.patch`, `runs/eco-observe.rst`). The top's layout is 1.0's,
+with the ECO'd lanes under it. `make signoff` from a clean clone of commit
+b7a197f, whose design, flow and constraint files are those of the release (the
+commits to bec2b96 change the hand-off script, documents and records only),
+rebuilt 1.0 and the ECO in 183.3 minutes on ten cores: SIGNOFF PASS for
+`trk_lane`, `trk_top` and `trk_lane_observe`, SIGNOFF OPEN for
+`trk_top_observe` on one tool item (see below), and every own check of both
+releases passed. `make handoff-observe` then wrote and read back the 1.1
+views, every figure equal to the sign-off's, and `.ci/run` passed on a clean
+clone of f6c2b77, 18 of 18. The release note is `doc/release-1.1.rst`.
+
+![ECO'd lane](doc/images/trk_lane_observe_route.png)
+
+The routed lane of release 1.1: the four 512x64 banks and the 256x48 tile
+buffer, the parity trees and observe flip-flops among the logic at their pin
+edges.
+
+Release 1.0 (commit 29a1603, `doc/release-1.0.rst`) is still built and
+signed off by the same `make signoff`, which builds it first and the ECO on
+it (`make lane top`, then `make observe`), and `make handoff` still writes its
+views.
 
 ## Targets and results
 
-Figures are from the release run unless the record says otherwise; the
-records are in `runs/`.
+Figures are release 1.1's, from its release run unless the record says
+otherwise; release 1.0's are in `doc/release-1.0.rst`. The records are in
+`runs/`.
 
 | target | limit | lane | top | record |
 |---|---|---|---|---|
-| setup, slow corner 1.08 V 125 C, 5% OCV, every mode | 0 ns | +0.474 ns | +0.620 ns | release-1.0 |
-| hold, fast corner, every mode | 0 ns | +0.071 ns | +0.041 ns | release-1.0 |
-| flat timing across the hierarchy, all five modes | 0 ns | - | setup +0.474 ns, hold +0.029 ns | release-1.0 |
-| scan enable tree in a 40 ns dead cycle | 0 ns | - | latest 10.301 ns, +30.078 ns | release-1.0 |
-| frame interval | 13,000 cycles | 12,579 cycles | 12,579 cycles | release-1.0 |
-| cells (twice the plan) | 34,000 lane, 24,000 top | 19,121 synthesized, 25,604 placed | 6,169 synthesized, 8,859 placed | release-1.0 |
-| lane utilization, aspect | 53%, 1.6:1 | 54.1% placed, 54.6% routed, 1752.00 x 1096.20 um | - | release-1.0 |
+| setup, slow corner 1.08 V 125 C, 5% OCV, every mode | 0 ns | +0.474 ns | +0.620 ns, shift +2.779 ns | eco-observe |
+| hold, fast corner, every mode | 0 ns | +0.086 ns | +0.041 ns | eco-observe |
+| flat timing across the hierarchy, all five modes | 0 ns | - | setup +0.474 ns, hold +0.030 ns | eco-observe |
+| scan enable tree in a 40 ns dead cycle | 0 ns | - | latest 10.301 ns at 12,459 SCE pins, +30.079 ns | eco-observe |
+| frame interval | 13,000 cycles | 12,579 cycles | 12,579 cycles | eco-observe |
+| cells (twice the plan) | 34,000 lane, 24,000 top | 19,587 synthesized, 26,002 placed (398 by the ECO) | 6,169 synthesized, 8,859 placed | eco-observe |
+| ECO goal: cells added to the lane | at most 600 | 398, no start cell moved, resized or removed but fill | netlist, placement and every layer kept (own check) | eco-observe |
+| lane utilization, aspect | 53% floorplan, 1.6:1 | 52.9% floorplan (synthesized cells with scan twins and ties, and the macros, over the core), 54.1% placed and 54.6% routed in 1.0, 54.9% routed after the ECO (placed and routed cells without fill, and the macros); 1752.00 x 1096.20 um | - | lane-place, eco-observe |
 | outline (locked goal) | 1,921,000 um2 lane, 12,560,000 um2 top | 1,920,542 um2 | 12,558,802 um2, 3543.84 um square | release-1.0 |
 | channel | at most 40 um | - | 38.88 um | release-1.0 |
-| static IR drop | 0.8% a level | 0.272% | 0.304% | release-1.0, top-ir-trace |
-| power, `+test=mbist` window | - | 43.2 mW | 180.4 mW with four lanes | release-1.0 |
+| static IR drop | 0.8% a level | 0.274% | 0.305% | eco-observe |
+| power, `+test=mbist` window | - | 43.4 mW | 181.2 mW with four lanes | eco-observe |
+| SRAM clock lead, slow corner | 0.5 to 0.7 ns | 0.551 to 0.609 ns, 6 ps at most from 1.0 | - | eco-observe |
+| observe flip-flops' clock arrival | within 0.1 ns of their neighbours | within 0.047 ns | - | eco-observe |
 | channel resets, router's noise figure | under its warning | - | both under it, headroom 94 fF (`trst_n`) and 14 fF (`ring_rst_n`) | top-channel |
-| scan chains, balance | 16, longest at most 5% over the mean | - | 765 to 777 flip-flops, +0.44%, shift simulation passes | release-1.0 |
-| memory BIST, 20 macros | March C- passes | passes at gate level in sign-off | passes on the final netlists of top and lanes together | release-1.0, test note |
-| DRC, LVS | clean | 0 markers, clean | 0 markers with the extra rules, clean, rows filled | release-1.0 |
-| antennas | sign-off check passes | passes | passes, 24 diodes | lane-antenna-abstract |
-| router markers | 0 | 0 | 0 | release-1.0 |
-| coverage, lines and branches | 90% | 97.5%, 97.1% | 98.5%, 98.3% | release-1.0 |
-| mutants caught, all and control | 85%, 70% | 93.3%, 90% | 90.0%, 95% | release-1.0 |
-| hand-off views read back against sign-off, every mode | within 10 ps | 0 ps | 0 ps | handoff |
+| scan chains, balance | 16, longest at most 5% over the mean | 780, 776, 792 and 387 | 765 to 792 flip-flops, +1.75%, shift and capture simulations pass | eco-observe |
+| SRAM functional inputs observed | every pin net | 363 of 363 nets seen at their flip-flops | 76 flip-flops unload their parity in every lane | eco-observe |
+| memory BIST, 20 macros | March C- passes | passes at gate level in sign-off | passes on the final netlists of top and lanes together | eco-observe, test note |
+| DRC, LVS | clean | 0 markers with the kit's extra rules (3,886 s), clean | 0 markers with the extra rules (4,134 s), clean | eco-observe |
+| antennas | sign-off check passes | passes | passes, 24 diodes | eco-observe |
+| router markers | 0 | 0 | 0 | eco-observe |
+| coverage, lines and branches | 90% | 97.5%, 97.1% | 98.5%, 98.4% | eco-observe |
+| mutants caught, all and control | 85%, 70% | 93.3%, 90% | 90.0%, 95% | eco-observe |
+| hand-off views read back against sign-off, every mode | within 10 ps | 0 ps | 0 ps | eco-observe |
 
 ## Status
 
@@ -78,14 +98,31 @@ Closed:
 - The review of the signed-off design: isolated channel resets, the IR step
   traced, the own antenna deck and stuck-at tool removed, the scan enable
   tree timed, every row filled, documents brought to the runs.
+- Release 1.1: the SRAMs' functional inputs observed by parity flip-flops, as
+  an RTL patch on a copy and a functional ECO on the routed 1.0 lane, with
+  its own sign-off configurations (`signoff/trk_lane_observe.toml`,
+  `signoff/trk_top_observe.toml`), the lane's DRC with the kit's extra rules,
+  the ECO's checks (equivalence with the 1.0 lane, forced-net and capture
+  simulations, clock arrivals and SRAM leads, the top kept whole), each with
+  its failing case, and the 1.1 hand-off.
 
 Open items and known weaknesses:
+- `trk_top_observe` is SIGNOFF OPEN for one tool item: sign-off refuses a
+  frozen start equal to the final layout, and the 1.1 top's DEF is 1.0's byte
+  for byte, which `make observe-top-frozen` checks instead (`signoff/pending`).
 - No ATPG has been run, so fault coverage is not measured and no tester
-  patterns exist. Logic that only reaches the SRAMs' functional ports (data,
-  address, enables, clock) is tested by nothing in production, because the
-  March test uses the BIST ports and scan sees the macros as black boxes; a
-  test-mode path through the functional ports would need an RTL change
-  (`doc/test.rst`, Production test patterns).
+  patterns exist. Release 1.1 observes the SRAMs' functional input nets; still
+  untested in production are the `A_BM` and `A_DLY` ties, the macros' own
+  input stages and pairs of faults within one parity group (`doc/test.rst`,
+  Production test patterns).
+- The ECO's routing moved 22 of the 304 `A_DOUT` nets among the new taps. The
+  plan asked for those nets to be held while routing, or for the route
+  stage's chain sizing and hold repair to run again after it. Neither was
+  done: the leads were measured again (6 ps at most) and sign-off timed the
+  read paths again (`runs/eco-observe.rst`).
+- The observe flip-flops went to the nearest chains, 16 to lane chain 2 and 3
+  to chain 0, not six or seven a chain as planned; the longest chain is 1.75%
+  over the mean.
 - `ring_rst_n` keeps only 14 fF of headroom to the router's noise warning,
   because its route steps off its corridor at the pin (`runs/top-channel.rst`).
 - With an extended source whose background slopes across the tile, a lane
@@ -98,8 +135,8 @@ Open items and known weaknesses:
   the reason why no port sees it.
 - The IDCODE manufacturer field is 11'h000 until the chip team gives its
   JEDEC code (`doc/integration.rst`, IDCODE).
-- Power and drop are static, with ideal taps; metal density is not checked,
-  and the lane's DRC runs without the kit's extra rules (above 10,000 cells).
+- Power and drop are static, with ideal taps; metal density is not checked.
+  The lane's DRC runs with the kit's extra rules in release 1.1 only.
 - The Verilator build of the testbench cannot judge the scan path check,
   because the kit's lockup latch model leaves its delayed nets undriven there;
   the four-state simulator and the sign-off bench judge it.
@@ -111,20 +148,25 @@ The test command is
     make ci
 
 which `.ci/run` calls. It runs the sign-off command's lock, design, bench and
-coverage checks (then mutants) at both levels, the lane's flow with
+coverage checks (then mutants) at both levels, the bench on the patched copy
+of release 1.1 (the patch must apply to the frozen RTL), the lane's flow with
 equivalence of its netlist against the RTL, the top's placement with the
 lane's views, the early sign-off of both levels, and the project's own
 floorplan, scan and lane abstract checks with their failure demonstrations
 and the model's tests. It prints `N passed, N failed` last.
 
-Other targets: `make lane` and `make top` (each level to GDS), `make signoff`
-(both levels rebuilt and signed off, then `make own-checks`), `make handoff`
+Other targets: `make lane` and `make top` (each level to GDS), `make observe`
+(the release 1.1 ECO on them), `make signoff` (release 1.0 and the ECO
+rebuilt, the four configurations signed off, then `make own-checks` and
+`make observe-checks`), `make handoff-observe` (the views of release 1.1 in
+`build/handoff-1.1`, as `make handoff` writes those of 1.0), `make handoff`
 (after `make signoff`: GDS, abstract LEF, Liberty view and SPEF per corner,
 netlist, one self-contained SDC a mode, sign-off summary and manifest of each
 level in `build/handoff`, with the outline check and the integrator's read;
 `make handoff-cases` shows its checks failing on bad inputs), `make bench`
 (every testbench run in both simulators), `make check-floorplan`,
-`make channel-noise` and `make images` (the pictures in `doc/images`).
+`make channel-noise`, and `make images` and `make observe-images` (the
+pictures in `doc/images`).
 
 Required tools: the installed `signoff` command (the sign-off itself, never
 wrapped or copied), the synthesis, layout, simulation and equivalence tools
@@ -136,7 +178,8 @@ under `$PDK_ROOT`. Everything that names a tool stands in `tools/`.
 | folder | content |
 |---|---|
 | `doc/` | specification, interfaces, review table, integration notes, test note, release note |
-| `rtl/` | SystemVerilog, one module per file |
+| `rtl/` | SystemVerilog, one module per file, frozen at release 1.0 |
+| `eco/` | release 1.1's RTL patch and the testbenches of its checks |
 | `tb/` | testbench and scan shift testbench |
 | `model/` | reference model and the case generator |
 | `tests/` | generated cases, bad inputs of the own checks, planted faults |
