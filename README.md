@@ -107,9 +107,10 @@ Closed:
   its failing case, and the 1.1 hand-off.
 
 Open items and known weaknesses:
-- `trk_top_observe` is SIGNOFF OPEN for one tool item: sign-off refuses a
-  frozen start equal to the final layout, and the 1.1 top's DEF is 1.0's byte
-  for byte, which `make observe-top-frozen` checks instead (`signoff/pending`).
+- The 1.1 top is not signed off: `trk_top_observe` is SIGNOFF OPEN for one
+  tool item. Sign-off refuses a frozen start equal to the final layout, and
+  the 1.1 top's DEF is 1.0's byte for byte, which `make observe-top-frozen`
+  checks instead (`signoff/pending`). Every other check of that run passed.
 - No ATPG has been run, so fault coverage is not measured and no tester
   patterns exist. Release 1.1 observes the SRAMs' functional input nets; still
   untested in production are the `A_BM` and `A_DLY` ties, the macros' own
