@@ -528,10 +528,10 @@ stands, with the ECO'd lanes' GDS merged. For the chip team:
 - The chains through the lanes grow (Meiningen-TRK test note, SRAM input
   observation), so a tester program of 1.0 needs its chain lengths and the
   new bits.
-- ``make handoff-observe`` writes the 1.1 views of both levels into
-  ``build/handoff-1.1/`` by the same steps as ``make handoff``, from the 1.1
-  sign-off runs (``runs/eco-observe.rst``). ``make handoff`` still writes
-  the views of 1.0.
+- ``make handoff`` writes the 1.1 views of both levels into
+  ``build/handoff-1.1/`` by the same steps as the 1.0 views in
+  ``build/handoff/``, from the 1.1 sign-off runs (``runs/eco-observe.rst``);
+  ``make handoff-observe`` writes the 1.1 views alone.
 
 Routing layers
 ==============

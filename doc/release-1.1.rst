@@ -36,9 +36,9 @@ fault there escaped production test.
 
 ``make signoff`` builds release 1.0, then the ECO, and runs the four sign-off
 configurations and the own checks of both releases. Release 1.0 is still
-built by ``make lane top`` and handed off by ``make handoff``. Release 1.1 is
-built by ``make observe`` on top of it and handed off by
-``make handoff-observe`` into ``build/handoff-1.1/``.
+built by ``make lane top``, and release 1.1 by ``make observe`` on top of it.
+``make handoff`` writes the views of both, 1.0's into ``build/handoff/`` and
+1.1's into ``build/handoff-1.1/`` (``make handoff-observe`` alone).
 
 Sign-off
 ========

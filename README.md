@@ -42,8 +42,8 @@ edges.
 
 Release 1.0 (commit 29a1603, `doc/release-1.0.rst`) is still built and
 signed off by the same `make signoff`, which builds it first and the ECO on
-it (`make lane top`, then `make observe`), and `make handoff` still writes its
-views.
+it (`make lane top`, then `make observe`), and `make handoff` writes the views
+of both releases.
 
 ## Targets and results
 
@@ -159,11 +159,11 @@ and the model's tests. It prints `N passed, N failed` last.
 Other targets: `make lane` and `make top` (each level to GDS), `make observe`
 (the release 1.1 ECO on them), `make signoff` (release 1.0 and the ECO
 rebuilt, the four configurations signed off, then `make own-checks` and
-`make observe-checks`), `make handoff-observe` (the views of release 1.1 in
-`build/handoff-1.1`, as `make handoff` writes those of 1.0), `make handoff`
-(after `make signoff`: GDS, abstract LEF, Liberty view and SPEF per corner,
-netlist, one self-contained SDC a mode, sign-off summary and manifest of each
-level in `build/handoff`, with the outline check and the integrator's read;
+`make observe-checks`), `make handoff` (after `make signoff`: GDS, abstract
+LEF, Liberty view and SPEF per corner, netlist, one self-contained SDC a mode,
+sign-off summary and manifest of each level, in `build/handoff` for release
+1.0 and `build/handoff-1.1` for release 1.1, which `make handoff-observe`
+writes alone, with the outline check and the integrator's read;
 `make handoff-cases` shows its checks failing on bad inputs), `make bench`
 (every testbench run in both simulators), `make check-floorplan`,
 `make channel-noise`, and `make images` and `make observe-images` (the
