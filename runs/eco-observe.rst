@@ -249,7 +249,9 @@ tool item. The integrator's read gave every figure equal to the sign-off's::
     HANDOFF READ trk_lane: 8 figures within 10.0 ps of sign-off
     HANDOFF READ trk_top: 10 figures within 10.0 ps of sign-off
 
-All 18 differences are 0.0 ps. The top's GDS lies within its outline. The
+All 18 differences are 0.0 ps. The top's GDS lies within its outline.
+``make handoff``, which now writes both releases, ran again from the same
+build at 12af77a in 599 s with the same results for 1.0 and 1.1. The
 hand-off's bad cases (``make handoff-cases``, now seven with a run left OPEN
 for an item no tool row names) ran on the 1.0 hand-off and were all refused;
 they are written for the 1.0 runs, and on the 1.1 folder the moved-figure
