@@ -74,14 +74,14 @@ ran with the kit's extra rules and found no marker in 3,886 s, the top's in
 4,134 s.
 
 The own checks of 1.1 passed on the release build: the chain trace and shift
-simulation of the 1.1 netlists, the capture simulation (76 of 76 observe
-flip-flops unload their parity), the forced-net simulation (363 of 363 nets),
+simulation of the 1.1 netlists, the capture simulation (76 of 76 observe flip-
+flops unload their parity), the forced-net simulation (363 of 363 nets),
 equivalence with the 1.0 lane, the clock arrivals and SRAM leads, the top kept
 whole, the twelve full-chip gate-level runs and flat timing of all five modes,
 each with its failing case. ``make handoff-observe`` then wrote the views of
 both levels with the checkout at bec2b96 and read every figure back equal to
-the sign-off's. ``.ci/run`` passed on a clean clone of f6c2b77, 18 of 18 steps,
-whose tested files are those of bec2b96.
+the sign-off's. ``.ci/run`` passed on clean clones of f6c2b77 and b4c33ff, 18
+of 18 steps (1,256 s on four cores).
 
 Targets and results
 ===================

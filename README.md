@@ -31,8 +31,9 @@ rebuilt 1.0 and the ECO in 183.3 minutes on ten cores: SIGNOFF PASS for
 `trk_lane`, `trk_top` and `trk_lane_observe`, SIGNOFF OPEN for
 `trk_top_observe` on one tool item (see below), and every own check of both
 releases passed. `make handoff-observe` then wrote and read back the 1.1
-views, every figure equal to the sign-off's, and `.ci/run` passed on a clean
-clone of f6c2b77, 18 of 18. The release note is `doc/release-1.1.rst`.
+views, every figure equal to the sign-off's, and `.ci/run` passed on clean
+clones of f6c2b77 and b4c33ff, 18 of 18 (1,256 s on four cores). The release
+note is `doc/release-1.1.rst`.
 
 ![ECO'd lane](doc/images/trk_lane_observe_route.png)
 
