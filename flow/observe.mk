@@ -145,6 +145,26 @@ observe-clock-bad: $(OBSERVE_LANE)/final.odb
 	fi
 	@grep "CHECK FAILED: clock: .* observe flip-flops arrive over 0.001 ns" $(OBSERVE_LANE)/clock_bad.log | cut -c1-160
 
+# THE ROUTE STAGE'S REPAIRS AFTER THE ECO'S ROUTE
+# The lane route stage's SRAM lead sizing and hold repair, run again on the
+# ECO's routed database and, for comparison, on 1.0's. A measurement: the
+# databases are left as they are, and the reports say what the two repairs
+# would change.
+.PHONY: observe-rerun
+
+OBSERVE_RERUN = RERUN_DIR=$(@D) LEVEL_DIR=$(@D) LEVEL_SDC=$(LANE_SDC) $(LAYOUT) flow/observe/rerun.tcl
+
+$(OBSERVE_LANE)/rerun_eco/rerun.rpt: $(OBSERVE_LANE)/route.odb $(LANE_SDC) flow/common.tcl flow/lane/route.tcl flow/observe/rerun.tcl
+	@mkdir -p $(@D)
+	RERUN_DB=$< $(OBSERVE_RERUN) 2>&1 | tee $(@D)/rerun.log
+
+$(OBSERVE_LANE)/rerun_start/rerun.rpt: $(LANE_DIR)/route.odb $(LANE_SDC) flow/common.tcl flow/lane/route.tcl flow/observe/rerun.tcl
+	@mkdir -p $(@D)
+	RERUN_DB=$< $(OBSERVE_RERUN) 2>&1 | tee $(@D)/rerun.log
+
+observe-rerun: $(OBSERVE_LANE)/rerun_eco/rerun.rpt $(OBSERVE_LANE)/rerun_start/rerun.rpt
+	@for report in $^; do echo "== $$report"; cat $$report; done
+
 # HAND-OFF OF RELEASE 1.1
 # The top's views of each corner are written again over the ECO'd lane's
 # views, a session a corner, and the hand-off steps then take the 1.1 folders
