@@ -110,7 +110,7 @@ rows keep the numbers of that review.
 12 The taps sit among the address and enable pins round   medium   The ECO's routing is incremental, and every lead is measured ``make observe-clock`` (leads before and
    each macro's ``A_CLK``, so rerouting can move an                again on extracted wires against its 0.5 to 0.7 ns window.   after); lane ECO sign-off hold at the
    SRAM clock lead by up to 0.07 ns and take ``u_w0``              Chain sizing would run again if one left it.                 fast corner
-   (0.549 ns) under the 0.5 ns floor.
+   (0.549 ns) under the 0.5 ns floor.                                                                                           ``make observe-rerun`` (the sizing again)
 13 A bench case cannot check the observe parity: in RTL   medium   The parity is checked at gate level on the chip's netlists,  ``make observe-capture-sim`` and
    the flip-flops reach no port, and the chains exist              by loading the chains, pulsing one capture and shifting out, ``make observe-force-sim``, each with its
    only after layout.                                              and by forcing each macro-pin net in turn.                   failing netlist

@@ -127,8 +127,11 @@ Open items and weaknesses
   (``signoff/pending``).
 - The ECO's routing moved 22 of the 304 ``A_DOUT`` nets. The plan asked for
   them to be held, or for the route stage's chain sizing and hold repair to
-  run again after the ECO's route; neither was done, and sign-off timed the
-  read paths again.
+  run again after the ECO's route. The nets were not held; the two repairs
+  were run again after the ECO's route as a measurement and not applied (the
+  sizing would resize the same two chains on 1.0's own database, and no
+  endpoint lies under the hold margin), and sign-off timed the read paths
+  again (``runs/eco-observe.rst``, The route stage's repairs, run again).
 - The observe flip-flops went to the nearest chains, 16 to lane chain 2 and 3
   to chain 0, not six or seven a chain as planned.
 - No ATPG has been run. Still untested in production are the ``A_BM`` and

@@ -107,7 +107,7 @@ Eight observe flip-flops joined existing leaves and eleven got new leaf
 buffers. On the extracted wires of the final stage they arrive within
 0.047 ns of the mean of their eight nearest registers (``make
 observe-clock``, limit 0.1 ns). The SRAM clock leads moved by at most
-0.006 ns, so no chain sizing or hold repair was needed after the route:
+0.006 ns:
 
 ======  ========  ========  ========  ========
 SRAM    1.0 slow  1.1 slow  1.0 fast  1.1 fast
@@ -121,6 +121,38 @@ u_p     0.605     0.609     0.303     0.304
 
 Leads in ns, ahead of the mean register arrival, window 0.5 to 0.7 ns at the
 slow corner.
+
+The route stage's repairs, run again
+====================================
+
+``make observe-rerun`` (``flow/observe/rerun.tcl``) runs the lane route
+stage's last two repairs, its SRAM lead sizing and its hold repair with the
+margin of 0.05 ns, on the extracted wires of a routed database, and saves
+nothing. Its procedures are read from ``flow/lane/route.tcl`` itself. It ran
+on the ECO's database after its detailed route and, for comparison, on the
+1.0 lane's route stage output, with commit 590cfe2 on the working build whose
+ECO equals the release run's (2026-12-26, 30 s):
+
+=====================================  ==================  ==================
+figure (the flow's own extraction)     1.0 lane            1.1 lane, after ECO
+=====================================  ==================  ==================
+hold WNS, fast / slow corner           +0.0757 / +0.2840   +0.0923 / +0.2955
+setup WNS, slow corner                 +0.3802             +0.3802
+lead u_w0, sizing would give           0.5486, 0.5948      0.5505, 0.5974
+lead u_w1, sizing would give           0.5661, 0.6005      0.5698, 0.6023
+leads u_w2, u_t, u_p                   drives kept         drives kept
+chains the sizing would resize         u_w0, u_w1          u_w0, u_w1
+hold repair: buffers added, resized    59, 23              31, 12
+=====================================  ==================  ==================
+
+Lead in ns at the slow corner; the sizing aims at 0.6 ns. The sizing would
+change the same two chains on the 1.0 lane as on the ECO's, by nearly the same
+amounts, so what it would do answers to the 1.0 route stage (its sizing is not
+a fixed point once the chains' nets are routed again) and not to the ECO. No
+endpoint lies under the hold repair's margin on either database; what it would
+add pads endpoints above the margin, fewer after the ECO than before. Neither
+repair was applied: both would resize cells of the 1.0 layout, which the
+ECO keeps, and every lead stands inside its window.
 
 Release run
 ===========
@@ -263,14 +295,23 @@ Not done and weaknesses
 - The ECO's routing moved 22 of the 304 ``A_DOUT`` nets, where the new taps
   run between the data pins. The plan asked for the SRAM clock and
   ``A_DOUT`` nets to be held while routing, or for the route stage's chain
-  sizing and hold repair to run again after it. Neither was done. The SRAM
-  clock nets did not change, the leads moved by 6 ps at most, and sign-off
-  timed every read path again; no lane path got worse than +0.474 ns.
+  sizing and hold repair to run again after it. The nets were not held. The
+  two repairs were run again after the ECO's route as a measurement (The route
+  stage's repairs, run again) and not applied: the sizing would resize the
+  same two chains as on 1.0's own database, and the hold repair finds no
+  endpoint under its margin. The SRAM clock nets did not change, the leads
+  moved by 6 ps at most, and sign-off timed every read path again; no lane
+  path got worse than +0.474 ns.
 - The flip-flops went to the nearest chains rather than six or seven a chain
   (Chains).
 - The top's frozen check cannot run, because sign-off refuses a start equal
   to the final layout; ``make observe-top-frozen`` compares the top's DEF,
-  netlist and SPEF with 1.0's instead (``signoff/pending``).
+  netlist and SPEF with 1.0's instead (``signoff/pending``). Tried again on
+  2026-12-26 with the same sign-off release (1.6d): ``signoff run
+  signoff/trk_top_observe.toml --only frozen`` gave the same refusal in 5 s.
+  A configuration copy whose start named the 1.0 top's database
+  (``build/top/final.odb``) in place of its DEF failed to load it (database
+  schema 0.139, where sign-off's reader takes 0.129); that copy was not kept.
 - The parity trees themselves are checked by simulation only (forced nets,
   capture), not by a proof against the patched RTL; the equivalence proof
   shows only that they leave the lane's function alone.

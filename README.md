@@ -33,7 +33,12 @@ rebuilt 1.0 and the ECO in 183.3 minutes on ten cores: SIGNOFF PASS for
 releases passed. `make handoff-observe` then wrote and read back the 1.1
 views, every figure equal to the sign-off's, and `.ci/run` passed on clean
 clones of f6c2b77 and b4c33ff, 18 of 18 (1,256 s on four cores). The release
-note is `doc/release-1.1.rst`.
+note is `doc/release-1.1.rst`. Commit 590cfe2 added `make observe-rerun`, a
+measurement that runs the lane route stage's lead sizing and hold repair
+again on the ECO's routed database and saves nothing; later commits change
+documents, records and the wording of the pending row. No file that builds
+either release or that sign-off judges has changed since b7a197f, so the
+release run's figures stand.
 
 ![ECO'd lane](doc/images/trk_lane_observe_route.png)
 
@@ -112,6 +117,8 @@ Open items and known weaknesses:
   tool item. Sign-off refuses a frozen start equal to the final layout, and
   the 1.1 top's DEF is 1.0's byte for byte, which `make observe-top-frozen`
   checks instead (`signoff/pending`). Every other check of that run passed.
+  Tried again on 2026-12-26 with the same sign-off release (1.6d): the same
+  refusal; a start given as the 1.0 top's database fails to load in sign-off.
 - No ATPG has been run, so fault coverage is not measured and no tester
   patterns exist. Release 1.1 observes the SRAMs' functional input nets; still
   untested in production are the `A_BM` and `A_DLY` ties, the macros' own
@@ -119,9 +126,12 @@ Open items and known weaknesses:
   Production test patterns).
 - The ECO's routing moved 22 of the 304 `A_DOUT` nets among the new taps. The
   plan asked for those nets to be held while routing, or for the route
-  stage's chain sizing and hold repair to run again after it. Neither was
-  done: the leads were measured again (6 ps at most) and sign-off timed the
-  read paths again (`runs/eco-observe.rst`).
+  stage's chain sizing and hold repair to run again after it. The nets were
+  not held; the two repairs were run again on the ECO's routed database as a
+  measurement (`make observe-rerun`) and not applied, since the sizing would
+  resize the same two chains on 1.0's own database and the hold repair finds
+  no endpoint under its margin. The leads moved 6 ps at most and sign-off
+  timed the read paths again (`runs/eco-observe.rst`).
 - The observe flip-flops went to the nearest chains, 16 to lane chain 2 and 3
   to chain 0, not six or seven a chain as planned; the longest chain is 1.75%
   over the mean.
