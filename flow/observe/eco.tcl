@@ -67,6 +67,74 @@ foreach box [concat $top_keepout $edge_keepout] {
 }
 puts "ECO [llength $keepouts] keep-out boxes: [llength $top_keepout] of the top's routing, [llength $edge_keepout] of the edge band"
 
+# HELD NETS
+# The read path and the SRAM clocks keep 1.0's wires: the nets at every
+# macro's A_DOUT and A_CLK pins and the nets that the SRAM clock lead
+# repeaters drive. Their wires and vias become obstructions, which the new
+# wires keep clear of, and for the routing each is made special, so that the
+# router neither routes nor moves it. Afterwards each is a signal net again,
+# and its wire must be as it was.
+proc wire_shapes {net} {
+    set shapes {}
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return $shapes
+    }
+    set walk [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    $walk begin $wire
+    while {[$walk next $shape]} {
+        if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} {
+                set via [$shape getVia]
+            }
+            lassign [$shape getViaXY] x y
+            foreach box [$via getBoxes] {
+                lappend shapes [list [[$box getTechLayer] getName] \
+                    [expr {[$box xMin] + $x}] [expr {[$box yMin] + $y}] [expr {[$box xMax] + $x}] [expr {[$box yMax] + $y}]]
+            }
+        } else {
+            lappend shapes [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+    }
+    return $shapes
+}
+
+set held [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        foreach iterm [$inst getITerms] {
+            set pin [[$iterm getMTerm] getName]
+            if {([string match A_DOUT* $pin] || $pin eq "A_CLK") && [$iterm getNet] ne "NULL"} {
+                dict set held [[$iterm getNet] getName] [$iterm getNet]
+            }
+        }
+    } elseif {[string match sram_repeater_* [$inst getName]]} {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                dict set held [[$iterm getNet] getName] [$iterm getNet]
+            }
+        }
+    }
+}
+set held_shapes [dict create]
+set held_obstructions {}
+set held_count 0
+dict for {name net} $held {
+    set shapes [wire_shapes $net]
+    if {![llength $shapes]} {
+        fail "eco: held net $name has no wire"
+    }
+    dict set held_shapes $name $shapes
+    foreach shape $shapes {
+        lassign $shape layer_name x0 y0 x1 y1
+        lappend held_obstructions [odb::dbObstruction_create $block [[$db getTech] findLayer $layer_name] $x0 $y0 $x1 $y1]
+        incr held_count
+    }
+}
+puts "ECO [dict size $held] held nets, $held_count obstruction boxes from their wires and vias"
+
 # The router sees every change from here on. Layers and adjustments are
 # those of the lane's route stage.
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
@@ -79,6 +147,9 @@ global_route -start_incremental
 set touched [dict create]
 proc touch {net} {
     if {$net ne "NULL" && ![$net isSpecial]} {
+        if {[dict exists $::held [$net getName]]} {
+            fail "eco: the change reaches the held net [$net getName]"
+        }
         dict set ::touched [$net getName] $net
     }
 }
@@ -310,6 +381,58 @@ proc fill_gap {y x0 x1} {
     }
 }
 
+# A new cell keeps off the held nets' Metal1, Via1 and Metal2 shapes, with a
+# halo of a pin track, since over its pins they would leave the router no way
+# in. The shapes are listed by row.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set row_base [lindex [lsort -integer [lmap row [$block getRows] {lindex [$row getOrigin] 1}]] 0]
+set held_halo [ord::microns_to_dbu 0.48]
+set held_rows [dict create]
+dict for {name shapes} $held_shapes {
+    foreach shape $shapes {
+        lassign $shape layer_name x0 y0 x1 y1
+        if {$layer_name ni {Metal1 Via1 Metal2}} continue
+        set first [expr {($y0 - $held_halo - $row_base) / $row_height}]
+        set last [expr {($y1 + $held_halo - 1 - $row_base) / $row_height}]
+        for {set row $first} {$row <= $last} {incr row} {
+            dict lappend held_rows [expr {$row_base + $row * $row_height}] \
+                [list [expr {$x0 - $held_halo}] [expr {$x1 + $held_halo}]]
+        }
+    }
+}
+
+proc held_clear {y x width} {
+    if {![dict exists $::held_rows $y]} {
+        return 1
+    }
+    foreach span [dict get $::held_rows $y] {
+        if {[lindex $span 0] < $x + $width && [lindex $span 1] > $x} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# The place in a run nearest to the target that is clear of the held nets,
+# or nothing
+proc run_place {y x0 x1 width tx} {
+    set ideal [expr {max($x0, min($x1 - $width, $tx - $width / 2))}]
+    set ideal [expr {$x0 + (($ideal - $x0) / $::fill_step) * $::fill_step}]
+    for {set step 0} {1} {incr step $::fill_step} {
+        set inside 0
+        foreach x [list [expr {$ideal - $step}] [expr {$ideal + $step}]] {
+            if {$x < $x0 || $x + $width > $x1} continue
+            set inside 1
+            if {[held_clear $y $x $width]} {
+                return $x
+            }
+        }
+        if {!$inside} {
+            return {}
+        }
+    }
+}
+
 proc place_on_fill {inst target} {
     set width [[$inst getMaster] getWidth]
     set tx [expr {round([lindex $target 0])}]
@@ -319,11 +442,12 @@ proc place_on_fill {inst target} {
     foreach run $::free {
         lassign $run y x0 x1 fills
         if {$x1 - $x0 >= $width} {
-            set x [expr {max($x0, min($x1 - $width, $tx - $width / 2))}]
-            set x [expr {$x0 + (($x - $x0) / $::fill_step) * $::fill_step}]
-            set cost [expr {abs($x + $width / 2 - $tx) + abs($y - $ty)}]
-            if {![llength $best] || $cost < [lindex $best 0]} {
-                set best [list $cost $index $x]
+            set x [run_place $y $x0 $x1 $width $tx]
+            if {$x ne ""} {
+                set cost [expr {abs($x + $width / 2 - $tx) + abs($y - $ty)}]
+                if {![llength $best] || $cost < [lindex $best 0]} {
+                    set best [list $cost $index $x]
+                }
             }
         }
         incr index
@@ -727,17 +851,30 @@ pass placement "new cells legal among the locked start cells"
 
 # ROUTING
 # Nets whose pins changed lose their wires and are routed again; the router
-# also moves neighbours as it needs.
+# also moves neighbours as it needs, but not the held nets.
 dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
 }
 puts "ECO [dict size $touched] nets to route"
+dict for {name net} $held {
+    $net setSpecial
+}
 global_route -end_incremental
 set_thread_count $::env(ROUTER_THREADS)
 detailed_route -output_drc $reports/route.drc.rpt -bottom_routing_layer Metal2 -top_routing_layer Metal5 -verbose 1
 set_thread_count $::env(THREADS)
+foreach obstruction $held_obstructions {
+    odb::dbObstruction_destroy $obstruction
+}
+dict for {name net} $held {
+    $net clearSpecial
+    if {[wire_shapes $net] ne [dict get $held_shapes $name]} {
+        fail "eco: the routing changed the held net $name"
+    }
+}
+puts "ECO [dict size $held] held nets kept their wires"
 
 # CHECKS
 detailed_route -check_only -output_drc $reports/route.drc.rpt
@@ -770,6 +907,7 @@ set summary [join [list \
     "fill_removed [llength $removed_fill]" \
     "fill_added $refill" \
     "nets_routed [dict size $touched]" \
+    "held_nets [dict size $held]" \
     "router_violations $drc_count" \
     "antenna_violations $antenna_count"] \n]
 set file [open $reports/eco.rpt w]
