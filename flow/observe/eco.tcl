@@ -118,8 +118,77 @@ foreach inst [$block getInsts] {
         }
     }
 }
+
+# The SRAM clock nets' neighbours are held too, so that the router moves no
+# wire of theirs closer and the leads keep their coupling. They are the nets
+# with coupling capacitance to an SRAM clock net in the 1.0 lane's slow
+# parasitics. A neighbour that the change itself reaches is let go again.
+set clock_held {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set iterm [$inst findITerm A_CLK]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+            lappend clock_held [[$iterm getNet] getName]
+        }
+    } elseif {[string match sram_repeater_* [$inst getName]]} {
+        lappend clock_held [[[$inst findITerm X] getNet] getName]
+    }
+}
+set source [open $::env(OBSERVE_SPEF_SLOW)]
+set spef [read $source]
+close $source
+set spef_names [dict create]
+set map_end [string first "\n*D_NET " $spef]
+foreach {whole id spef_name} [regexp -all -inline -line {^(\*\d+) (\S+)$} [string range $spef 0 $map_end]] {
+    dict set spef_names $id $spef_name
+}
+set spef_ids [dict create]
+# The parasitics escape every special character, the database only brackets.
+proc db_name {spef_name} {
+    regsub -all {\\([^][])} $spef_name {\1}
+}
+dict for {id spef_name} $spef_names {
+    dict set spef_ids [db_name $spef_name] $id
+}
+set neighbours [dict create]
+foreach name [lsort -unique $clock_held] {
+    if {![dict exists $spef_ids $name]} {
+        fail "eco: no SRAM clock net $name in the 1.0 parasitics"
+    }
+    set id [dict get $spef_ids $name]
+    set start [string first "\n*D_NET $id " $spef]
+    set caps [string first "\n*CAP\n" $spef $start]
+    set end [string first "\n*RES" $spef $caps]
+    if {$start < 0 || $caps < 0 || $end < 0} {
+        fail "eco: no capacitance of $name in the 1.0 parasitics"
+    }
+    foreach line [split [string range $spef $caps+6 $end] \n] {
+        if {[llength $line] != 4} continue
+        set node [lindex [split [lindex $line 2] :] 0]
+        set other [db_name [dict get $spef_names $node]]
+        set net [$block findNet $other]
+        if {$net eq "NULL"} {
+            set inst [$block findInst $other]
+            if {$inst eq "NULL"} {
+                fail "eco: no net or cell $other in the lane, from the 1.0 parasitics"
+            }
+            set net [[$inst findITerm [lindex [split [lindex $line 2] :] 1]] getNet]
+        }
+        if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $held [$net getName]]} {
+            dict set neighbours [$net getName] $net
+        }
+    }
+}
+unset spef
+dict for {name net} $neighbours {
+    dict set held $name $net
+}
+
+# The SRAM clock nets' wires on Metal2 to Metal5 keep a free track on each
+# side, so that no rerouted wire runs next to them where none ran before.
+set clock_halo [ord::microns_to_dbu 0.48]
 set held_shapes [dict create]
-set held_obstructions {}
+set held_boxes [dict create]
 set held_count 0
 dict for {name net} $held {
     set shapes [wire_shapes $net]
@@ -127,13 +196,32 @@ dict for {name net} $held {
         fail "eco: held net $name has no wire"
     }
     dict set held_shapes $name $shapes
+    set halo [expr {$name in $clock_held ? $clock_halo : 0}]
     foreach shape $shapes {
         lassign $shape layer_name x0 y0 x1 y1
-        lappend held_obstructions [odb::dbObstruction_create $block [[$db getTech] findLayer $layer_name] $x0 $y0 $x1 $y1]
+        if {$layer_name ni {Metal2 Metal3 Metal4 Metal5}} {
+            set grow 0
+        } else {
+            set grow $halo
+        }
+        dict lappend held_boxes $name [odb::dbObstruction_create $block [[$db getTech] findLayer $layer_name] \
+            [expr {$x0 - $grow}] [expr {$y0 - $grow}] [expr {$x1 + $grow}] [expr {$y1 + $grow}]]
         incr held_count
     }
 }
-puts "ECO [dict size $held] held nets, $held_count obstruction boxes from their wires and vias"
+puts "ECO [dict size $held] held nets ([dict size $neighbours] neighbours of the SRAM clock nets), $held_count obstruction boxes from their wires and vias"
+
+# A neighbour that the change reaches is routed again like any touched net.
+proc release {name} {
+    foreach obstruction [dict get $::held_boxes $name] {
+        odb::dbObstruction_destroy $obstruction
+    }
+    dict unset ::held_boxes $name
+    dict unset ::held_shapes $name
+    dict unset ::held $name
+    lappend ::released $name
+}
+set released {}
 
 # The router sees every change from here on. Layers and adjustments are
 # those of the lane's route stage.
@@ -147,7 +235,9 @@ global_route -start_incremental
 set touched [dict create]
 proc touch {net} {
     if {$net ne "NULL" && ![$net isSpecial]} {
-        if {[dict exists $::held [$net getName]]} {
+        if {[dict exists $::neighbours [$net getName]] && [dict exists $::held [$net getName]]} {
+            release [$net getName]
+        } elseif {[dict exists $::held [$net getName]]} {
             fail "eco: the change reaches the held net [$net getName]"
         }
         dict set ::touched [$net getName] $net
@@ -865,8 +955,10 @@ global_route -end_incremental
 set_thread_count $::env(ROUTER_THREADS)
 detailed_route -output_drc $reports/route.drc.rpt -bottom_routing_layer Metal2 -top_routing_layer Metal5 -verbose 1
 set_thread_count $::env(THREADS)
-foreach obstruction $held_obstructions {
-    odb::dbObstruction_destroy $obstruction
+dict for {name boxes} $held_boxes {
+    foreach obstruction $boxes {
+        odb::dbObstruction_destroy $obstruction
+    }
 }
 dict for {name net} $held {
     $net clearSpecial
@@ -874,7 +966,7 @@ dict for {name net} $held {
         fail "eco: the routing changed the held net $name"
     }
 }
-puts "ECO [dict size $held] held nets kept their wires"
+puts "ECO [dict size $held] held nets kept their wires; [llength $released] neighbours that the change reaches were routed again"
 
 # CHECKS
 detailed_route -check_only -output_drc $reports/route.drc.rpt
