@@ -145,6 +145,30 @@ observe-clock-bad: $(OBSERVE_LANE)/final.odb
 	fi
 	@grep "CHECK FAILED: clock: .* observe flip-flops arrive over 0.001 ns" $(OBSERVE_LANE)/clock_bad.log | cut -c1-160
 
+# HELD NETS
+# The nets at the macros' A_DOUT and A_CLK pins and those of the SRAM clock
+# lead repeaters keep 1.0's connections and wiring. The bad case is the ECO'd
+# DEF with the wire of the net at u_w0's A_DOUT[0] moved by one track, which
+# must fail.
+.PHONY: observe-held observe-held-bad
+
+observe-held: $(OBSERVE_LANE)/final.odb scripts/check_held_nets.py
+	python3 scripts/check_held_nets.py --start $(LANE_DIR)/final.def --final $(OBSERVE_LANE)/final.def
+
+observe-held-bad: $(OBSERVE_LANE)/final.odb scripts/check_held_nets.py
+	awk 'index($$0, "( u_w0.u_macro A_DOUT[0] )") { found = 1 } \
+	    found && /\+ ROUTED/ { match($$0, /\( [0-9]+ /); x = substr($$0, RSTART + 2, RLENGTH - 3); \
+	    sub(/\( [0-9]+ /, "( " x + 480 " "); found = 0 } { print }' \
+	    $(OBSERVE_LANE)/final.def > $(OBSERVE_LANE)/final_held_bad.def
+	@if cmp -s $(OBSERVE_LANE)/final.def $(OBSERVE_LANE)/final_held_bad.def; then \
+	    echo "FAIL: the bad case left the DEF as it was"; exit 1; \
+	fi
+	@if python3 scripts/check_held_nets.py --start $(LANE_DIR)/final.def --final $(OBSERVE_LANE)/final_held_bad.def \
+	    > $(OBSERVE_LANE)/held_bad.log 2>&1; then \
+	    echo "FAIL: the held-net check passed a moved A_DOUT wire"; exit 1; \
+	fi
+	@grep "HELD NETS FAILED: 1 of .* is wired otherwise" $(OBSERVE_LANE)/held_bad.log
+
 # THE ROUTE STAGE'S REPAIRS AFTER THE ECO'S ROUTE
 # The lane route stage's SRAM lead sizing and hold repair, run again on the
 # ECO's routed database and, for comparison, on 1.0's. A measurement: the
@@ -201,6 +225,7 @@ observe-checks:
 	$(MAKE) --no-print-directory observe-capture-sim observe-capture-sim-bad
 	$(MAKE) --no-print-directory observe-equivalence observe-equivalence-bad observe-force-sim observe-force-sim-bad
 	$(MAKE) --no-print-directory observe-clock observe-clock-bad observe-top-frozen observe-top-frozen-bad
+	$(MAKE) --no-print-directory observe-held observe-held-bad
 	tools/gate_sim.sh --top $(TOP_DIR)/final.v --lane $(OBSERVE_LANE)/final.v --out $(OBSERVE)/gatesim \
 	    $(foreach test,$(BENCH_TESTS),--test $(test))
 	tools/gate_sim.sh --top $(TOP_DIR)/final.v --lane $(OBSERVE_LANE)/final.v --break-sram --out $(OBSERVE)/gatesim_bad
