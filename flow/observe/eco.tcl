@@ -180,6 +180,15 @@ foreach name [lsort -unique $clock_held] {
     }
 }
 unset spef
+set clock_neighbours [dict size $neighbours]
+
+# The nets of the lane's signal ports are held in the same way, so that the
+# abstract keeps its pins' antenna areas and its edge band.
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $held [$net getName]]} continue
+    dict set neighbours [$net getName] $net
+}
 dict for {name net} $neighbours {
     dict set held $name $net
 }
@@ -209,9 +218,10 @@ dict for {name net} $held {
         incr held_count
     }
 }
-puts "ECO [dict size $held] held nets ([dict size $neighbours] neighbours of the SRAM clock nets), $held_count obstruction boxes from their wires and vias"
+puts "ECO [dict size $held] held nets ($clock_neighbours neighbours of the SRAM clock nets, [expr {[dict size $neighbours] - $clock_neighbours}] more port nets), $held_count obstruction boxes from their wires and vias"
 
-# A neighbour that the change reaches is routed again like any touched net.
+# A neighbour or port net that the change reaches is routed again like any
+# touched net.
 proc release {name} {
     foreach obstruction [dict get $::held_boxes $name] {
         odb::dbObstruction_destroy $obstruction
@@ -966,7 +976,7 @@ dict for {name net} $held {
         fail "eco: the routing changed the held net $name"
     }
 }
-puts "ECO [dict size $held] held nets kept their wires; [llength $released] neighbours that the change reaches were routed again"
+puts "ECO [dict size $held] held nets kept their wires; [llength $released] neighbours and port nets that the change reaches were routed again: [join $released {, }]"
 
 # CHECKS
 detailed_route -check_only -output_drc $reports/route.drc.rpt
