@@ -107,10 +107,10 @@ rows keep the numbers of that review.
    fanout limit of 8 and with 0.5 to 0.7 pF of wire,               tree net, within 0.1 ns of its neighbours, and shift hold is observe-clock``
    and its late branch would eat the chain flip-flops'             checked before routing.
    shift hold.
-12 The taps sit among the address and enable pins round   medium   The ECO's routing is incremental, and every lead is measured ``make observe-clock`` (leads before and
-   each macro's ``A_CLK``, so rerouting can move an                again on extracted wires against its 0.5 to 0.7 ns window.   after); lane ECO sign-off hold at the
-   SRAM clock lead by up to 0.07 ns and take ``u_w0``              Chain sizing would run again if one left it.                 fast corner
-   (0.549 ns) under the 0.5 ns floor.                                                                                           ``make observe-rerun`` (the sizing again)
+12 The taps sit among the address and enable pins round   medium   The ECO's routing is incremental and holds the SRAM clock    ``make observe-clock`` (leads before and
+   each macro's ``A_CLK``, so rerouting can move an                and read data nets, the clock nets' neighbours and a free    after); ``make observe-held``; lane ECO
+   SRAM clock lead by up to 0.07 ns and take ``u_w0``              track beside each clock wire, and every lead is measured     sign-off hold at the fast corner; ``make
+   (0.549 ns) under the 0.5 ns floor.                              again on extracted wires against its 0.5 to 0.7 ns window.   observe-rerun`` (the sizing again)
 13 A bench case cannot check the observe parity: in RTL   medium   The parity is checked at gate level on the chip's netlists,  ``make observe-capture-sim`` and
    the flip-flops reach no port, and the chains exist              by loading the chains, pulsing one capture and shifting out, ``make observe-force-sim``, each with its
    only after layout.                                              and by forcing each macro-pin net in turn.                   failing netlist

@@ -517,12 +517,13 @@ placed into the routed 1.0 lane by an ECO, and the top's layout is 1.0's as it
 stands, with the ECO'd lanes' GDS merged. For the chip team:
 
 - The lane's pins, their shapes and order, their antenna areas and the outline
-  are those of 1.0. The ECO routed clear of the top's wires over the lanes
-  and of the free Metal4 and Metal5 tracks in the abstract's 10 um edge band,
-  so the abstract's obstructions differ from 1.0's only on Metal2 and Metal3
-  beside five macro pins at the lane's east and west edges, whose nets the
-  ECO taps, and where the router moved a few neighbouring wires. The top's
-  routing check passes with the new abstract.
+  are those of 1.0. The ECO held the nets of the lane's ports, the SRAM read
+  data and clock nets and the clock nets' neighbours, and routed clear of the
+  top's wires over the lanes and of the free Metal4 and Metal5 tracks in the
+  abstract's 10 um edge band, so the abstract's obstructions differ from
+  1.0's only on Metal2 and Metal3 beside five macro pins at the lane's east
+  and west edges, whose nets the ECO taps, and where the router moved a few
+  neighbouring wires. The top's routing check passes with the new abstract.
 - The lane's timing views change by a few picoseconds (``runs/eco-observe.rst``).
   The top's views are written again over them.
 - The chains through the lanes grow (Meiningen-TRK test note, SRAM input

@@ -30,9 +30,14 @@ then works on the 1.0 lane's final database with every start cell locked:
   least wire, between two flip-flops;
 - shift hold on the new paths is timed with the shift mode's case analysis
   and repaired with delay cells before routing (none were needed);
-- the 443 nets whose pins changed are routed again incrementally, with the
-  top's wires over the lanes and the free Metal4 and Metal5 tracks of the
-  abstract's 10 um edge band as obstructions.
+- the read path, the SRAM clocks and the lane's pins are held: the 304 nets
+  at the macros' ``A_DOUT`` pins, the 22 nets of the SRAM clock lead chains,
+  the nets that couple to those in the 1.0 parasitics and the nets of the
+  lane's ports keep their wires, and the clock wires keep a free track on
+  each side (Held nets);
+- the 445 nets whose pins changed are routed again incrementally, with the
+  held nets' wires, the top's wires over the lanes and the free Metal4 and
+  Metal5 tracks of the abstract's 10 um edge band as obstructions.
 
 The lane's own final stage, GDS merge and view scripts then run on the ECO's
 folder.
@@ -45,7 +50,11 @@ cells added                     398: 341 ``xnor2_1``, 3 ``xor2_1``,
                                 10 ``buf_4`` and 1 ``buf_8`` leaf buffers
 cells resized or moved          0
 fill cells                      1,813 removed, 25 added
-nets routed again               443
+nets held                       649: 304 ``A_DOUT``, 22 SRAM clock,
+                                153 of their neighbours and 170 port
+                                nets (13 more neighbours let go where
+                                the change reaches them)
+nets routed again               445
 router and antenna markers      0, 0
 ==============================  =========================================
 
@@ -80,6 +89,58 @@ differs from 1.0's on Metal2 and Metal3 beside five macro pins at the lane's
 east and west edges, whose nets the ECO taps, and where the router moved a few
 neighbouring wires; pins, antenna areas and outline are unchanged.
 
+Held nets
+=========
+
+The plan asks that the SRAM clock nets and the ``A_DOUT`` nets be held while
+the changed nets are routed, or that the route stage's chain sizing and hold
+repair run again after the ECO's route. The first ECO did neither, and its
+routing moved 22 of the 304 ``A_DOUT`` nets where the new taps run between
+the data pins. The ECO now holds them. Each held net is made special for the
+routing, so that the router neither routes nor moves it, its wires and vias
+become obstructions, and afterwards it is a signal net again whose wire must
+equal what it was, or the stage fails. The runs, each of the ECO stage and
+the lane's final stage from the same inputs (a few seconds each; the
+committed ones also by ``make observe`` on the working build):
+
+==  ======================================================  ===========================================
+#   ECO                                                     result
+==  ======================================================  ===========================================
+1   ``A_DOUT`` and SRAM clock nets held (326; scratch,      the router found no access to 13 pins of
+    not committed)                                          new cells under held Metal2 wires
+                                                            (stage failed)
+2   and new cells keep a pin track off the held nets'       0 router and antenna markers, held wires
+    Metal1, Via1 and Metal2 shapes (commit 091e563)         unchanged; lead ``u_w2`` 0.574 ns
+3   and the nets coupled to an SRAM clock net held too      0 markers; lead ``u_w2`` 0.570 ns
+    (scratch, not committed)
+4   and the clock wires keep a free track on each side      0 markers; leads within 0.010 ns of 1.0's;
+    on Metal2 to Metal5 (commit 1a10273)                    two pins' antenna areas grew
+5   and the lane's port nets held too (commit bfb1bb8)      0 markers; leads as in run 4; abstract
+                                                            equal to the first ECO's
+==  ======================================================  ===========================================
+
+In run 2 the ``u_w2`` lead fell from 1.0's 0.602 ns to 0.574 ns although its
+wires were held: the capacitance of ``sram_clock_u_w2_0`` rose by 21% in the
+slow parasitics, all of it coupling to nets that the router had moved onto
+free tracks beside it. Holding the clock nets' 1.0 neighbours (run 3) did not
+help, since other nets could still take the free tracks beside the clock
+wires, and the neighbours that the change touches must be routed again. A free
+track kept beside each clock wire (run 4) keeps them off; the leads then came
+to 0.553, 0.570, 0.612, 0.593 and 0.609 ns at the slow corner, against 1.0's
+0.549, 0.566, 0.602, 0.589 and 0.605 ns. In run 4 the router had moved the
+wires of two output pins' nets, so that the abstract gave ``res_dy[5]`` and
+``res_peak[19]`` 0.105 and 0.168 um2 more Metal4 antenna area and its
+Metal4 and Metal5 obstructions changed in the edge band; with the port nets
+held (run 5) the abstract is byte for byte the first ECO's, whose pins and
+antenna areas are 1.0's. Runs 4 and 5 passed the lane's frozen, routing,
+antenna, slack, clock, electrical, equivalence and record checks and the top's
+routing, antenna, slack, clock and electrical checks in partial sign-off runs
+on the working build. ``make observe-held``
+(``scripts/check_held_nets.py``) compares the held nets' connections and
+wiring with 1.0's in the DEF: it passes on the ECO, fails on the first ECO's
+DEF with the 22 ``A_DOUT`` nets, and fails on a copy with one ``A_DOUT`` wire
+moved by a track (``make observe-held-bad``).
+
 Chains
 ======
 
@@ -105,16 +166,19 @@ Clock
 
 Eight observe flip-flops joined existing leaves and eleven got new leaf
 buffers. On the extracted wires of the final stage they arrive within
-0.047 ns of the mean of their eight nearest registers (``make
-observe-clock``, limit 0.1 ns). The SRAM clock leads moved by at most
-0.006 ns:
+0.052 ns of the mean of their eight nearest registers (``make
+observe-clock``, limit 0.1 ns; 0.047 ns with the first ECO). The SRAM clock
+leads moved by at most 0.010 ns, at ``u_w2``, whose first clock net lost 6%
+of its capacitance in the slow parasitics where touched neighbours were routed
+again a track further off; the others moved by 0.004 ns, as the mean register
+arrival did:
 
 ======  ========  ========  ========  ========
 SRAM    1.0 slow  1.1 slow  1.0 fast  1.1 fast
 ======  ========  ========  ========  ========
-u_w0    0.549     0.551     0.221     0.222
+u_w0    0.549     0.553     0.221     0.223
 u_w1    0.566     0.570     0.226     0.228
-u_w2    0.602     0.608     0.255     0.257
+u_w2    0.602     0.612     0.255     0.258
 u_t     0.589     0.593     0.234     0.236
 u_p     0.605     0.609     0.303     0.304
 ======  ========  ========  ========  ========
@@ -128,21 +192,22 @@ The route stage's repairs, run again
 ``make observe-rerun`` (``flow/observe/rerun.tcl``) runs the lane route
 stage's last two repairs, its SRAM lead sizing and its hold repair with the
 margin of 0.05 ns, on the extracted wires of a routed database, and saves
-nothing. Its procedures are read from ``flow/lane/route.tcl`` itself. It ran
-on the ECO's database after its detailed route and, for comparison, on the
-1.0 lane's route stage output, with commit 590cfe2 on the working build whose
-ECO equals the release run's (2026-12-26, 30 s):
+nothing. Its procedures are read from ``flow/lane/route.tcl`` itself. With the
+nets held (Held nets) the plan does not ask for them; they were run as a
+measurement on the ECO's database after its detailed route and, for
+comparison, on the 1.0 lane's route stage output, on the working build of
+commit bfb1bb8 (2026-12-26, 30 s):
 
 =====================================  ==================  ==================
 figure (the flow's own extraction)     1.0 lane            1.1 lane, after ECO
 =====================================  ==================  ==================
-hold WNS, fast / slow corner           +0.0757 / +0.2840   +0.0923 / +0.2955
+hold WNS, fast / slow corner           +0.0757 / +0.2840   +0.0912 / +0.2750
 setup WNS, slow corner                 +0.3802             +0.3802
-lead u_w0, sizing would give           0.5486, 0.5948      0.5505, 0.5974
-lead u_w1, sizing would give           0.5661, 0.6005      0.5698, 0.6023
+lead u_w0, sizing would give           0.5486, 0.5948      0.5529, 0.5990
+lead u_w1, sizing would give           0.5661, 0.6005      0.5698, 0.6021
 leads u_w2, u_t, u_p                   drives kept         drives kept
 chains the sizing would resize         u_w0, u_w1          u_w0, u_w1
-hold repair: buffers added, resized    59, 23              31, 12
+hold repair: buffers added, resized    59, 23              30, 12
 =====================================  ==================  ==================
 
 Lead in ns at the slow corner; the sizing aims at 0.6 ns. The sizing would
@@ -152,7 +217,8 @@ a fixed point once the chains' nets are routed again) and not to the ECO. No
 endpoint lies under the hold repair's margin on either database; what it would
 add pads endpoints above the margin, fewer after the ECO than before. Neither
 repair was applied: both would resize cells of the 1.0 layout, which the
-ECO keeps, and every lead stands inside its window.
+ECO keeps, and every lead stands inside its window. (With the first ECO the
+figures were within 1 ps and one buffer of these.)
 
 Release run
 ===========
@@ -292,16 +358,6 @@ case fails for another reason than the one it expects.
 Not done and weaknesses
 =======================
 
-- The ECO's routing moved 22 of the 304 ``A_DOUT`` nets, where the new taps
-  run between the data pins. The plan asked for the SRAM clock and
-  ``A_DOUT`` nets to be held while routing, or for the route stage's chain
-  sizing and hold repair to run again after it. The nets were not held. The
-  two repairs were run again after the ECO's route as a measurement (The route
-  stage's repairs, run again) and not applied: the sizing would resize the
-  same two chains as on 1.0's own database, and the hold repair finds no
-  endpoint under its margin. The SRAM clock nets did not change, the leads
-  moved by 6 ps at most, and sign-off timed every read path again; no lane
-  path got worse than +0.474 ns.
 - The flip-flops went to the nearest chains rather than six or seven a chain
   (Chains).
 - The top's frozen check cannot run, because sign-off refuses a start equal

@@ -47,7 +47,13 @@ top    1.0, release run of 1.1          sign-off PASS   +0.620    0        +0.04
 lane   1.1 release run, recorded        sign-off PASS   +0.474    0        +0.086           -           0          383,403      eco-observe.rst
 top    1.1 release run, recorded        sign-off OPEN   +0.620    0        +0.041           0           0          162,759      eco-observe.rst
 both   hand-off read of 1.1             hand-off        -         -        -                -           -          -            eco-observe.rst
-lane   route repairs run again on ECO   measurement     +0.380    0        +0.092 (flow)    -           -          -            eco-observe.rst
+lane   ECO, held nets                   route, failed   -         -        -                -           13 access  -            eco-observe.rst
+lane   ECO, held, cells keep off        final           +0.380    0        +0.092           -           0          383,403      eco-observe.rst
+lane   ECO, clock neighbours held       final           +0.380    0        +0.093           -           0          383,403      eco-observe.rst
+lane   ECO, free track by clock wires   sign-off part   +0.474    0        +0.088           -           0          383,403      eco-observe.rst
+lane   ECO, port nets held              sign-off part   +0.474    0        +0.088           -           0          383,403      eco-observe.rst
+top    held ECO's abstract, routing     sign-off part   +0.620    0        +0.041           0           0          -            eco-observe.rst
+lane   route repairs run again on ECO   measurement     +0.380    0        +0.091 (flow)    -           -          -            eco-observe.rst
 =====  ===============================  ==============  ========  =======  ===============  ==========  =========  ===========  ===========================
 
 The testbench records are bench-random-start.rst and, for the crossing
