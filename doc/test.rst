@@ -89,19 +89,21 @@ every lane; lane i's chain c is chain 3i + c of the block.
 lane chain  position  observe flip-flop
 ==========  ========  ==================================================================
 0           282       ``u_p`` group 2
-0           449, 473  ``u_p`` groups 0, 1
+0           451, 473  ``u_p`` groups 0, 1
 2           1         ``u_t`` group 3
 2           23        ``u_t`` group 2
 2           36        ``u_t`` group 1
-2           54        ``u_t`` group 0
-2           72        ``u_w2`` group 3
-2           129-131   ``u_w2`` groups 0, 1, 2
+2           58        ``u_t`` group 0
+2           71        ``u_w2`` group 3
+2           90        ``u_w2`` group 2
+2           99        ``u_w2`` group 1
+2           131       ``u_w2`` group 0
 2           565       ``u_w0`` group 2
-2           612       ``u_w1`` group 1
-2           629       ``u_w1`` group 3
+2           575       ``u_w0`` group 3
+2           613       ``u_w1`` group 1
+2           630       ``u_w1`` group 3
 2           650       ``u_w1`` group 2
 2           675       ``u_w1`` group 0
-2           698       ``u_w0`` group 3
 2           738       ``u_w0`` group 1
 2           757       ``u_w0`` group 0
 ==========  ========  ==================================================================

@@ -223,15 +223,15 @@ figures were within 1 ps and one buffer of these.)
 Release run
 ===========
 
-``make signoff`` ran from a clean clone of commit b7a197f on ten cores, with
-the 1.1 configurations recording their first figures
-(``SIGNOFF_RECORD="trk_lane_observe trk_top_observe"``, which turns their
-record check into writing ``runs/signoff.csv``). It rebuilt release 1.0, whose
-lane and top GDS came out as in the 1.0 release run, and the ECO, whose lane
-DEF equals the working build's byte for byte. It took 183.3 minutes
-(10,998 s) and ended with exit status 0, the own checks of both releases
-included; the two tops' runs took turns, and each top waited for its lane's
-run.
+``make signoff`` ran from a clean clone of commit bfb1bb8 on ten cores. It
+rebuilt release 1.0, whose lane and top GDS came out byte for byte as in the
+first 1.1 release run, and the ECO, whose lane DEF equals the working build's
+byte for byte. It took 173.6 minutes (10,414 s) and ended with exit status 0,
+the own checks of both releases included; the two tops' runs took turns, and
+each top waited for its lane's run. Each record check compared the figures
+with ``runs/signoff.csv`` and passed. The first ECO's release run (a clean
+clone of b7a197f, 183.3 minutes) had written the 1.1 configurations' first
+records.
 
 =================  ===============  =================================================
 configuration      result           checks
@@ -240,30 +240,32 @@ trk_lane           SIGNOFF PASS     30 passed; not applicable: lock, frozen,
                                     rebuilt, levels
 trk_top            SIGNOFF PASS     31 passed; not applicable: lock, frozen,
                                     rebuilt
-trk_lane_observe   SIGNOFF PASS     30 passed; not applicable: lock, rebuilt,
-                                    levels, record (written)
-trk_top_observe    SIGNOFF OPEN     30 passed; open: frozen (a tool item of
+trk_lane_observe   SIGNOFF PASS     31 passed; not applicable: lock, rebuilt,
+                                    levels
+trk_top_observe    SIGNOFF OPEN     31 passed; open: frozen (a tool item of
                                     ``signoff/pending``); not applicable: lock,
-                                    rebuilt, record (written)
+                                    rebuilt
 =================  ===============  =================================================
 
 From the two 1.1 reports::
 
-    trk_lane_observe: PASS  frozen       4 of 4 items passed, 304 s
-    trk_lane_observe: PASS  drc          3 of 3 items passed, 3886 s
-    trk_lane_observe: PASS  goals        2 of 2 items passed, 0 s
-    SIGNOFF PASS trk_lane_observe: 30 passed; not applicable: lock, rebuilt, levels, record
+    trk_lane_observe: PASS  frozen       4 of 4 items passed, 278 s
+    trk_lane_observe: PASS  drc          3 of 3 items passed, 3731 s
+    trk_lane_observe: PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS trk_lane_observe: 31 passed; not applicable: lock, rebuilt, levels
     trk_top_observe: OPEN  frozen       0 of 1 items passed, 6 s
-    trk_top_observe: PASS  drc          3 of 3 items passed, 4134 s
-    SIGNOFF OPEN trk_top_observe (not signed off): 30 passed; open: frozen; not applicable: lock, rebuilt, record
+    trk_top_observe: PASS  drc          3 of 3 items passed, 4069 s
+    trk_top_observe: PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF OPEN trk_top_observe (not signed off): 31 passed; open: frozen; not applicable: lock, rebuilt
 
 The lane's frozen check found no start cell moved, resized or removed, pins,
 pin order and outline unchanged, and counted 398 cells added (goal at most
-600) and 995 nets routed again. The lane's DRC with the kit's extra rules
-found no marker in 3,886 s. The top's run counted each lane with the
-43.42 mW of the lane's own run, took the lanes as clean from the lane's
-passing run, and found no DRC marker with the extra rules in 4,134 s. Its
-frozen check stopped at once::
+600) and 1,061 nets routed again (995 with the first ECO, whose router could
+move the held nets). The lane's DRC with the kit's extra rules found no
+marker in 3,731 s. The top's run counted each lane with the 43.43 mW of the
+lane's own run, took the lanes as clean from the lane's passing run, and found
+no DRC marker with the extra rules in 4,069 s. Its frozen check stopped at
+once::
 
     OPEN  frozen       0 of 1 items passed, 6 s
             error run: frozen.start is the final layout itself [open: tool: ...]
@@ -280,6 +282,8 @@ figure                              1.0                     1.1
 ==================================  ======================  ======================
 lane cells added, resized, removed  -                       398, 0, 0 (fill: 1,813
                                                             removed, 25 added)
+lane nets held, routed again        -                       649 held, 1,061 routed
+                                                            again
 lane cells placed, without fill     25,604                  26,002
 lane cell area                      376,869 um2             383,403 um2
 lane utilization                    52.9% floorplan,        54.9% routed
@@ -287,19 +291,19 @@ lane utilization                    52.9% floorplan,        54.9% routed
                                     54.6% routed
 lane setup, every mode but shift    +0.474 ns               +0.474 ns
 lane shift setup                    +16.144 ns              +16.146 ns
-lane hold, every mode               +0.071 ns               +0.086 ns
+lane hold, every mode               +0.071 ns               +0.088 ns
 top setup, every mode but shift     +0.620 ns               +0.620 ns
-top shift setup                     +2.778 ns               +2.779 ns
+top shift setup                     +2.778 ns               +2.778 ns
 top hold, every mode                +0.041 ns               +0.041 ns
 flat setup, hold, five modes        +0.474, +0.029 ns       +0.474, +0.030 ns
-scan enable tree, 40 ns dead cycle  10.301 ns, +30.078 ns   10.301 ns, +30.079 ns
-SRAM clock leads, slow corner       0.549 to 0.605 ns       0.551 to 0.609 ns
+scan enable tree, 40 ns dead cycle  10.301 ns, +30.078 ns   10.301 ns, +30.078 ns
+SRAM clock leads, slow corner       0.549 to 0.605 ns       0.553 to 0.612 ns
 chains, lane                        777, 776, 776, 387      780, 776, 792, 387
-power, mbist window, lane           43.22 mW                43.42 mW
+power, mbist window, lane           43.22 mW                43.43 mW
 power, mbist window, top            180.4 mW                181.2 mW
 IR drop, lane and top               0.272%, 0.304%          0.274%, 0.305%
-lane DRC with the extra rules       not run                 0 markers, 3,886 s
-top DRC with the extra rules        0 markers, 4,459 s      0 markers, 4,134 s
+lane DRC with the extra rules       not run                 0 markers, 3,731 s
+top DRC with the extra rules        0 markers, 4,003 s      0 markers, 4,069 s
 ==================================  ======================  ======================
 
 The utilization figures count standard cells without fill and the macros over
@@ -307,14 +311,16 @@ the core. The floorplan figure, which the specification sets at 53%, is the
 synthesized cells with scan twins and ties over the core at the outline's
 derivation (``runs/lane-place.rst``); the ECO's cells come after it. The
 lane's worst hold path is BIST write data into ``u_w0``'s macro in both
-releases; it gained 15 ps, which was not traced further.
+releases (``u_bist.mem_bist_din64[29]`` to ``A_BIST_DIN[29]`` after the
+ECO); it gained 16 ps, which was not traced further. The 1.0 figures are
+those of the same release run (the top's DRC took 4,459 s in the first 1.1
+release run and 4,047 s in the 1.0 release).
 
 Own checks
 ==========
 
-The own checks ran on the release build, ``make own-checks`` for 1.0 (all
-pass, 554 s, as in the 1.0 release) and ``make observe-checks`` for 1.1 (all
-pass, 447 s):
+The own checks ran on the release build, ``make own-checks`` for 1.0 and
+``make observe-checks`` for 1.1, and all passed:
 
 ====================================  ==================================================  =========================================
 check                                 result                                              failing case
@@ -325,35 +331,34 @@ capture simulation                    76 of 76 flip-flops unload their group's p
                                       in all 16 patterns, both values seen; 23 passed     flip-flop fails in all four lanes, alone
 forced-net simulation                 363 of 363 nets seen at their flip-flops, none      one tree input cut: that net missed
                                       at another
-equivalence with the 1.0 lane         equivalent at 73 outputs and 1,354 SRAM pins,       pin on its tree gate, inverted pin: both
-                                      ``scan_en`` low                                     differ at ``u_w0.u_macro.A_DIN[0]``
-clock arrivals and SRAM leads         within 0.047 ns; leads 0.551 to 0.609 ns            a 1 ps limit fails
+equivalence with the 1.0 lane         equivalent at every port but ``scan_out`` and at    pin on its tree gate, inverted pin: both
+                                      every SRAM pin, ``scan_en`` low                     differ at ``u_w0.u_macro.A_DIN[0]``
+clock arrivals and SRAM leads         within 0.052 ns; leads 0.553 to 0.612 ns            a 1 ps limit fails
+held nets                             304 ``A_DOUT`` and 22 SRAM clock nets with 1.0's    one ``A_DOUT`` wire moved by a track
+                                      connections and wiring                              fails
 top kept whole                        DEF, netlist and SPEF equal 1.0's                   ``u_lane1`` moved by one site differs
 full-chip gate-level runs, 1.1 lanes  12 passed                                           tile buffer broken: fails
 flat timing, five modes               setup +0.474 ns, hold +0.030 ns                     -
-scan enable tree                      12,459 SCE pins, latest 10.301 ns, +30.079 ns       a 5 ns dead cycle fails
+scan enable tree                      12,459 SCE pins, latest 10.301 ns, +30.078 ns       a 5 ns dead cycle fails
 ====================================  ==================================================  =========================================
 
 Hand-off
 ========
 
-``make handoff-observe`` wrote the views of release 1.1 from the release
-build with the checkout at bec2b96, whose later commits change the hand-off
-script, documents and records only. Every file that the runs read matched
-(47 at the lane, 54 at the top), and the top's summary names its one open
-tool item. The integrator's read gave every figure equal to the sign-off's::
+``make handoff`` wrote the views of both releases from the release build with
+the checkout at bfb1bb8 in 549 s. Every file that the runs read matched (45
+and 52 for 1.0, 47 and 54 for 1.1), and the 1.1 top's summary names its one
+open tool item. The integrator's read gave every figure equal to the
+sign-off's::
 
     HANDOFF trk_top: open tool item trk_top_observe:frozen:run
     HANDOFF READ trk_lane: 8 figures within 10.0 ps of sign-off
     HANDOFF READ trk_top: 10 figures within 10.0 ps of sign-off
 
-All 18 differences are 0.0 ps. The top's GDS lies within its outline.
-``make handoff``, which now writes both releases, ran again from the same
-build at 12af77a in 599 s with the same results for 1.0 and 1.1. The
-hand-off's bad cases (``make handoff-cases``, now seven with a run left OPEN
-for an item no tool row names) ran on the 1.0 hand-off and were all refused;
-they are written for the 1.0 runs, and on the 1.1 folder the moved-figure
-case fails for another reason than the one it expects.
+All 18 differences of each release are 0.0 ps. The top's GDS lies within its
+outline. The hand-off's bad cases (``make handoff-cases``) were not run
+again; they ran on the 1.0 hand-off in the first 1.1 release and were all
+refused.
 
 Not done and weaknesses
 =======================

@@ -54,6 +54,11 @@ lane   ECO, free track by clock wires   sign-off part   +0.474    0        +0.08
 lane   ECO, port nets held              sign-off part   +0.474    0        +0.088           -           0          383,403      eco-observe.rst
 top    held ECO's abstract, routing     sign-off part   +0.620    0        +0.041           0           0          -            eco-observe.rst
 lane   route repairs run again on ECO   measurement     +0.380    0        +0.091 (flow)    -           -          -            eco-observe.rst
+lane   1.0, release run of held ECO     sign-off PASS   +0.474    0        +0.071           10 reserve  0          376,869      eco-observe.rst
+top    1.0, release run of held ECO     sign-off PASS   +0.620    0        +0.041           0           0          162,759      eco-observe.rst
+lane   1.1 held ECO, release run        sign-off PASS   +0.474    0        +0.088           -           0          383,403      eco-observe.rst
+top    1.1 held ECO, release run        sign-off OPEN   +0.620    0        +0.041           0           0          162,759      eco-observe.rst
+both   hand-off of both, held ECO       hand-off        -         -        -                -           -          -            eco-observe.rst
 =====  ===============================  ==============  ========  =======  ===============  ==========  =========  ===========  ===========================
 
 The testbench records are bench-random-start.rst and, for the crossing

@@ -19,26 +19,27 @@ lane columns, and the TopMetal2 grid over all.
 
 ## Release 1.1
 
-Release 1.1 is commit bec2b96. It observes the SRAMs' functional inputs in
+Release 1.1 is commit bfb1bb8. It observes the SRAMs' functional inputs in
 production test: each macro's address, data and enable pins feed the parity of
 their groups into 19 scan flip-flops a lane, 76 in the block, added as a
 functional ECO on the routed 1.0 lane with the 1.0 RTL frozen
-(`eco/observe/rtl.patch`, `runs/eco-observe.rst`). The top's layout is 1.0's,
-with the ECO'd lanes under it. `make signoff` from a clean clone of commit
-b7a197f, whose design, flow and constraint files are those of the release (the
-commits to bec2b96 change the hand-off script, documents and records only),
-rebuilt 1.0 and the ECO in 183.3 minutes on ten cores: SIGNOFF PASS for
-`trk_lane`, `trk_top` and `trk_lane_observe`, SIGNOFF OPEN for
-`trk_top_observe` on one tool item (see below), and every own check of both
-releases passed. `make handoff-observe` then wrote and read back the 1.1
-views, every figure equal to the sign-off's, and `.ci/run` passed on clean
-clones of f6c2b77 and b4c33ff, 18 of 18 (1,256 s on four cores). The release
-note is `doc/release-1.1.rst`. Commit 590cfe2 added `make observe-rerun`, a
-measurement that runs the lane route stage's lead sizing and hold repair
-again on the ECO's routed database and saves nothing; later commits change
-documents, records and the wording of the pending row. No file that builds
-either release or that sign-off judges has changed since b7a197f, so the
-release run's figures stand.
+(`eco/observe/rtl.patch`, `runs/eco-observe.rst`). While it routes, the ECO
+holds the SRAM read data and clock nets, the clock nets' neighbours and the
+lane's port nets, so that the read path, the SRAM clocks and the lane's
+abstract stay as 1.0 routed them. The top's layout is 1.0's, with the ECO'd
+lanes under it. `make signoff` from a clean clone of bfb1bb8 rebuilt 1.0 and
+the ECO in 173.6 minutes on ten cores: SIGNOFF PASS for `trk_lane`,
+`trk_top` and `trk_lane_observe`, SIGNOFF OPEN for `trk_top_observe` on one
+tool item (see below), and every own check of both releases passed. `make
+handoff` then wrote and read back the views of both releases, every figure
+equal to the sign-off's, and `.ci/run` passed on a clean clone of 0133a99
+(the same design and flow files), 18 of 18 (1,199 s on four cores). Later
+commits change documents and records only. The release note is
+`doc/release-1.1.rst`.
+
+This supersedes the first statement of release 1.1 at commit bec2b96, whose
+ECO let the router move 22 of the 304 `A_DOUT` nets; `make observe-held`
+fails on that ECO's layout.
 
 ![ECO'd lane](doc/images/trk_lane_observe_route.png)
 
@@ -59,10 +60,10 @@ otherwise; release 1.0's are in `doc/release-1.0.rst`. The records are in
 
 | target | limit | lane | top | record |
 |---|---|---|---|---|
-| setup, slow corner 1.08 V 125 C, 5% OCV, every mode | 0 ns | +0.474 ns | +0.620 ns, shift +2.779 ns | eco-observe |
-| hold, fast corner, every mode | 0 ns | +0.086 ns | +0.041 ns | eco-observe |
+| setup, slow corner 1.08 V 125 C, 5% OCV, every mode | 0 ns | +0.474 ns | +0.620 ns, shift +2.778 ns | eco-observe |
+| hold, fast corner, every mode | 0 ns | +0.088 ns | +0.041 ns | eco-observe |
 | flat timing across the hierarchy, all five modes | 0 ns | - | setup +0.474 ns, hold +0.030 ns | eco-observe |
-| scan enable tree in a 40 ns dead cycle | 0 ns | - | latest 10.301 ns at 12,459 SCE pins, +30.079 ns | eco-observe |
+| scan enable tree in a 40 ns dead cycle | 0 ns | - | latest 10.301 ns at 12,459 SCE pins, +30.078 ns | eco-observe |
 | frame interval | 13,000 cycles | 12,579 cycles | 12,579 cycles | eco-observe |
 | cells (twice the plan) | 34,000 lane, 24,000 top | 19,587 synthesized, 26,002 placed (398 by the ECO) | 6,169 synthesized, 8,859 placed | eco-observe |
 | ECO goal: cells added to the lane | at most 600 | 398, no start cell moved, resized or removed but fill | netlist, placement and every layer kept (own check) | eco-observe |
@@ -71,13 +72,13 @@ otherwise; release 1.0's are in `doc/release-1.0.rst`. The records are in
 | channel | at most 40 um | - | 38.88 um | release-1.0 |
 | static IR drop | 0.8% a level | 0.274% | 0.305% | eco-observe |
 | power, `+test=mbist` window | - | 43.4 mW | 181.2 mW with four lanes | eco-observe |
-| SRAM clock lead, slow corner | 0.5 to 0.7 ns | 0.551 to 0.609 ns, 6 ps at most from 1.0 | - | eco-observe |
-| observe flip-flops' clock arrival | within 0.1 ns of their neighbours | within 0.047 ns | - | eco-observe |
+| SRAM clock lead, slow corner | 0.5 to 0.7 ns | 0.553 to 0.612 ns, 10 ps at most from 1.0; clock and `A_DOUT` nets wired as in 1.0 | - | eco-observe |
+| observe flip-flops' clock arrival | within 0.1 ns of their neighbours | within 0.052 ns | - | eco-observe |
 | channel resets, router's noise figure | under its warning | - | both under it, headroom 94 fF (`trst_n`) and 14 fF (`ring_rst_n`) | top-channel |
 | scan chains, balance | 16, longest at most 5% over the mean | 780, 776, 792 and 387 | 765 to 792 flip-flops, +1.75%, shift and capture simulations pass | eco-observe |
 | SRAM functional inputs observed | every pin net | 363 of 363 nets seen at their flip-flops | 76 flip-flops unload their parity in every lane | eco-observe |
 | memory BIST, 20 macros | March C- passes | passes at gate level in sign-off | passes on the final netlists of top and lanes together | eco-observe, test note |
-| DRC, LVS | clean | 0 markers with the kit's extra rules (3,886 s), clean | 0 markers with the extra rules (4,134 s), clean | eco-observe |
+| DRC, LVS | clean | 0 markers with the kit's extra rules (3,731 s), clean | 0 markers with the extra rules (4,069 s), clean | eco-observe |
 | antennas | sign-off check passes | passes | passes, 24 diodes | eco-observe |
 | router markers | 0 | 0 | 0 | eco-observe |
 | coverage, lines and branches | 90% | 97.5%, 97.1% | 98.5%, 98.4% | eco-observe |
@@ -109,8 +110,11 @@ Closed:
   its own sign-off configurations (`signoff/trk_lane_observe.toml`,
   `signoff/trk_top_observe.toml`), the lane's DRC with the kit's extra rules,
   the ECO's checks (equivalence with the 1.0 lane, forced-net and capture
-  simulations, clock arrivals and SRAM leads, the top kept whole), each with
-  its failing case, and the 1.1 hand-off.
+  simulations, clock arrivals and SRAM leads, the held nets, the top kept
+  whole), each with its failing case, and the 1.1 hand-off. The ECO holds the
+  SRAM read data and clock nets while it routes; the route stage's lead
+  sizing and hold repair were also run again on its database as a
+  measurement (`make observe-rerun`) and are not needed.
 
 Open items and known weaknesses:
 - The 1.1 top is not signed off: `trk_top_observe` is SIGNOFF OPEN for one
@@ -124,14 +128,6 @@ Open items and known weaknesses:
   untested in production are the `A_BM` and `A_DLY` ties, the macros' own
   input stages and pairs of faults within one parity group (`doc/test.rst`,
   Production test patterns).
-- The ECO's routing moved 22 of the 304 `A_DOUT` nets among the new taps. The
-  plan asked for those nets to be held while routing, or for the route
-  stage's chain sizing and hold repair to run again after it. The nets were
-  not held; the two repairs were run again on the ECO's routed database as a
-  measurement (`make observe-rerun`) and not applied, since the sizing would
-  resize the same two chains on 1.0's own database and the hold repair finds
-  no endpoint under its margin. The leads moved 6 ps at most and sign-off
-  timed the read paths again (`runs/eco-observe.rst`).
 - The observe flip-flops went to the nearest chains, 16 to lane chain 2 and 3
   to chain 0, not six or seven a chain as planned; the longest chain is 1.75%
   over the mean.
@@ -175,7 +171,9 @@ LEF, Liberty view and SPEF per corner, netlist, one self-contained SDC a mode,
 sign-off summary and manifest of each level, in `build/handoff` for release
 1.0 and `build/handoff-1.1` for release 1.1, which `make handoff-observe`
 writes alone, with the outline check and the integrator's read;
-`make handoff-cases` shows its checks failing on bad inputs), `make bench`
+`make handoff-cases` shows its checks failing on bad inputs), `make
+observe-checks` (the ECO's own checks, `make observe-held` among them) and
+`make observe-rerun` (the route stage's repairs measured on the ECO), `make bench`
 (every testbench run in both simulators), `make check-floorplan`,
 `make channel-noise`, and `make images` and `make observe-images` (the
 pictures in `doc/images`).
