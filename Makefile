@@ -26,6 +26,20 @@ LANE_LIB ?= $(wildcard $(LANE_DIR)/trk_lane_slow.lib)
 
 export LANE_NETLIST TOP_NETLIST
 
+# GRADE SETTINGS
+# Empty for releases 1.0 and 1.1, which they leave as they were built. The
+# 133 MHz grade (flow/grade.mk) gives each: the lane outline, the SRAM lead
+# window, the top's pin places, the channel resets routed first, a setup
+# margin for repair, a balanced lane reset tree and vias out of the lane pins.
+LANE_OUTLINE ?=
+SRAM_LEAD ?=
+TOP_PIN_PLACES ?=
+RESETS_FIRST ?=
+SETUP_MARGIN ?=
+LANE_RESET_TREE ?=
+LANE_PIN_VIAS ?=
+export LANE_OUTLINE SRAM_LEAD TOP_PIN_PLACES RESETS_FIRST SETUP_MARGIN LANE_RESET_TREE LANE_PIN_VIAS
+
 .PHONY: all synth synth-lane synth-top floorplan-lane place-lane picture-lane ci-flow bench clean-lane clean-synth FORCE
 FORCE:
 
@@ -89,7 +103,7 @@ place-lane: $(LANE_DIR)/place.odb
 picture-lane: $(LANE_DIR)/place.png
 
 $(LANE_DIR)/floorplan.inputs: $(LANE_NETLIST) $(LANE_SDC) flow/common.tcl flow/lane/floorplan.tcl FORCE
-	$(call stamp,$(LAYOUT_VERSION) $(LIBS_SLOW) $(LIBS_FAST))
+	$(call stamp,$(LAYOUT_VERSION) $(LIBS_SLOW) $(LIBS_FAST) $(LANE_OUTLINE))
 
 $(LANE_DIR)/floorplan.odb: $(LANE_DIR)/floorplan.inputs
 	$(call layout_stage,flow/lane/floorplan.tcl,$(LANE_SDC))
@@ -155,21 +169,21 @@ finish-lane: $(LANE_DIR)/final.gds $(LANE_DIR)/final.png
 views-lane: $(LANE_VIEW_LIBS) $(LANE_LEF)
 lane: finish-lane views-lane $(SYNTH_DIR)/trk_lane.v
 
-$(LANE_DIR)/cts.inputs: $(LANE_DIR)/place.odb $(LANE_SDC) flow/common.tcl flow/lane/cts.tcl FORCE
-	$(call stamp,$(LAYOUT_VERSION) $(LIBS_SLOW) $(LIBS_FAST) $(CUT_OHMS))
+$(LANE_DIR)/cts.inputs: $(LANE_DIR)/place.odb $(LANE_SDC) flow/common.tcl flow/fanout.tcl flow/lane/cts.tcl FORCE
+	$(call stamp,$(LAYOUT_VERSION) $(LIBS_SLOW) $(LIBS_FAST) $(CUT_OHMS) $(SRAM_LEAD) $(SETUP_MARGIN) $(LANE_RESET_TREE))
 
 $(LANE_DIR)/cts.odb: $(LANE_DIR)/cts.inputs
 	$(call layout_stage,flow/lane/cts.tcl,$(LANE_SDC))
 
 $(LANE_DIR)/route.inputs: $(LANE_DIR)/cts.odb $(LANE_SDC) flow/common.tcl flow/lane/route.tcl FORCE
-	$(call stamp,$(LAYOUT_VERSION) $(LIBS_SLOW) $(LIBS_FAST) $(ROUTER_THREADS) $(CUT_OHMS))
+	$(call stamp,$(LAYOUT_VERSION) $(LIBS_SLOW) $(LIBS_FAST) $(ROUTER_THREADS) $(CUT_OHMS) $(SRAM_LEAD) $(SETUP_MARGIN) $(LANE_PIN_VIAS))
 
 $(LANE_DIR)/route.odb: $(LANE_DIR)/route.inputs
 	$(call layout_stage,flow/lane/route.tcl,$(LANE_SDC))
 
 # The final stage also writes final.def, final.v, final.spef and the abstract trk_lane.lef.
 $(LANE_DIR)/final.inputs: $(LANE_DIR)/route.odb $(LANE_SDC) flow/common.tcl flow/lane/finish.tcl FORCE
-	$(call stamp,$(LAYOUT_VERSION) $(LIBS_SLOW) $(LIBS_FAST) $(RCX_RULES) $(CUT_OHMS))
+	$(call stamp,$(LAYOUT_VERSION) $(LIBS_SLOW) $(LIBS_FAST) $(RCX_RULES) $(CUT_OHMS) $(SRAM_LEAD))
 
 $(LANE_DIR)/final.odb: $(LANE_DIR)/final.inputs
 	$(call layout_stage,flow/lane/finish.tcl,$(LANE_SDC))
@@ -282,6 +296,9 @@ include flow/observe.mk
 include flow/observe_equiv.mk
 include flow/observe_force.mk
 include flow/observe_shift.mk
+
+# RELEASE 1.2
+include flow/grade.mk
 
 # LAYOUT PICTURES
 # The pictures in doc/images are made here from the placed and routed

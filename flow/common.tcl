@@ -22,6 +22,28 @@ set derate_early 0.95
 set derate_late 1.05
 set setup_uncertainty_share 0.03
 
+# SRAM CLOCK LEAD
+# Each SRAM's clock runs ahead of the mean register arrival by a lead inside
+# this window at the slow corner, aiming at its middle. A grade at another
+# period gives its own window as SRAM_LEAD, minimum and maximum in ns.
+if {[info exists ::env(SRAM_LEAD)] && $::env(SRAM_LEAD) ne ""} {
+    lassign $::env(SRAM_LEAD) sram_lead_min sram_lead_max
+} else {
+    set sram_lead_min 0.5
+    set sram_lead_max 0.7
+}
+set sram_lead_aim [expr {($sram_lead_min + $sram_lead_max) / 2.0}]
+
+# SETUP MARGIN
+# A grade with little slack to spare may give SETUP_MARGIN in ns, which setup
+# repair then aims beyond zero slack.
+proc setup_margin {} {
+    if {[info exists ::env(SETUP_MARGIN)] && $::env(SETUP_MARGIN) ne ""} {
+        return [list -setup_margin $::env(SETUP_MARGIN)]
+    }
+    return {}
+}
+
 # CELLS
 # Repair may use hold cells but never scan twins, spare clock gates or keepers.
 set dont_use_cells {sg13g2_sdf* sg13g2_dfrbp_2 sg13g2_lgcp_1 sg13g2_sighold sg13g2_antennanp}

@@ -9,8 +9,9 @@ place-top: $(TOP_DIR)/place.odb
 picture-top: $(TOP_DIR)/place.png
 
 # TOP LAYOUT
-$(TOP_DIR)/floorplan.inputs: $(TOP_NETLIST) $(TOP_SDC) $(LANE_LEF) $(LANE_LIB) $(LANE_LIB_FAST) flow/common.tcl flow/top/floorplan.tcl FORCE
-	$(call stamp,$(LAYOUT_VERSION) $(LIBS_SLOW) $(LIBS_FAST))
+$(TOP_DIR)/floorplan.inputs: $(TOP_NETLIST) $(TOP_SDC) $(LANE_LEF) $(LANE_LIB) $(LANE_LIB_FAST) $(TOP_PIN_PLACES) \
+    flow/common.tcl flow/top/floorplan.tcl FORCE
+	$(call stamp,$(LAYOUT_VERSION) $(LIBS_SLOW) $(LIBS_FAST) $(TOP_PIN_PLACES))
 
 $(TOP_DIR)/floorplan.odb: $(TOP_DIR)/floorplan.inputs
 	$(call layout_stage,flow/top/floorplan.tcl,$(TOP_SDC))
@@ -179,7 +180,7 @@ ci-scan-bad:
 # The clock tree and routing stages repair the functional, capture and shift
 # modes together. The final stage extracts with the kit's flow rules, and the
 # GDS takes the kit's cell layouts and the lane's own GDS, SRAMs and all.
-TOP_MODE_SDC := $(foreach mode,func capture shift,constraints/trk_top_$(mode).sdc)
+TOP_MODE_SDC := $(foreach mode,func capture shift,$(subst _func.sdc,_$(mode).sdc,$(TOP_SDC)))
 LANE_VIEWS := $(LANE_LIB) $(LANE_LIB_FAST)
 
 .PHONY: cts-top route-top finish-top top
@@ -189,14 +190,14 @@ route-top: $(TOP_DIR)/route.odb
 finish-top: $(TOP_DIR)/final.gds $(TOP_DIR)/final.png
 top: finish-top check-top-sources
 
-$(TOP_DIR)/cts.inputs: $(TOP_DIR)/place.odb $(TOP_MODE_SDC) $(LANE_VIEWS) flow/common.tcl flow/top/cts.tcl FORCE
-	$(call stamp,$(LAYOUT_VERSION) $(LIBS_SLOW) $(LIBS_FAST))
+$(TOP_DIR)/cts.inputs: $(TOP_DIR)/place.odb $(TOP_MODE_SDC) $(LANE_VIEWS) flow/common.tcl flow/fanout.tcl flow/top/cts.tcl FORCE
+	$(call stamp,$(LAYOUT_VERSION) $(LIBS_SLOW) $(LIBS_FAST) $(SETUP_MARGIN))
 
 $(TOP_DIR)/cts.odb: $(TOP_DIR)/cts.inputs
 	$(call layout_stage,flow/top/cts.tcl,$(TOP_SDC))
 
 $(TOP_DIR)/route.inputs: $(TOP_DIR)/cts.odb $(TOP_MODE_SDC) $(LANE_VIEWS) flow/common.tcl flow/top/route.tcl FORCE
-	$(call stamp,$(LAYOUT_VERSION) $(LIBS_SLOW) $(LIBS_FAST) $(ROUTER_THREADS))
+	$(call stamp,$(LAYOUT_VERSION) $(LIBS_SLOW) $(LIBS_FAST) $(ROUTER_THREADS) $(RESETS_FIRST) $(SETUP_MARGIN))
 
 $(TOP_DIR)/route.odb: $(TOP_DIR)/route.inputs
 	$(call layout_stage,flow/top/route.tcl,$(TOP_SDC))

@@ -18,9 +18,6 @@ set reports $::env(LEVEL_DIR)
 
 set clock_net [$block findNet clk]
 set halo_y [expr {2 * $row_height}]
-set sram_lead_min 0.5
-set sram_lead_max 0.7
-set sram_lead_aim 0.6
 
 proc microns {value} {
     expr {double($value) / $::dbu}
@@ -375,6 +372,16 @@ if {abs($gated_mean - $free_mean) > 0.1} {
 }
 pass tree "every register on a tree, the gated branch within 0.1 ns of the mean"
 
+# RESET TREE
+# A grade may give LANE_RESET_TREE, which replaces the reset buffers from
+# placement with a balanced tree, since their chain, up to 20 buffers deep,
+# decides the recovery slack at 7.5 ns.
+if {[info exists ::env(LANE_RESET_TREE)] && $::env(LANE_RESET_TREE) ne ""} {
+    source [file dirname [info script]]/../fanout.tcl
+    rebuild_fanout_tree [tree_root [$block findNet rst_n]] reset_tree
+    detailed_placement
+}
+
 # TIMING REPAIR
 # The port budgets count from the mean register arrival, so the constraints are
 # read again on the built tree. Hold gets 0.1 ns in hand, which the SRAM inputs
@@ -386,7 +393,7 @@ estimate_parasitics -placement
 # The slew and load limits keep 20% and 15% in hand, since sign-off reads the
 # slow corner with 12% more capacitance than these estimates.
 repair_design -slew_margin 20 -cap_margin 15
-repair_timing -setup
+repair_timing -setup {*}[setup_margin]
 
 # The repairs move the register arrivals, so the chains are tuned once more
 # before hold, which depends on them at every SRAM input, is repaired.

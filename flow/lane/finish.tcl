@@ -42,9 +42,6 @@ report_checks -corner fast -path_delay min -group_path_count 10 -sort_by_slack -
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final.limits.rpt
 
 # SRAM CLOCK LEAD
-set sram_lead_min 0.5
-set sram_lead_max 0.7
-
 proc clock_arrival {pin corner} {
     with_output_to_variable text { report_arrival -scene $corner -digits 6 $pin }
     if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {

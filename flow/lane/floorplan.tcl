@@ -39,16 +39,28 @@ foreach inst [$block getInsts] {
 }
 
 # OUTLINE
-# The core holds cells and macros at the planned utilization, at 1.6:1.
+# The core holds cells and macros at the planned utilization, at 1.6:1. A
+# grade that keeps an earlier outline gives it as LANE_OUTLINE, width and
+# height in um, which must lie on sites and rows.
 set utilization 0.53
 set aspect 1.6
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set width [expr {ceil(sqrt($core_area * $aspect) / $site_width) * $site_width}]
-set height [expr {ceil($width / $aspect / $row_height) * $row_height}]
 puts [format "OUTLINE cells %.0f um2 (flip-flops as scan twins), macros %.0f um2" $cell_area $macro_area]
-puts [format "OUTLINE core (%.0f + %.0f) / %.2f = %.0f um2" $cell_area $macro_area $utilization $core_area]
-puts [format "OUTLINE width sqrt(%.0f x %.1f) = %.2f um, height %.2f um, on sites and rows" \
-    $core_area $aspect $width $height]
+if {[info exists ::env(LANE_OUTLINE)] && $::env(LANE_OUTLINE) ne ""} {
+    lassign $::env(LANE_OUTLINE) width height
+    foreach {value step what} [list $width $site_width sites $height $row_height rows] {
+        if {abs($value / $step - round($value / $step)) > 1e-6} {
+            fail "outline: LANE_OUTLINE $::env(LANE_OUTLINE) is not on the $what"
+        }
+    }
+    puts [format "OUTLINE given: %.2f x %.2f um" $width $height]
+} else {
+    set width [expr {ceil(sqrt($core_area * $aspect) / $site_width) * $site_width}]
+    set height [expr {ceil($width / $aspect / $row_height) * $row_height}]
+    puts [format "OUTLINE core (%.0f + %.0f) / %.2f = %.0f um2" $cell_area $macro_area $utilization $core_area]
+    puts [format "OUTLINE width sqrt(%.0f x %.1f) = %.2f um, height %.2f um, on sites and rows" \
+        $core_area $aspect $width $height]
+}
 puts [format "OUTLINE utilization %.1f%%, aspect %.3f" \
     [expr {100 * ($cell_area + $macro_area) / ($width * $height)}] [expr {$width / $height}]]
 

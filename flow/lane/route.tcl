@@ -106,6 +106,30 @@ foreach bterm [$block getBTerms] {
 }
 pass pins "[llength $moved] pins moved off supply shapes ([join $moved {, }])"
 
+# PIN VIAS
+# A grade may give LANE_PIN_VIAS. Each Metal2 or Metal4 pin then gets a 0.5 um
+# blockage of its own layer just inside it, so that the lane's wire leaves the
+# pin through a via within it. A wire that runs on up the pin's layer shows in
+# the abstract as an obstruction over the pin, which the top's router keeps
+# its own wire from.
+set pin_blockages {}
+if {[info exists ::env(LANE_PIN_VIAS)] && $::env(LANE_PIN_VIAS) ne ""} {
+    set reach [ord::microns_to_dbu 0.5]
+    set side [ord::microns_to_dbu 0.1]
+    foreach bterm [$block getBTerms] {
+        if {[[$bterm getNet] getSigType] ni {SIGNAL CLOCK RESET}} continue
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                set layer [$box getTechLayer]
+                if {[$layer getName] ni {Metal2 Metal4} || [$box yMin] != [$die yMin]} continue
+                lappend pin_blockages [odb::dbObstruction_create $block $layer \
+                    [expr {[$box xMin] - $side}] [$box yMax] [expr {[$box xMax] + $side}] [expr {[$box yMax] + $reach}]]
+            }
+        }
+    }
+    puts "PINS [llength $pin_blockages] Metal2 and Metal4 pins left through a via"
+}
+
 # GLOBAL ROUTE
 # Metal2 and Metal3 keep 30% of their tracks for the detailed router's pin
 # access. Metal4 and Metal5 keep only 5%, since they reach no cell pins and
@@ -141,7 +165,7 @@ puts [join $global_summary \n]
 # REPAIR ON GLOBAL ROUTES
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 15
-repair_timing -setup
+repair_timing -setup {*}[setup_margin]
 repair_timing -hold -hold_margin 0.1
 detailed_placement
 global_route -end_incremental
@@ -154,8 +178,7 @@ lappend global_summary \
 # Repair since the clock tree stage moves a chain's lead by up to 0.1 ns, half
 # the window. Each chain is sized again on the repaired global routes: all its
 # repeaters take one drive, the first few the next larger one, and the mix
-# that comes nearest to 0.6 ns at the slow corner is kept.
-set sram_lead_aim 0.6
+# that comes nearest to the middle of the window at the slow corner is kept.
 set chain_drives {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
 proc clock_arrival {pin corner} {
@@ -295,6 +318,52 @@ if {[llength $touched]} {
     detailed_route -output_drc $reports/route.drc.rpt -bottom_routing_layer Metal2 -top_routing_layer Metal5 -verbose 1
     set_thread_count $::env(THREADS)
     puts "SRAM chains [join $touched {, }] sized again, [dict size $nets] nets routed again"
+}
+
+# SETUP ECO ON EXTRACTED WIRES
+# A grade that gives SETUP_MARGIN repairs setup once more on the routed lane,
+# on wires extracted as above, by sizing and buffering; hold is repaired after
+# it, and the nets of every cell that changed are routed again.
+if {[llength [setup_margin]]} {
+    set leads [extracted_leads]
+    set before_slack [worst_slack -max -corner slow]
+    set locations [dict create]
+    set masters [dict create]
+    foreach inst [$block getInsts] {
+        dict set locations [$inst getName] [$inst getLocation]
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    repair_timing -setup {*}[setup_margin]
+    repair_timing -hold -hold_margin 0.05
+    detailed_placement
+    set nets {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $locations $name] || [dict get $locations $name] ne [$inst getLocation]
+            || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && ![$net isSpecial]} {
+                    dict set nets [$net getName] $net
+                }
+            }
+        }
+    }
+    global_route -start_incremental
+    dict for {name net} $nets {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental
+    set_thread_count $::env(ROUTER_THREADS)
+    detailed_route -output_drc $reports/route.drc.rpt -bottom_routing_layer Metal2 -top_routing_layer Metal5 -verbose 1
+    set_thread_count $::env(THREADS)
+    puts [format "ECO setup %.3f ns on extracted wires before, %d nets routed again" $before_slack [dict size $nets]]
+}
+
+foreach blockage $pin_blockages {
+    odb::dbObstruction_destroy $blockage
 }
 
 # FILL

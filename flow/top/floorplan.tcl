@@ -128,6 +128,34 @@ if {[llength $loose]} {
     fail "pins: ports of no edge: $loose"
 }
 place_pins -hor_layers {Metal3 Metal5} -ver_layers {Metal2 Metal4} -min_distance 2 -min_distance_in_tracks
+
+# A grade that keeps an earlier top's pins gives their places as
+# TOP_PIN_PLACES, a file of name, layer, centre and size in um.
+if {[info exists ::env(TOP_PIN_PLACES)] && $::env(TOP_PIN_PLACES) ne ""} {
+    set source [open $::env(TOP_PIN_PLACES)]
+    set given {}
+    foreach line [split [read $source] \n] {
+        if {[string match #* $line] || [string trim $line] eq ""} continue
+        if {[llength $line] != 6} {
+            fail "pins: unread line in $::env(TOP_PIN_PLACES): $line"
+        }
+        lassign $line name layer x y width height
+        if {[get_ports -quiet $name] eq ""} {
+            fail "pins: $::env(TOP_PIN_PLACES) names $name, which is no port"
+        }
+        place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+        foreach bpin [[[ord::get_db_block] findBTerm $name] getBPins] {
+            $bpin setPlacementStatus PLACED
+        }
+        lappend given $name
+    }
+    close $source
+    set missing [lmap name $placed {expr {$name in $given ? [continue] : $name}}]
+    if {[llength $missing]} {
+        fail "pins: $::env(TOP_PIN_PLACES) leaves out [llength $missing] ports, first [lindex $missing 0]"
+    }
+    puts "PINS [llength $given] ports placed as $::env(TOP_PIN_PLACES) gives"
+}
 pass pins "[llength $placed] ports on their edges"
 
 save_stage floorplan

@@ -127,6 +127,7 @@ set outer [ord::microns_to_dbu 2.5]
 set tech [ord::get_db_tech]
 set metal4 [$tech findLayer Metal4]
 set reset_blockages {}
+set resets_first [expr {[info exists ::env(RESETS_FIRST)] && $::env(RESETS_FIRST) ne ""}]
 foreach name $channel_resets {
     set box [[$block findBTerm $name] getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -137,6 +138,7 @@ foreach name $channel_resets {
         set y0 $arm_top
         set y1 [expr {[$box yMin] - $pin_clearance}]
     }
+
     foreach {x0 x1} [list [expr {$x - $outer}] [expr {$x - $inner}] [expr {$x + $inner}] [expr {$x + $outer}]] {
         lappend reset_blockages [odb::dbObstruction_create $block $metal4 $x0 $y0 $x1 $y1]
     }
@@ -148,6 +150,24 @@ foreach name $channel_resets {
         lappend reset_blockages [odb::dbObstruction_create $block [$tech findLayer $layer] \
             [expr {$x - $outer}] [expr {$y0 + $crossing_clearance}] [expr {$x + $outer}] [expr {$y1 - $crossing_clearance}]]
     }
+
+    # With RESETS_FIRST given, a reset with several receivers gets one in
+    # front of them, which the loop below then places.
+    set loads [lsearch -all -inline -not [lmap iterm [[$block findNet $name] getITerms] \
+        {expr {[$iterm isInputSignal] ? $iterm : ""}}] {}]
+    if {$resets_first && [llength $loads] > 1} {
+        set inst [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] reset_receiver_$name]
+        lassign [[lindex $loads 0] getInst] first
+        $inst setLocation {*}[$first getLocation]
+        $inst setPlacementStatus PLACED
+        set output [odb::dbNet_create $block ${name}_received]
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $output
+        }
+        [$inst findITerm A] connect [$block findNet $name]
+        [$inst findITerm X] connect $output
+    }
     foreach load [[$block findNet $name] getITerms] {
         set receiver [$load getInst]
         replace_cell [$receiver getName] sg13g2_buf_16
@@ -156,12 +176,87 @@ foreach name $channel_resets {
         set pin [$load getBBox]
         $receiver setLocation [expr {2 * $x - ([$pin xMin] + [$pin xMax]) / 2}] [lindex [$receiver getLocation] 1]
         set_dont_touch [$receiver getName]
+
+        # With RESETS_FIRST given, the receiver stands on the site nearest in
+        # line with the pin and is fixed there, since a receiver moved aside
+        # by legalization makes the router leave the cleared track.
+        if {$resets_first} {
+            set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+            set core_x [[$block getCoreArea] xMin]
+            lassign [$receiver getLocation] rx ry
+            set best ""
+            foreach row [$block getRows] {
+                set row_y [lindex [$row getOrigin] 1]
+                if {$row_y < $arm_bottom || $row_y + $height > $arm_top} continue
+                if {$best eq "" || abs($row_y - $ry) < abs([lindex [$best getOrigin] 1] - $ry)} {
+                    set best $row
+                }
+            }
+            $receiver setOrient [$best getOrient]
+            $receiver setLocation $rx [lindex [$best getOrigin] 1]
+            set pin [$load getBBox]
+            set rx [expr {$rx + $x - ([$pin xMin] + [$pin xMax]) / 2}]
+            $receiver setLocation [expr {$core_x + round(double($rx - $core_x) / $site_width) * $site_width}] \
+                [lindex [$best getOrigin] 1]
+            $receiver setPlacementStatus LOCKED
+            set_dont_touch [$load getNet]
+        }
         puts "RESET $name at x [ord::dbu_to_microns $x] um, received by [$receiver getName] (sg13g2_buf_16, kept)"
     }
 }
 detailed_placement
 if {[catch {check_placement -verbose} message]} {
     fail "placement: $message"
+}
+
+# RESETS FIRST
+# A grade may give RESETS_FIRST, which routes the two resets alone before any
+# other net. Another net's pin can stand on a reset's cleared track at the
+# channel's end (ring_in_data[2] on Metal4 over the Metal2 pin of ring_rst_n),
+# and that net then takes the track and pushes the reset aside. Routed first,
+# each reset is then held: its net is special and its wires are blockages,
+# until every other net is routed.
+set held_resets {}
+if {$resets_first} {
+    set others {}
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getName] ni $channel_resets} {
+            $net setSpecial
+            lappend others $net
+        }
+    }
+    global_route
+    set_thread_count $::env(ROUTER_THREADS)
+    detailed_route -output_drc $reports/route_resets.drc.rpt -bottom_routing_layer Metal2 -top_routing_layer TopMetal1 -verbose 1
+    set_thread_count $::env(THREADS)
+    foreach net $others {
+        $net clearSpecial
+    }
+    foreach name $channel_resets {
+        set net [$block findNet $name]
+        set walk [odb::dbWireShapeItr]
+        set shape [odb::dbShape]
+        $walk begin [$net getWire]
+        set layers {}
+        while {[$walk next $shape]} {
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                lassign [$shape getViaXY] vx vy
+                foreach box [$via getBoxes] {
+                    if {[[$box getTechLayer] getType] ne "ROUTING"} continue
+                    lappend reset_blockages [odb::dbObstruction_create $block [$box getTechLayer] \
+                        [expr {[$box xMin] + $vx}] [expr {[$box yMin] + $vy}] [expr {[$box xMax] + $vx}] [expr {[$box yMax] + $vy}]]
+                }
+            } else {
+                lappend reset_blockages [odb::dbObstruction_create $block [$shape getTechLayer] \
+                    [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+                dict incr layers [[$shape getTechLayer] getName] [expr {max([$shape xMax] - [$shape xMin], [$shape yMax] - [$shape yMin])}]
+            }
+        }
+        $net setSpecial
+        lappend held_resets $net
+        puts "RESET $name routed first: [join [lmap {layer length} $layers {format "%s %.1f um" $layer [ord::dbu_to_microns $length]}] {, }]"
+    }
 }
 
 # Metal2 and Metal3 keep part of their tracks for the detailed router's pin
@@ -197,7 +292,7 @@ puts [join $global_summary \n]
 # REPAIR ON GLOBAL ROUTES
 global_route -start_incremental
 repair_design
-repair_timing -setup
+repair_timing -setup {*}[setup_margin]
 repair_timing -hold -hold_margin 0.1
 detailed_placement
 global_route -end_incremental
@@ -226,6 +321,30 @@ proc router_violations {} {
     close $report
     return $count
 }
+
+# A reset routed first overlaps its own blockages, which the router lists as
+# shorts with an obstruction. Those are left out until the final check, which
+# runs after the blockages are gone.
+if {$resets_first} {
+    proc router_violations {} {
+        set report [open $::reports/route.drc.rpt]
+        set text [read $report]
+        close $report
+        set count [llength [regexp -all -inline {violation type:} $text]]
+        set held 0
+        foreach name $::channel_resets {
+            incr held [llength [regexp -all -inline "violation type: Short\\s+srcs: net:$name obstruction:\\s" $text]]
+        }
+        return [expr {$count - $held}]
+    }
+}
+# The router's own repair takes one more pass at violations left over.
+if {[router_violations]} {
+    puts "ROUTE [router_violations] violations left, the router runs once more"
+    set_thread_count $::env(ROUTER_THREADS)
+    detailed_route -output_drc $reports/route.drc.rpt -bottom_routing_layer Metal2 -top_routing_layer TopMetal1 -verbose 1
+    set_thread_count $::env(THREADS)
+}
 if {[router_violations]} {
     fail "detailed route: [router_violations] violations left, see $reports/route.drc.rpt"
 }
@@ -234,13 +353,17 @@ if {[router_violations]} {
 # The long wires from the ring, TAP and pixel pins come out faster extracted
 # than estimated, which took up to 0.15 ns off the hold slack of input ports.
 # One round of hold repair on the extracted wires follows, and the router then
-# mends the nets that it touched.
+# mends the nets that it touched. A grade that gives SETUP_MARGIN repairs
+# setup there first.
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $reports/route.spef
 read_spef $reports/route.spef
 set extracted_summary [timing_lines extracted_]
 puts [join $extracted_summary \n]
 global_route -start_incremental
+if {[llength [setup_margin]]} {
+    repair_timing -setup {*}[setup_margin]
+}
 repair_timing -hold -hold_margin 0.05
 detailed_placement
 global_route -end_incremental
@@ -251,6 +374,9 @@ set_thread_count $::env(THREADS)
 # The resets' blockages served the router alone.
 foreach blockage $reset_blockages {
     odb::dbObstruction_destroy $blockage
+}
+foreach net $held_resets {
+    $net clearSpecial
 }
 
 # FILL
