@@ -2,7 +2,10 @@
 set -u
 cd "$(dirname "$0")/.."
 
-out=build/bench
+# BENCH_DESIGN names another design file, such as a grade's, and BENCH_OUT
+# its folder.
+design=${BENCH_DESIGN:-designs/trk_top.json}
+out=${BENCH_OUT:-build/bench}
 mkdir -p "$out/logs"
 rm -f "$out"/logs/*.log
 
@@ -25,10 +28,10 @@ for model in "${models[@]}"; do
   fi
 done
 
-if [ -f designs/trk_top.json ]; then
-  mapfile -t files < <(python3 -c 'import json; d = json.load(open("designs/trk_top.json")); print("\n".join(d["files"] + d["bench"]["files"]))')
-  mapfile -t runs < <(python3 -c 'import json; d = json.load(open("designs/trk_top.json")); print("\n".join(d["bench"]["plusargs"]))')
-  period=$(python3 -c 'import json; print(json.load(open("designs/trk_top.json"))["clocks"][0]["period_ns"])')
+if [ -f "$design" ]; then
+  mapfile -t files < <(python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print("\n".join(d["files"] + d["bench"]["files"]))' "$design")
+  mapfile -t runs < <(python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print("\n".join(d["bench"]["plusargs"]))' "$design")
+  period=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' "$design")
 else
   files=(rtl/trk_pkg.sv)
   for file in rtl/*.sv; do

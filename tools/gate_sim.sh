@@ -5,6 +5,7 @@ cd "$(dirname "$0")/.."
 top=build/top/final.v
 lane=build/lane/final.v
 out=build/gatesim
+design=designs/trk_top.json
 tests=()
 broken=0
 while [ $# -gt 0 ]; do
@@ -12,9 +13,10 @@ while [ $# -gt 0 ]; do
     --top) top=$2; shift 2 ;;
     --lane) lane=$2; shift 2 ;;
     --out) out=$2; shift 2 ;;
+    --design) design=$2; shift 2 ;;
     --test) tests+=("$2"); shift 2 ;;
     --break-sram) broken=1; shift ;;
-    *) echo "options: --top NETLIST --lane NETLIST --out DIR --test NAME ... --break-sram"
+    *) echo "options: --top NETLIST --lane NETLIST --out DIR --design JSON --test NAME ... --break-sram"
        exit 2 ;;
   esac
 done
@@ -71,8 +73,9 @@ fi
 # SIMULATION
 # The top's final netlist with every lane as the lane's final netlist, the
 # kit's cell and SRAM models, and the testbench. Without timing.
-mapfile -t bench < <(python3 -c 'import json; print("\n".join(json.load(open("designs/trk_top.json"))["bench"]["files"]))')
-period=$(python3 -c 'import json; print(json.load(open("designs/trk_top.json"))["clocks"][0]["period_ns"])')
+[ -f "$design" ] || fail "missing $design"
+mapfile -t bench < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["files"]))' "$design")
+period=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' "$design")
 sources=(rtl/trk_pkg.sv rtl/trk_lane_pkg.sv "$top" "$netlist" "${bench[@]}")
 options=(--top trk_tb --timescale 1ns/1ps -nospecify -DFUNCTIONAL -DUNIT_DELAY= --threads 4 --build-threads 4
          --cache "$out/poppy")
