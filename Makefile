@@ -30,7 +30,8 @@ export LANE_NETLIST TOP_NETLIST
 # Empty for releases 1.0 and 1.1, which they leave as they were built. The
 # 133 MHz grade (flow/grade.mk) gives each: the lane outline, the SRAM lead
 # window, the top's pin places, the channel resets routed first, a setup
-# margin for repair, a balanced lane reset tree and vias out of the lane pins.
+# margin for repair, a balanced lane reset tree, vias out of the lane pins and
+# observe taps at the macro pins.
 LANE_OUTLINE ?=
 SRAM_LEAD ?=
 TOP_PIN_PLACES ?=
@@ -38,7 +39,8 @@ RESETS_FIRST ?=
 SETUP_MARGIN ?=
 LANE_RESET_TREE ?=
 LANE_PIN_VIAS ?=
-export LANE_OUTLINE SRAM_LEAD TOP_PIN_PLACES RESETS_FIRST SETUP_MARGIN LANE_RESET_TREE LANE_PIN_VIAS
+LANE_PIN_TAPS ?=
+export LANE_OUTLINE SRAM_LEAD TOP_PIN_PLACES RESETS_FIRST SETUP_MARGIN LANE_RESET_TREE LANE_PIN_VIAS LANE_PIN_TAPS
 
 .PHONY: all synth synth-lane synth-top floorplan-lane place-lane picture-lane ci-flow bench clean-lane clean-synth FORCE
 FORCE:
@@ -176,7 +178,7 @@ $(LANE_DIR)/cts.odb: $(LANE_DIR)/cts.inputs
 	$(call layout_stage,flow/lane/cts.tcl,$(LANE_SDC))
 
 $(LANE_DIR)/route.inputs: $(LANE_DIR)/cts.odb $(LANE_SDC) flow/common.tcl flow/lane/route.tcl FORCE
-	$(call stamp,$(LAYOUT_VERSION) $(LIBS_SLOW) $(LIBS_FAST) $(ROUTER_THREADS) $(CUT_OHMS) $(SRAM_LEAD) $(SETUP_MARGIN) $(LANE_PIN_VIAS))
+	$(call stamp,$(LAYOUT_VERSION) $(LIBS_SLOW) $(LIBS_FAST) $(ROUTER_THREADS) $(CUT_OHMS) $(SRAM_LEAD) $(SETUP_MARGIN) $(LANE_PIN_VIAS) $(LANE_PIN_TAPS))
 
 $(LANE_DIR)/route.odb: $(LANE_DIR)/route.inputs
 	$(call layout_stage,flow/lane/route.tcl,$(LANE_SDC))
@@ -282,11 +284,15 @@ BENCH_TESTS = $(shell python3 -c 'import json; print(" ".join(p.split("=")[1] fo
 
 .PHONY: gate-sim gate-sim-bad
 
+GATE_DESIGN ?= designs/trk_top.json
+
 gate-sim:
-	tools/gate_sim.sh --top $(TOP_DIR)/final.v --lane $(LANE_DIR)/final.v $(foreach test,$(BENCH_TESTS),--test $(test))
+	tools/gate_sim.sh --top $(TOP_DIR)/final.v --lane $(LANE_DIR)/final.v --design $(GATE_DESIGN) --out $(BUILD)/gatesim \
+	    $(foreach test,$(BENCH_TESTS),--test $(test))
 
 gate-sim-bad:
-	tools/gate_sim.sh --top $(TOP_DIR)/final.v --lane $(LANE_DIR)/final.v --break-sram --out $(BUILD)/gatesim_bad
+	tools/gate_sim.sh --top $(TOP_DIR)/final.v --lane $(LANE_DIR)/final.v --design $(GATE_DESIGN) --break-sram \
+	    --out $(BUILD)/gatesim_bad
 
 # HAND-OFF VIEWS
 include flow/handoff.mk

@@ -29,6 +29,10 @@ GRADE_LANE_RESET_TREE := 1
 # router needs to reach them.
 GRADE_LANE_PIN_VIAS := 1
 
+# The observe trees take the nets at the macro pins, after the buffers that
+# placement and repair put before them.
+GRADE_LANE_PIN_TAPS := 1
+
 # SRAM clock lead window in ns at the slow corner, derived for 7.5 ns in the
 # specification's grade section.
 GRADE_SRAM_LEAD := 0.55 0.85
@@ -62,7 +66,27 @@ GRADE_SETTINGS = BUILD=$(GRADE) \
     LANE_OUTLINE="$(GRADE_LANE_OUTLINE)" SRAM_LEAD="$(GRADE_SRAM_LEAD)" \
     TOP_PIN_PLACES=$(GRADE_TOP_PIN_PLACES) RESETS_FIRST=$(GRADE_RESETS_FIRST) \
     SETUP_MARGIN=$(GRADE_SETUP_MARGIN) LANE_RESET_TREE=$(GRADE_LANE_RESET_TREE) LANE_PIN_VIAS=$(GRADE_LANE_PIN_VIAS) \
-    GRADE_BUILD=1
+    LANE_PIN_TAPS=$(GRADE_LANE_PIN_TAPS) \
+    OBSERVE_LANE_NETLIST=$(GRADE)/lane/final.v OBSERVE_TOP_NETLIST=$(GRADE)/top/final.v \
+    GATE_DESIGN=designs/trk_top_133.json GRADE_BUILD=1
+
+# OWN CHECKS
+# Those of release 1.1, run on the grade's build, and the grade's own: the
+# port budgets, the SRAM lead window and the drop-in check, each with its
+# failing case. Flat timing reads the grade's sign-off runs.
+.PHONY: grade-own-checks
+
+grade-own-checks: $(GRADE_SRC)/.patched
+	$(MAKE) --no-print-directory grade-check-floorplan
+	$(MAKE) --no-print-directory grade-flat-timing grade-flat-timing-bad-enable \
+	    FLAT_LANE_RUN=$(SIGNOFF_RUNS)/trk_lane_133 FLAT_TOP_RUN=$(SIGNOFF_RUNS)/trk_top_133
+	python3 scripts/check_scan.py --top $(GRADE)/top/final.v --lane $(GRADE)/lane/final.v
+	$(MAKE) --no-print-directory grade-observe-capture-sim grade-observe-capture-sim-bad
+	$(MAKE) --no-print-directory grade-observe-force-sim grade-observe-force-sim-bad
+	BENCH_DESIGN=designs/trk_top_133.json BENCH_OUT=$(GRADE)/bench tools/bench.sh
+	$(MAKE) --no-print-directory grade-gate-sim grade-gate-sim-bad grade-channel-noise grade-channel-noise-bad
+	$(MAKE) --no-print-directory grade-port-budgets grade-port-budgets-bad grade-lead-window grade-lead-window-bad
+	$(MAKE) --no-print-directory check-top-pin-places grade-dropin grade-dropin-bad
 
 # Only the top-level make hands targets to the grade. The lane views that this
 # make exports are release 1.0's, and the grade finds its own.

@@ -61,7 +61,7 @@ handoff-sdc: $(HANDOFF_LANE_SDC) $(HANDOFF_TOP_SDC)
 
 $(HANDOFF)/trk_lane/trk_lane_%.sdc: scripts/handoff_sdc.tcl FORCE
 	@mkdir -p $(HANDOFF_LOGS)
-	HANDOFF_DESIGN=trk_lane HANDOFF_DEF=$(HANDOFF_LANE_DIR)/final.def HANDOFF_MODE_SDC=constraints/trk_lane_$(sdc_mode).sdc \
+	HANDOFF_DESIGN=trk_lane HANDOFF_DEF=$(HANDOFF_LANE_DIR)/final.def HANDOFF_MODE_SDC=$(subst _func.sdc,_$(sdc_mode).sdc,$(LANE_SDC)) \
 	    HANDOFF_CORNER=$(sdc_corner) HANDOFF_SDC=$@ \
 	    HANDOFF_VIEWS=$(@D) HANDOFF_BLOCK_LEFS= \
 	    $(VIEWER) scripts/handoff_sdc.tcl > $(HANDOFF_LOGS)/sdc_trk_lane_$*.log 2>&1 || { tail -n 5 $(HANDOFF_LOGS)/sdc_trk_lane_$*.log; exit 1; }
@@ -69,7 +69,7 @@ $(HANDOFF)/trk_lane/trk_lane_%.sdc: scripts/handoff_sdc.tcl FORCE
 
 $(HANDOFF)/trk_top/trk_top_%.sdc: scripts/handoff_sdc.tcl FORCE
 	@mkdir -p $(HANDOFF_LOGS)
-	HANDOFF_DESIGN=trk_top HANDOFF_DEF=$(HANDOFF_TOP_DIR)/final.def HANDOFF_MODE_SDC=constraints/trk_top_$(sdc_mode).sdc \
+	HANDOFF_DESIGN=trk_top HANDOFF_DEF=$(HANDOFF_TOP_DIR)/final.def HANDOFF_MODE_SDC=$(subst _func.sdc,_$(sdc_mode).sdc,$(TOP_SDC)) \
 	    HANDOFF_CORNER=$(sdc_corner) HANDOFF_SDC=$@ \
 	    HANDOFF_VIEWS=$(@D) HANDOFF_BLOCK_VIEWS=$(HANDOFF)/trk_lane HANDOFF_BLOCK_LEFS=$(HANDOFF)/trk_lane/trk_lane.lef \
 	    $(VIEWER) scripts/handoff_sdc.tcl > $(HANDOFF_LOGS)/sdc_trk_top_$*.log 2>&1 || { tail -n 5 $(HANDOFF_LOGS)/sdc_trk_top_$*.log; exit 1; }

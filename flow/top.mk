@@ -235,7 +235,7 @@ FLAT_MODES := func shift capture mbist tap
 flat-timing:
 	@mkdir -p $(FLAT_DIR)
 	@failed=0; for mode in $(FLAT_MODES); do \
-	    FLAT_MODE=$$mode FLAT_LANE_RUN=$(FLAT_LANE_RUN) FLAT_TOP_RUN=$(FLAT_TOP_RUN) FLAT_REPORTS=$(FLAT_DIR) \
+	    FLAT_MODE=$$mode FLAT_LANE_RUN=$(FLAT_LANE_RUN) FLAT_TOP_RUN=$(FLAT_TOP_RUN) FLAT_REPORTS=$(FLAT_DIR) FLAT_SDC=$(TOP_SDC) \
 	        $(LAYOUT) scripts/flat_timing.tcl > $(FLAT_DIR)/flat_$$mode.log 2>&1 || failed=1; \
 	    grep -h "^FLAT" $(FLAT_DIR)/flat_$$mode.log || echo "FLAT FAILED: $$mode ended without a result"; \
 	done; exit $$failed
@@ -247,7 +247,7 @@ flat-timing:
 flat-timing-bad-enable:
 	@mkdir -p $(FLAT_DIR)/bad_enable
 	@if FLAT_MODE=shift FLAT_DEAD_CYCLE_NS=5 FLAT_LANE_RUN=$(FLAT_LANE_RUN) FLAT_TOP_RUN=$(FLAT_TOP_RUN) \
-	    FLAT_REPORTS=$(FLAT_DIR)/bad_enable $(LAYOUT) scripts/flat_timing.tcl > $(FLAT_DIR)/bad_enable/flat_shift.log 2>&1; then \
+	    FLAT_REPORTS=$(FLAT_DIR)/bad_enable FLAT_SDC=$(TOP_SDC) $(LAYOUT) scripts/flat_timing.tcl > $(FLAT_DIR)/bad_enable/flat_shift.log 2>&1; then \
 	    echo "the 5 ns dead cycle passed"; exit 1; \
 	fi
 	@grep -h "^FLAT FAILED: scan_en misses" $(FLAT_DIR)/bad_enable/flat_shift.log

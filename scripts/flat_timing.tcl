@@ -52,7 +52,7 @@ foreach corner $corners {
 # count from the mean arrival of every register of the clock, the lanes'
 # among them.
 set ::clock_tree_built 1
-read_sdc [need constraints/trk_top_$mode.sdc]
+read_sdc [need [string map [list _func.sdc _$mode.sdc] $::env(FLAT_SDC)]]
 set_propagated_clock [all_clocks]
 
 # SLACK

@@ -250,6 +250,12 @@ def flip_flop_path(modules, top, wrapper, group):
     flat = f"{wrapper}.u_observe.parity_held[{group}]$_DFF_P_"
     if flat in top.instances:
         return reference((flat, None))
+
+    # Synthesized with the rest and flattened by layout, as in the 133 MHz
+    # grade, the name keeps the module's level: u_w0.u_observe/parity_held.
+    flattened = f"{wrapper}.u_observe/parity_held[{group}]$_DFF_P_"
+    if flattened in top.instances:
+        return reference((flattened, None))
     holder = f"{wrapper}.u_observe"
     if holder in top.instances:
         master = top.instances[holder][0]

@@ -95,11 +95,17 @@ def main():
         sys.exit(f"{arguments.lane} holds no trk_lane")
     module = modules["trk_lane"]
     instances = {instance: (cell, pins) for cell, instance, pins in module.instances}
-    victim = flop_name(arguments.wrapper, arguments.group)
-    other = flop_name(arguments.wrapper, arguments.group + 1)
-    for name in (victim, other):
+    # A lane synthesized with the observe logic, as in the 133 MHz grade,
+    # keeps the module's level in the name: u_w1.u_observe/parity_held.
+    names = []
+    for group in (arguments.group, arguments.group + 1):
+        name = flop_name(arguments.wrapper, group)
         if name not in instances:
-            sys.exit(f"no flip-flop {name} in {arguments.lane}")
+            name = name.replace(".u_observe.", ".u_observe/")
+        if name not in instances:
+            sys.exit(f"no flip-flop {flop_name(arguments.wrapper, group)} in {arguments.lane}")
+        names.append(name)
+    victim, other = names
 
     # WRONG GROUP
     # The flip-flop takes the next group's tree output on D.
@@ -126,6 +132,26 @@ def main():
                     for bit in bits:
                         drivers[bit] = instance
         macro = macro_pins(instances, arguments.wrapper)
+
+        # A tree synthesized with the rest, as in the 133 MHz grade, taps a
+        # macro input's net ahead of the buffers and inverter pairs that layout
+        # put before the pin.
+        frontier = [(net, label, False) for net, label in macro.items()]
+        inverted = set()
+        while frontier:
+            net, label, odd = frontier.pop()
+            driver = drivers.get(net)
+            if not driver or not re.match(r"sg13g2_(buf|dlygate|inv)_", instances[driver][0]):
+                continue
+            flip = instances[driver][0].startswith("sg13g2_inv_") != odd
+            for bit in instances[driver][1].get("A", []):
+                if bit in macro or bit in inverted:
+                    continue
+                if flip:
+                    inverted.add(bit)
+                else:
+                    macro[bit] = label
+                frontier.append((bit, label, flip))
         mine = tree_inputs(instances, cell_types, drivers, macro, victim)
         theirs = tree_inputs(instances, cell_types, drivers, macro, other)
         if not mine or not theirs:

@@ -7,7 +7,7 @@ import sys
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.dirname(os.path.dirname(HERE))
-OBSERVE = re.compile(r"\.u_observe\.parity_held\[")
+OBSERVE = re.compile(r"\.u_observe[./]parity_held\[")
 
 
 # Each case: the chain file's lines changed, and the message that the table must print
