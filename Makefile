@@ -305,6 +305,7 @@ include flow/observe_shift.mk
 
 # RELEASE 1.2
 include flow/grade.mk
+include flow/grade_dropin.mk
 
 # LAYOUT PICTURES
 # The pictures in doc/images are made here from the placed and routed
