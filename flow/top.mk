@@ -103,8 +103,8 @@ check-floorplan-bad-top: $(TOP_DIR)/place.odb
 CI_DIR := $(BUILD)/ci
 CI_CPUS ?= 0-3
 SIGNOFF := taskset -c $(CI_CPUS) signoff run
-CI_STEPS := ci-signoff-lane ci-signoff-top ci-observe-bench ci-mutants-lane ci-mutants-top ci-flow ci-equivalence \
-    ci-place-top ci-early-lane ci-early-top ci-floorplan-lane ci-floorplan-top \
+CI_STEPS := ci-signoff-lane ci-signoff-top ci-observe-bench ci-grade-bench ci-mutants-lane ci-mutants-top ci-flow \
+    ci-equivalence ci-place-top ci-early-lane ci-early-top ci-grade-place ci-grade-early ci-floorplan-lane ci-floorplan-top \
     check-floorplan-bad check-floorplan-bad-top ci-equivalence-bad ci-model ci-scan-bad lane-antenna-cases
 
 .PHONY: ci $(filter ci-%,$(CI_STEPS))
@@ -137,6 +137,17 @@ ci-signoff-lane ci-signoff-top: ci-signoff-%:
 # The patch applies to the frozen RTL and the bench passes on the patched copy.
 ci-observe-bench: observe-sources
 	$(SIGNOFF) signoff/trk_lane_observe.toml --only lock,design,bench
+
+# The grade's design file and bench at 7.5 ns, on the patched copy, and its
+# lane through global placement with the early sign-off.
+ci-grade-bench: grade-sources
+	$(SIGNOFF) signoff/trk_lane_133.toml --only lock,design,bench
+
+ci-grade-place: grade-sources
+	$(MAKE) --no-print-directory grade-place-lane
+
+ci-grade-early: ci-grade-place
+	$(SIGNOFF) signoff/trk_lane_133.toml --early $(GRADE)/lane/place.def
 
 ci-mutants-lane ci-mutants-top: ci-mutants-%:
 	$(SIGNOFF) signoff/trk_$*.toml --only mutants
