@@ -134,8 +134,9 @@ if {[info exists ::env(LANE_PIN_VIAS)] && $::env(LANE_PIN_VIAS) ne ""} {
 # A grade may give LANE_PIN_TAPS. Synthesized with the rest, an observe tree
 # takes its input from the net that the RTL names, ahead of the buffers and
 # inverter pairs that placement and repair put before the macro pin. Each such
-# tree input moves to the net at the pin itself, so that the tree also sees
-# those buffers.
+# tree input moves to the net at the pin itself, through a tap buffer of its
+# own beside the pin's driver, so that the tree also sees those buffers while
+# the pin's net stays short.
 proc pin_upstream {net} {
     set upstream {}
     while {[llength $upstream] < 16} {
@@ -199,6 +200,14 @@ proc retap_observe {{move 1}} {
                 if {![$load isInputSignal] || [$load getNet] eq "NULL"} continue
                 set net [$load getNet]
                 if {[dict exists $chains $net]} continue
+                set ::inverted_nets {}
+                set seen 0
+                foreach above [pin_upstream $net] {
+                    if {[dict exists $chains $above] && [lindex [dict get $chains $above] 0] eq $above} {
+                        set seen 1
+                    }
+                }
+                if {$seen} continue
                 set root [walk_root $net]
                 if {![dict exists $by_root $root] || [llength [dict get $by_root $root]] != 1} continue
                 set pin_net [lindex [dict get $by_root $root] 0]
@@ -231,8 +240,18 @@ proc retap_observe {{move 1}} {
                     }
                 }
                 if {$move} {
+                    if {![dict exists $::tap_nets $pin_net]} {
+                        set tap [odb::dbInst_create $::block [[ord::get_db] findMaster sg13g2_buf_2] observe_tap_[incr ::taps]]
+                        set driver [lindex [lmap iterm [$pin_net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+                        $tap setLocation {*}[[$driver getInst] getLocation]
+                        $tap setPlacementStatus PLACED
+                        set tap_net [odb::dbNet_create $::block observe_tap_net_$::taps]
+                        [$tap findITerm A] connect $pin_net
+                        [$tap findITerm X] connect $tap_net
+                        dict set ::tap_nets $pin_net $tap_net
+                    }
                     $load disconnect
-                    $load connect $pin_net
+                    $load connect [dict get $::tap_nets $pin_net]
                 }
                 dict set nets [$net getName] $net
                 dict set nets [$pin_net getName] $pin_net
@@ -243,6 +262,8 @@ proc retap_observe {{move 1}} {
 }
 set pin_taps [expr {[info exists ::env(LANE_PIN_TAPS)] && $::env(LANE_PIN_TAPS) ne ""}]
 set splits 0
+set taps 0
+set tap_nets [dict create]
 
 # The repairs below then keep off the nets at the macro pins, which they would
 # otherwise split with new buffers ahead of the pins and behind the taps.
