@@ -247,16 +247,18 @@ SIGNOFF_RUNS := $(BUILD)/signoff
 
 .PHONY: signoff own-checks
 
-# Release 1.1 is the ECO on release 1.0's databases, so both are built. The
-# runs go side by side, since the extra DRC rules of each run on one core, but
-# a top's LVS takes its lanes as clean only once their own run has passed, and
-# the two tops take turns, since the extra rules on a top hold about 27 GB.
-SIGNOFF_CONFIGS := trk_lane trk_top trk_lane_observe trk_top_observe
+# Release 1.1 is the ECO on release 1.0's databases, so both are built, and
+# release 1.2 is the 133 MHz grade, built afresh. The runs go side by side,
+# since the extra DRC rules of each run on one core, but a top's LVS takes its
+# lanes as clean only once their own run has passed, and the tops take turns,
+# since the extra rules on a top hold about 27 GB.
+SIGNOFF_CONFIGS := trk_lane trk_top trk_lane_observe trk_top_observe trk_lane_133 trk_top_133
 
-signoff: lane top observe
-	$(MAKE) --no-print-directory -j4 $(foreach config,$(SIGNOFF_CONFIGS),signoff-$(config))
+signoff: lane top observe grade-lane grade-top
+	$(MAKE) --no-print-directory -j6 $(foreach config,$(SIGNOFF_CONFIGS),signoff-$(config))
 	$(MAKE) own-checks FLAT_LANE_RUN=$(SIGNOFF_RUNS)/trk_lane FLAT_TOP_RUN=$(SIGNOFF_RUNS)/trk_top
 	$(MAKE) observe-checks
+	$(MAKE) grade-own-checks
 
 .PHONY: $(foreach config,$(SIGNOFF_CONFIGS),signoff-$(config))
 
@@ -270,6 +272,7 @@ $(foreach config,$(SIGNOFF_CONFIGS),signoff-$(config)): signoff-%:
 
 signoff-trk_top: signoff-trk_lane
 signoff-trk_top_observe: signoff-trk_lane_observe signoff-trk_top
+signoff-trk_top_133: signoff-trk_lane_133 signoff-trk_top_observe
 
 own-checks: check-floorplan flat-timing flat-timing-bad-enable
 	python3 scripts/check_scan.py --top $(TOP_DIR)/final.v --lane $(LANE_DIR)/final.v
