@@ -137,6 +137,11 @@ Open items and weaknesses
 - No ATPG has been run. Still untested in production are the ``A_BM`` and
   ``A_DLY`` ties, the macros' own input stages and pairs of faults within one
   parity group (test note, Production test patterns).
+- The parity trees and observe flip-flops are proved against the patched RTL
+  by sign-off's equiv and rtl checks of ``trk_lane_observe`` (the rtl check
+  leaves only 84 multiplier registers and ``u_sequencer.tag_twiddle`` to
+  random cycles). Where each tree taps its net, after the last buffer before
+  the macro pin, is checked by the forced-net and capture simulations alone.
 - The open items of release 1.0 stand: ``ring_rst_n``'s 14 fF of noise
   headroom, the sloped-background under-read, the half-pixel template creep,
   the IDCODE manufacturer field, static power and drop with ideal taps, and

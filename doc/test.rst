@@ -620,7 +620,14 @@ What production test does not cover
   the pins, and faults that come in pairs within one group, whose effects
   cancel in the parity. A single stuck-at fault on a macro-pin net is seen
   whenever a pattern sets the other pins of its group steady, which any ATPG
-  pattern does, since scan flip-flops drive every one of them.
+  pattern does, since scan flip-flops drive every one of them. The parity
+  trees and flip-flops are proved against the patched RTL by sign-off's equiv
+  and rtl checks of ``trk_lane_observe``; where each tree taps its net, on
+  the pin's side of the last buffer, rests on the forced-net and capture
+  simulations alone.
+- In the 133 MHz grade 19 of the 363 pin nets a lane are tapped ahead of
+  their last buffers (``runs/grade-133.rst``, Observe taps), so those
+  buffers are not observed.
 - The SRAM read data reach the scan flip-flops behind the macros only through
   the functional read ports, so their read paths are tested only as far as
   the March test's compare logic uses them.

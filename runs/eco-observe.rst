@@ -373,6 +373,9 @@ Not done and weaknesses
   A configuration copy whose start named the 1.0 top's database
   (``build/top/final.odb``) in place of its DEF failed to load it (database
   schema 0.139, where sign-off's reader takes 0.129); that copy was not kept.
-- The parity trees themselves are checked by simulation only (forced nets,
-  capture), not by a proof against the patched RTL; the equivalence proof
-  shows only that they leave the lane's function alone.
+- Where each parity tree taps its net, on the macro pin's side of the last
+  buffer, is checked by simulation alone (forced nets, capture). The trees
+  and flip-flops themselves are proved: sign-off's equiv and rtl checks of
+  ``trk_lane_observe`` prove the final netlist against the patched RTL, and
+  the rtl check's ``points.txt`` leaves only 84 multiplier registers and
+  ``u_sequencer.tag_twiddle`` to random cycles.

@@ -128,6 +128,10 @@ Open items and known weaknesses:
   untested in production are the `A_BM` and `A_DLY` ties, the macros' own
   input stages and pairs of faults within one parity group (`doc/test.rst`,
   Production test patterns).
+- The parity trees and observe flip-flops are proved against the patched RTL
+  by sign-off's equiv and rtl checks of `trk_lane_observe`; only where each
+  tree taps its net, after the last buffer before the macro pin, rests on
+  the forced-net and capture simulations alone.
 - The observe flip-flops went to the nearest chains, 16 to lane chain 2 and 3
   to chain 0, not six or seven a chain as planned; the longest chain is 1.75%
   over the mean.
