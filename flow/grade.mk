@@ -88,6 +88,17 @@ grade-own-checks: $(GRADE_SRC)/.patched
 	$(MAKE) --no-print-directory grade-port-budgets grade-port-budgets-bad grade-lead-window grade-lead-window-bad
 	$(MAKE) --no-print-directory check-top-pin-places grade-dropin grade-dropin-bad
 
+# HAND-OFF OF RELEASE 1.2
+# The grade's views of both levels, each corner in a session of its own, and
+# the hand-off steps on the grade's folders and sign-off runs, into
+# build/handoff-133.
+.PHONY: handoff-133
+
+handoff-133: $(GRADE_SRC)/.patched
+	$(MAKE) --no-print-directory grade-views-top
+	$(MAKE) --no-print-directory grade-handoff-views HANDOFF=$(BUILD)/handoff-133 \
+	    HANDOFF_LANE_RUN=$(SIGNOFF_RUNS)/trk_lane_133 HANDOFF_TOP_RUN=$(SIGNOFF_RUNS)/trk_top_133
+
 # Only the top-level make hands targets to the grade. The lane views that this
 # make exports are release 1.0's, and the grade finds its own.
 ifndef GRADE_BUILD

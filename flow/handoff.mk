@@ -16,10 +16,12 @@ HANDOFF_TOP_RUN ?= $(SIGNOFF_RUNS)/trk_top
 
 .PHONY: handoff handoff-views handoff-outline handoff-sdc handoff-read handoff-views-read handoff-cases
 
-# Both releases: 1.0 in $(HANDOFF), 1.1 in build/handoff-1.1.
+# Every release: 1.0 in $(HANDOFF), 1.1 in build/handoff-1.1 and the 133 MHz
+# grade in build/handoff-133.
 handoff: views-top
 	$(MAKE) --no-print-directory handoff-views
 	$(MAKE) --no-print-directory handoff-observe
+	$(MAKE) --no-print-directory handoff-133
 
 handoff-views:
 	rm -rf $(HANDOFF)
