@@ -116,8 +116,15 @@ def main():
         flop = flops[entry["flop"]][0]
         top = read_netlist(arguments.netlist)[arguments.top]
         text = open(arguments.netlist).read()
+        # A lane synthesized with the observe logic and flattened by layout,
+        # as in the 133 MHz grade, names the flip-flop with the module's level.
+        flat = [name for name in (f"{wrapper}.u_observe.parity_held[{entry['group']}]$_DFF_P_",
+                                  f"{wrapper}.u_observe/parity_held[{entry['group']}]$_DFF_P_")
+                if name in top.instances]
         if flop in top.instances:
             text, change = cut_flat(text, top, entry["net"], flop)
+        elif flat:
+            text, change = cut_flat(text, top, entry["net"], flat[0])
         else:
             text, change = cut_hierarchical(text, top, entry["net"], wrapper)
     except (NetlistError, ValueError) as error:
