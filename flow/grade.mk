@@ -142,3 +142,14 @@ lead-window-bad: $(LANE_DIR)/final.odb scripts/sram_lead_window.tcl
 	    echo "FAIL: the lead check passed a window of 0.9 to 1.0 ns"; exit 1; \
 	fi
 	@grep "CHECK FAILED: lead window: .*outside 0.9 to 1.0 ns" $(LANE_DIR)/sram_lead_window_bad.log | cut -c1-200
+
+# PICTURES
+# The grade's routed lane and top, copied into doc/images.
+.PHONY: grade-images
+
+grade-images: $(GRADE_SRC)/.patched
+	rm -f $(GRADE)/lane/final.png
+	$(MAKE) --no-print-directory grade-finish-lane PICTURE_WIDTH=700
+	$(MAKE) --no-print-directory grade-finish-top
+	cp $(GRADE)/lane/final.png doc/images/trk_lane_133_route.png
+	cp $(GRADE)/top/final.png doc/images/trk_top_133_route.png
