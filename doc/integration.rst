@@ -534,6 +534,34 @@ stands, with the ECO'd lanes' GDS merged. For the chip team:
   ``build/handoff/``, from the 1.1 sign-off runs (``runs/eco-observe.rst``);
   ``make handoff-observe`` writes the 1.1 views alone.
 
+Release 1.2: the 133 MHz grade
+------------------------------
+
+Release 1.2 is a second grade of the block, with ``clk`` at 7.5 ns
+(specification, Release 1.2). It is a new implementation of release 1.1's
+function at both levels, a drop-in for the chip:
+
+- The top's pins (names, layers, shapes, places), its outline and supply
+  taps, and the lane abstract's pins, layers and outline are release 1.1's
+  (``make grade-dropin``). The antenna areas of 172 of the lane's pins and
+  the abstract's obstructions differ, since the lane is routed afresh; the
+  top's routing check passes on the grade's abstract.
+- The timing views of both levels are written at 7.5 ns. The chip's
+  constraints give ``clk`` 7.5 ns with 0.225 ns of setup uncertainty, and the
+  external delays of release 1.0 (pixel stream 5.5 ns, tracking output
+  3.8 ns, ring 16 ns, TAP 20 ns) stand, so the pixel bus keeps 2.0 ns to its
+  port register.
+- The chains keep their number, and each lane's chains hold their observe
+  flip-flops where placement stitched them (Meiningen-TRK test note, SRAM
+  input observation), so a tester program needs the grade's chain lengths and
+  positions.
+- Both channel resets run straight down their cleared Metal4 tracks, with
+  94 fF and 95 fF of headroom to the router's noise warning (``ring_rst_n``
+  had 14 fF in 1.0).
+- ``make handoff`` writes the grade's views into ``build/handoff-133/`` by
+  the same steps as 1.0's and 1.1's, from the grade's sign-off runs;
+  ``make handoff-133`` writes them alone.
+
 Routing layers
 ==============
 

@@ -542,3 +542,110 @@ routed 1.0 lane: the parity trees are tapped on the nets at the macro pins,
 after any buffer, so that every branch is observed. The top's layout is
 1.0's, with the ECO'd lanes under it. The lane's ports, pins, outline and
 functional behaviour are unchanged.
+
+Release 1.2: the 133 MHz grade
+==============================
+
+Release 1.2 is a second speed grade of the block with ``clk`` at 7.5 ns
+(133.3 MHz). A frame still takes 12,579 cycles, 94.3 us, about 10,600 frames
+a second. The function is release 1.1's, the frozen RTL with
+``eco/observe/rtl.patch``, so the 19 observe flip-flops a lane are
+synthesized, placed and stitched with every other flip-flop. No RTL patch of
+the grade's own was needed (there is no ``grade/rtl.patch``), so every
+latency, the single-cycle compare and select of the peak search and the
+template update ahead of the next multiply pass are as in 1.0. Ports, pin
+order and places, outlines, grids, taps and routing layers are release 1.1's,
+so the chip can take either grade.
+
+Clocks
+------
+
+=========  =====================  ========  ===========================
+clock      modes                  period    setup / hold uncertainty
+=========  =====================  ========  ===========================
+clk        func, capture, mbist,  7.5 ns    0.225 ns (3%) / 0.05 ns
+           tap
+clk        shift                  40 ns     1.2 ns / 0.05 ns
+ring_clk   every mode             40 ns     1.2 ns / 0.05 ns
+tck        every mode but shift   50 ns     1.5 ns / 0.05 ns
+tck        shift                  40 ns     1.2 ns / 0.05 ns
+=========  =====================  ========  ===========================
+
+Crossings and the asynchronous reset inputs keep a bound of one core period,
+7.5 ns. The external delays are physical and stay in nanoseconds, so the
+pixel bus (5.5 ns outside) leaves 2.0 ns to its port register, and the
+tracking output, ring and TAP keep 3.8, 16 and 20 ns.
+
+Lane port budgets
+-----------------
+
+The lane is timed alone, so its ports carry budgets for the spine's part of
+each path. For the grade they are read from the grade's own routed top
+(``make grade-port-budgets``, ``scripts/port_budgets.tcl``). Through the
+lane's slow timing view, the spine's share of a lane input is the arrival at
+the lane pin after the lane's mean register clock, and of an output the time
+that the path needs after the pin up to its capture, both on paths launched
+and captured by ``clk``. Each budget covers the largest share measured on any
+of the grade's routed tops over the grade's own lane views, with at least
+0.18 ns to spare, in quarter nanoseconds. The check fails when a share
+exceeds its budget. On the final top the shares are 2.24, 2.65, 3.74, 3.27
+and 1.61 ns in the order of the table.
+
+=====================================  ==========  =============  ==========
+group                                  1.0 budget  largest share  grade
+=====================================  ==========  =============  ==========
+inputs from the spine (``pix_``,       3.0 ns      2.77 ns        3.0 ns
+``res_ready``, ``cfg_``, ``bist_``)
+``rst_n``                              5.0 ns      3.32 ns        3.5 ns
+``scan_in``                            3.0 ns      3.83 ns        4.25 ns
+outputs to the spine (``res_``,        5.0 ns      4.53 ns        5.0 ns
+``sts_``, ``bist_fail``)
+``scan_out``                           2.0 ns      1.94 ns        2.25 ns
+=====================================  ==========  =============  ==========
+
+The reset's 3.5 ns keeps 0.18 ns over the largest share, less than the
+others. One scan output of one lane feeds a flip-flop of the ring's clock
+(the chain passes through the status handshake), so its bound is the
+crossing's 7.5 ns and it is left out of the ``scan_out`` share.
+
+SRAM clock lead
+---------------
+
+Each macro's clock still runs ahead of the mean register arrival. A larger
+lead gives the read path and the macro's input hold more time and takes the
+same from the register paths into the macro. On the first routed lane of the
+grade the slacks of those paths bounded the lead at the slow corner from
+0.40 ns (the input hold of ``u_w0``, whose 1.05 ns hold meets the fast
+corner's short paths) to 2.58 ns (register to ``A_DIN`` setup of ``u_w0``);
+the read path alone needed 0.27 ns. The grade's window is 0.55 to 0.85 ns,
+0.15 ns clear of the lower bound and far inside the upper one, and the flow
+aims at 0.70 ns. ``make grade-lead-window`` measures the leads and the bounds
+again on the final lane and fails outside the window. On the final lane the
+leads are 0.629 to 0.727 ns at the slow corner and 0.262 to 0.338 ns at the
+fast one, and the paths bound them from 0.420 to 2.925 ns.
+
+Implementation
+--------------
+
+The grade is built by the flow of release 1.0 with settings of its own
+(``flow/grade.mk``), each empty for 1.0 and 1.1:
+
+- The lane's outline is given, 1752.00 x 1096.20 um, since the cells at
+  53% would widen it. The floorplan count is 354,176 um2 of cells with the
+  macros' 671,260 um2, 53.4% of the core.
+- The top's signal pins are placed from ``flow/top/pin_places.txt``, written
+  from 1.0's routed top (``make top-pin-places``, checked by
+  ``make check-top-pin-places``).
+- Setup repair aims 0.15 ns past zero at both levels, and each level repairs
+  setup once more on wires extracted after the detailed route.
+- The lane's reset gets a balanced tree, groups of eight a driver, in place
+  of the buffers that placement strings on it.
+- The lane's wires leave its Metal2 and Metal4 pins through a via inside the
+  pin, so that the top's router can reach each pin from outside.
+- Each observe tree takes its macro pin's net through a tap buffer beside the
+  pin's driver, after the buffers that placement and repair put before the
+  pin, and the pin's net is kept from later repairs.
+- The channel resets are routed before any other net and held while the rest
+  is routed, since ``ring_in_data[2]`` has its Metal4 pin over the Metal2 pin
+  of ``ring_rst_n`` and otherwise takes the cleared track. Their receivers are
+  fixed in line with the pins. Both run straight down their Metal4 track.

@@ -113,6 +113,27 @@ The lane's chains are then 780, 776 and 792 flip-flops long, chain 3 stays at
 (+1.75%). The positions are those of the chain trace of the capture
 simulation on the ECO'd lane (``runs/eco-observe.rst``).
 
+In the 133 MHz grade (release 1.2) the observe flip-flops are synthesized and
+placed with the rest, and the chains are stitched by placement, so they sit
+where their place puts them. The lane's chains are 783, 783, 782 and 387 flip-
+flops long, and the block's 16 run from 765 to 783 against a mean of 778.4
+(+0.59%). The positions below are those of the grade's chain trace (``make
+grade-observe-capture-sim``); chain 3's positions count from the lane's own
+segment, which comes first on block chain 12 + i.
+
+==========  ===================  ==================================================================
+lane chain  position             observe flip-flop
+==========  ===================  ==================================================================
+0           232, 251, 299        ``u_p`` groups 2, 1, 0
+1           568                  ``u_t`` group 2
+1           745, 746             ``u_w2`` group 3, ``u_w0`` group 3
+1           751, 752             ``u_w1`` group 2, ``u_t`` group 3
+1           759, 760, 761        ``u_w2`` group 2, ``u_w1`` group 3, ``u_t`` group 1
+1           764, 769, 772        ``u_w2`` group 1, ``u_w0`` groups 2, 1
+3           110, 113, 128        ``u_t`` group 0, ``u_w0`` group 0, ``u_w2`` group 0
+3           171, 224             ``u_w1`` groups 0, 1
+==========  ===================  ==================================================================
+
 Chain plan
 ----------
 

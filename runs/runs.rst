@@ -3,8 +3,9 @@ Runs
 ====
 
 One row per run that decided something. Slack is at the slow corner
-(1.08 V, 125 C) with 5% derates and 0.255 ns of setup uncertainty, hold at the
-fast corner unless noted; before the clock tree the clocks are ideal. Area is
+(1.08 V, 125 C) with 5% derates and 0.255 ns of setup uncertainty (0.225 ns
+at the 7.5 ns of the 1.2 grade), hold at the fast corner unless noted; before
+the clock tree the clocks are ideal. Area is
 standard-cell area without fill. The record of each run is the file named in
 the last column.
 
@@ -59,6 +60,21 @@ top    1.0, release run of held ECO     sign-off PASS   +0.620    0        +0.04
 lane   1.1 held ECO, release run        sign-off PASS   +0.474    0        +0.088           -           0          383,403      eco-observe.rst
 top    1.1 held ECO, release run        sign-off OPEN   +0.620    0        +0.041           0           0          162,759      eco-observe.rst
 both   hand-off of both, held ECO       hand-off        -         -        -                -           -          -            eco-observe.rst
+lane   1.2 grade, first at 7.5 ns       placement       -0.728    -25.550  -0.278 (ideal)   -           -          -            grade-133.rst
+lane   1.2 grade, first route           final           +0.263    0        +0.086           -           0          386,126      grade-133.rst
+lane   1.2, rst_n chain, 1.0 budgets    final           -0.472    -21.734  +0.102           -           0          387,269      grade-133.rst
+lane   1.2, balanced reset tree         final           -0.006    -0.006   +0.095           -           0          393,159      grade-133.rst
+lane   1.2, setup repair extracted      final           +0.071    0        +0.105           -           0          393,454      grade-133.rst
+top    1.2, pins of 1.0, resets first   final           -0.044    -0.066   +0.066           -           0          -            grade-133.rst
+top    1.2, setup repair extracted      final           +0.048    0        +0.066           -           0          -            grade-133.rst
+top    1.2, router fault at lane pin    route, failed   -         -        -                -           1          -            grade-133.rst
+lane   1.2, lane pin vias, outputs 5.0  final           +0.465    0        +0.109           -           0          -            grade-133.rst
+top    1.2, lane pin vias               final           +0.302    0        +0.085           -           0          -            grade-133.rst
+lane   1.2, observe taps on pin nets    sign-off part   +0.409    0        +0.111           -           0          -            grade-133.rst
+lane   1.2, observe taps, tap buffers   final           +0.330    0        +0.110           -           0          390,486      grade-133.rst
+top    1.2, over the final grade lane   final           +0.298    0        +0.078           -           0          161,728      grade-133.rst
+lane   1.2, partial sign-off (29)       sign-off part   +0.311    0        +0.107           -           -          390,486      grade-133.rst
+top    1.2, partial sign-off (28)       sign-off part   +0.318    0        +0.072           0           -          161,728      grade-133.rst
 =====  ===============================  ==============  ========  =======  ===============  ==========  =========  ===========  ===========================
 
 The testbench records are bench-random-start.rst and, for the crossing
