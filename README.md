@@ -1,7 +1,8 @@
 # Meiningen-TRK
 
 Meiningen-TRK is the fine-tracking correlator of a pointing ASIC, built in
-IHP SG13G2 for a 117.6 MHz (8.5 ns) core clock. It takes a 64x64-pixel region
+IHP SG13G2 for a 117.6 MHz (8.5 ns) core clock, with a second grade at
+133.3 MHz (7.5 ns). It takes a 64x64-pixel region
 of interest as an AXI4-Stream, splits it into four 32x32 tiles, correlates each
 tile against a running template in the frequency domain (2D FFT, conjugate
 product, inverse FFT, peak search with sub-pixel fit, template update), and
@@ -16,6 +17,67 @@ hard block.
 The routed top, 3543.84 um square: the four lanes in the corners, the spine's
 logic in the east-west arm, the ring and TAP wires in the channel between the
 lane columns, and the TopMetal2 grid over all.
+
+## Release 1.2: the 133 MHz grade
+
+Release 1.2 is a second speed grade of the block: release 1.1's function with
+`clk` at 7.5 ns, a frame in 12,579 cycles (94.3 us, about 10,600 frames a
+second), implemented afresh at both levels and a drop-in for the chip, with
+1.1's ports, pins, outlines, grids and taps (`doc/release-1.2.rst`,
+specification section "Release 1.2", `runs/grade-133.rst`). No RTL change was
+needed. `make grade-lane` and `make grade-top` build it in `build/g133`, and
+`make grade-own-checks` runs its own checks.
+
+The grade is implemented and checked but not yet signed off as a whole. The
+figures below are from its build at commit 060e45b (later commits change the
+sign-off target, checks' failing cases and documents only), its own checks,
+and partial sign-off runs of 2026-12-26 (`runs/grade-133.rst`):
+
+- `trk_lane_133`: SIGNOFF PARTIAL, 29 passed, every check but DRC and levels
+  (LVS, faults, goals included). Its whole run was ended before the verdict,
+  with the DRC's main deck not run; the extra rules' six decks ran on and
+  left no marker.
+- `trk_top_133`: SIGNOFF PARTIAL, 28 passed, every check but DRC, LVS and
+  levels; its power and IR drop counted the spine alone, since a top takes
+  its lanes' figures from their whole run. Its DRC with the extra rules ran
+  alone, but it was ended unfinished after 72 minutes, with no report: one of its decks
+  had been stopped for memory while the lane's ended run still had decks
+  running beside it.
+- Own checks on the grade: every one passes with its failing case failing,
+  but the forced-net simulation, which sees 344 of the lane's 363 macro-pin
+  nets at their observe flip-flops (`signoff/pending`).
+- Still to do: the release run of all three releases from a clean clone,
+  which gives both configurations their whole runs, the top's DRC, LVS and IR
+  drop, and the grade's hand-off views (`make handoff-133`, which refuses
+  partial runs).
+
+| target | limit | lane | top |
+|---|---|---|---|
+| setup, slow corner, 5% OCV, every mode | 0 ns | +0.311 ns, shift +16.095 ns | +0.318 ns, shift +2.445 ns |
+| hold, fast corner, every mode | 0 ns | +0.107 ns | +0.072 ns |
+| flat timing, five modes; scan enable tree | 0 ns | - | +0.312 ns, +0.072 ns; 11.448 ns, +29.076 ns |
+| static IR drop at BIST power | 0.8% a level | 0.497% at 49.4 mW | not measured yet |
+| scan chains | 16, longest 5% over the mean | 783, 783, 782, 387 | 765 to 783, +0.59% |
+| frame interval | 13,000 cycles | 12,579 cycles | 12,579 cycles |
+| floorplan utilization | 53% within 2 points | 53.4% (54.4% placed) | - |
+| SRAM clock lead | 0.55 to 0.85 ns (grade) | 0.629 to 0.727 ns | - |
+| channel resets' noise headroom | under the warning | - | 94 fF (`ring_rst_n`), 95 fF (`trst_n`) |
+| drop-in against release 1.1 | equal | pins, layers, outline equal | pins, outline equal |
+| coverage; mutants | 90%; 85%, 70% | 97.5%, 97.1%; 93.3%, 90% | 98.5%, 98.4%; 90.0%, 95% |
+
+`.ci/run` passed on a clean clone of 22b2e6c (the grade's flow and checks),
+21 of 21 in 1,399 s on four cores, with the grade's bench at 7.5 ns and its
+lane's placement and early sign-off.
+
+![Grade's routed lane](doc/images/trk_lane_133_route.png)
+
+The routed lane of the grade (`make grade-images`): the same macro places as
+1.0 and 1.1, with the logic placed afresh at 7.5 ns.
+
+Releases 1.0 and 1.1 are still built by the same flow (`make lane top`, then
+`make observe`), whose settings for the grade are empty for them; their final
+DEF and GDS rebuilt at this commit byte for byte as in the 1.1 release run.
+`make signoff` now builds all three and signs off the six configurations.
 
 ## Release 1.1
 
@@ -116,7 +178,19 @@ Closed:
   sizing and hold repair were also run again on its database as a
   measurement (`make observe-rerun`) and are not needed.
 
+- Release 1.2, the 133 MHz grade: design files, constraints and sign-off
+  configurations at 7.5 ns, lane port budgets and SRAM lead window derived
+  again, both levels implemented afresh in 1.1's outlines and pins, the
+  channel resets on their cleared tracks, and the grade's own checks with
+  the drop-in check (`runs/grade-133.rst`).
+
 Open items and known weaknesses:
+- Release 1.2 is not signed off as a whole: its sign-off runs so far were
+  partial, the top's DRC, LVS and IR drop and the lane's and top's whole runs
+  are still to come in the release run, and the grade's hand-off views are
+  not written yet.
+- In the grade, 19 of the lane's 363 macro-pin nets are tapped ahead of their
+  last buffers, so those buffers are not observed (`signoff/pending`).
 - The 1.1 top is not signed off: `trk_top_observe` is SIGNOFF OPEN for one
   tool item. Sign-off refuses a frozen start equal to the final layout, and
   the 1.1 top's DEF is 1.0's byte for byte, which `make observe-top-frozen`
@@ -135,8 +209,10 @@ Open items and known weaknesses:
 - The observe flip-flops went to the nearest chains, 16 to lane chain 2 and 3
   to chain 0, not six or seven a chain as planned; the longest chain is 1.75%
   over the mean.
-- `ring_rst_n` keeps only 14 fF of headroom to the router's noise warning,
-  because its route steps off its corridor at the pin (`runs/top-channel.rst`).
+- In releases 1.0 and 1.1 `ring_rst_n` keeps only 14 fF of headroom to the
+  router's noise warning, because its route steps off its corridor at the pin
+  (`runs/top-channel.rst`); the grade routes it straight down its corridor
+  with 94 fF.
 - With an extended source whose background slopes across the tile, a lane
   still reads well under the true shift, because the slope wraps into a step
   at the tile edges that does not move with the scene. A window on the tile's
@@ -165,16 +241,22 @@ of release 1.1 (the patch must apply to the frozen RTL), the lane's flow with
 equivalence of its netlist against the RTL, the top's placement with the
 lane's views, the early sign-off of both levels, and the project's own
 floorplan, scan and lane abstract checks with their failure demonstrations
-and the model's tests. It prints `N passed, N failed` last.
+and the model's tests. It also runs the 133 MHz grade's bench at 7.5 ns on its
+patched copy and the grade's lane through global placement with its early
+sign-off. It prints `N passed, N failed` last. CI leaves out the routed
+layouts, the whole sign-off runs and the own checks that need them, of every
+release; `make signoff` runs those.
 
 Other targets: `make lane` and `make top` (each level to GDS), `make observe`
-(the release 1.1 ECO on them), `make signoff` (release 1.0 and the ECO
-rebuilt, the four configurations signed off, then `make own-checks` and
-`make observe-checks`), `make handoff` (after `make signoff`: GDS, abstract
+(the release 1.1 ECO on them), `make grade-lane` and `make grade-top` (the
+133 MHz grade in `build/g133`; `make grade-TARGET` runs any target with the
+grade's settings), `make signoff` (release 1.0, the ECO and the grade
+rebuilt, the six configurations signed off, then `make own-checks`,
+`make observe-checks` and `make grade-own-checks`), `make handoff` (after `make signoff`: GDS, abstract
 LEF, Liberty view and SPEF per corner, netlist, one self-contained SDC a mode,
 sign-off summary and manifest of each level, in `build/handoff` for release
-1.0 and `build/handoff-1.1` for release 1.1, which `make handoff-observe`
-writes alone, with the outline check and the integrator's read;
+1.0, `build/handoff-1.1` for release 1.1 and `build/handoff-133` for the
+grade, which `make handoff-observe` and `make handoff-133` write alone, with the outline check and the integrator's read;
 `make handoff-cases` shows its checks failing on bad inputs), `make
 observe-checks` (the ECO's own checks, `make observe-held` among them) and
 `make observe-rerun` (the route stage's repairs measured on the ECO), `make bench`
