@@ -255,7 +255,7 @@ SIGNOFF_RUNS := $(BUILD)/signoff
 SIGNOFF_CONFIGS := trk_lane trk_top trk_lane_observe trk_top_observe trk_lane_133 trk_top_133
 
 signoff: lane top observe grade-lane grade-top
-	$(MAKE) --no-print-directory -j6 $(foreach config,$(SIGNOFF_CONFIGS),signoff-$(config))
+	$(MAKE) --no-print-directory -j6 SIGNOFF_STAGGER=1 $(foreach config,$(SIGNOFF_CONFIGS),signoff-$(config))
 	$(MAKE) own-checks FLAT_LANE_RUN=$(SIGNOFF_RUNS)/trk_lane FLAT_TOP_RUN=$(SIGNOFF_RUNS)/trk_top
 	$(MAKE) observe-checks
 	$(MAKE) grade-own-checks
@@ -273,6 +273,27 @@ $(foreach config,$(SIGNOFF_CONFIGS),signoff-$(config)): signoff-%:
 signoff-trk_top: signoff-trk_lane
 signoff-trk_top_observe: signoff-trk_lane_observe signoff-trk_top
 signoff-trk_top_133: signoff-trk_lane_133 signoff-trk_top_observe
+
+# MEMORY
+# A DRC with the kit's extra rules held up to 32 GB on a lane and 38 GB on a
+# top, of the machine's 47 GB, and a top's deck was stopped for memory when
+# one ran beside another. The 133 MHz lane starts once the 1.1 lane has
+# reached its DRC and its peak has passed, and the first top once the 133 MHz
+# lane's has; the tops then take turns. make signoff sets SIGNOFF_STAGGER, so
+# that a configuration run on its own does not wait.
+.PHONY: wait-lane-observe-drc wait-lane-133-drc
+WAIT_FOR_MEMORY := scripts/wait_for_memory.sh 40
+
+ifdef SIGNOFF_STAGGER
+signoff-trk_lane_133: | wait-lane-observe-drc
+signoff-trk_top: | wait-lane-133-drc
+endif
+
+wait-lane-observe-drc:
+	$(WAIT_FOR_MEMORY) $(SIGNOFF_RUNS)/trk_lane_observe/drc/checked.gds $(SIGNOFF_RUNS)/trk_lane_observe/report.json
+
+wait-lane-133-drc:
+	$(WAIT_FOR_MEMORY) $(SIGNOFF_RUNS)/trk_lane_133/drc/checked.gds $(SIGNOFF_RUNS)/trk_lane_133/report.json
 
 own-checks: check-floorplan flat-timing flat-timing-bad-enable
 	python3 scripts/check_scan.py --top $(TOP_DIR)/final.v --lane $(LANE_DIR)/final.v

@@ -164,6 +164,16 @@ and every run below read that build.
 - The lane's partial run of every check but drc, levels, rebuilt and record:
   29 passed, LVS, faults and goals among them.
 
+Memory sampled every 20 s in these runs: the lane's DRC with the extra rules
+held up to 32 GB while its six decks ran together and about 3 GB once only
+its two long decks were left; the top's held up to 38 GB on its own, one deck
+21 GB. ``make signoff`` therefore staggers the runs (``SIGNOFF_STAGGER``,
+``scripts/wait_for_memory.sh``): the 133 MHz lane starts when the 1.1 lane
+has reached its DRC and 40 GB are free again, the first top when the 133 MHz
+lane has, and the three tops take turns. Estimated from these runs, the
+release run then takes about five and a half hours with the builds and own
+checks.
+
 ===================================  ===========  ===========  ===================================
 figure (sign-off)                    lane         top          run
 ===================================  ===========  ===========  ===================================
