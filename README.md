@@ -40,9 +40,9 @@ and partial sign-off runs of 2026-12-26 (`runs/grade-133.rst`):
 - `trk_top_133`: SIGNOFF PARTIAL, 28 passed, every check but DRC, LVS and
   levels; its power and IR drop counted the spine alone, since a top takes
   its lanes' figures from their whole run. Its DRC with the extra rules ran
-  alone, but it was ended unfinished after 72 minutes, with no report: one of its decks
-  had been stopped for memory while the lane's ended run still had decks
-  running beside it.
+  alone, but it was ended unfinished after 72 minutes, with no report: one
+  of its decks had been stopped for memory while the lane's ended run still
+  had decks running beside it.
 - Own checks on the grade: every one passes with its failing case failing,
   but the forced-net simulation, which sees 344 of the lane's 363 macro-pin
   nets at their observe flip-flops (`signoff/pending`).
@@ -75,9 +75,12 @@ The routed lane of the grade (`make grade-images`): the same macro places as
 1.0 and 1.1, with the logic placed afresh at 7.5 ns.
 
 Releases 1.0 and 1.1 are still built by the same flow (`make lane top`, then
-`make observe`), whose settings for the grade are empty for them; their final
-DEF and GDS rebuilt at this commit byte for byte as in the 1.1 release run.
-`make signoff` now builds all three and signs off the six configurations.
+`make observe`), whose settings for the grade are empty for them; with the
+grade's final flow their final DEF and GDS rebuilt byte for byte as in the
+1.1 release run (`runs/grade-133.rst`). `make signoff` now builds all three
+and signs off the six configurations, staggered so that no two DRC runs with
+the extra rules peak at once (a top's held 38 GB); from the runs of 2026-12-26
+that takes about five and a half hours.
 
 ## Release 1.1
 
