@@ -196,6 +196,9 @@ proc retap_observe {{move 1}} {
         }
         foreach inst [$::block getInsts] {
             if {![string match $wrapper.u_observe/* [$inst getName]]} continue
+            # Only the trees' own gates: the parity flip-flops' scan inputs
+            # take the chain as stitched.
+            if {[regexp {^sg13g2_(s?df|dl)} [[$inst getMaster] getName]]} continue
             foreach load [$inst getITerms] {
                 if {![$load isInputSignal] || [$load getNet] eq "NULL"} continue
                 set net [$load getNet]
