@@ -138,6 +138,14 @@ step does not follow, so the last buffers before those pins are not observed.
 The capture simulation still finds all 76 flip-flops holding their pins'
 parity.
 
+The tap step first also moved the scan inputs of three parity flip-flops,
+whose chain predecessors are the registers that drive macro pins, onto those
+pins' tap nets. The chains still shifted the same values, but the step now
+leaves flip-flops alone. That change came after the sign-off runs below, on
+a build of its own: lane setup +0.398 ns, hold +0.111 ns, top +0.350 ns and
++0.078 ns (flow figures), the capture simulation 76 of 76, the forced-net
+simulation again 344 of 363. The release run signs off that design.
+
 Sign-off runs
 =============
 

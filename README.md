@@ -29,9 +29,12 @@ needed. `make grade-lane` and `make grade-top` build it in `build/g133`, and
 `make grade-own-checks` runs its own checks.
 
 The grade is implemented and checked but not yet signed off as a whole. The
-figures below are from its build at commit 060e45b (later commits change the
-sign-off target, checks' failing cases and documents only), its own checks,
-and partial sign-off runs of 2026-12-26 (`runs/grade-133.rst`):
+figures below are from its build at commit 060e45b, its own checks, and
+partial sign-off runs of 2026-12-26 (`runs/grade-133.rst`). Later commits
+change the sign-off target, checks' failing cases and documents, and one
+change to the lane's tap step (it no longer moves the parity flip-flops'
+scan inputs), which a build of its own closed at +0.398 ns (lane) and
++0.350 ns (top) before sign-off; the release run signs off that design.
 
 - `trk_lane_133`: SIGNOFF PARTIAL, 29 passed, every check but DRC and levels
   (LVS, faults, goals included). Its whole run was ended before the verdict,
