@@ -8,8 +8,10 @@ Release 1.2 is a second speed grade of the block: release 1.1's function with
 levels, not as an ECO, and is a drop-in for the chip: the ports, pin order
 and places, outlines, grids, taps and routing layers are release 1.1's
 (specification, Release 1.2). Releases 1.0 and 1.1 stay built and signed off
-beside it. The grade's design and flow are commit @DESIGN@; later commits
-change documents and records only.
+beside it. The partial sign-off runs below read the grade's build at commit
+060e45b. Commit 7aa5243 changes the lane's observe tap step, which no longer
+moves the parity flip-flops' scan inputs (``runs/grade-133.rst``, Observe
+taps), and the release run will sign off that design.
 
 What changed and why
 ====================
@@ -54,8 +56,8 @@ record had passed, and a partial run then passed every check but DRC and
 levels. A top's LVS, levels check and power take the lanes' whole run, so the
 top's partial run passed every other check. Its DRC, run alone, was ended
 unfinished: one deck had been stopped for memory while the lane's decks ran
-beside it. The release run of all three releases from a clean clone is still to come; it
-gives both configurations their whole runs.
+beside it. The release run of all three releases from a clean clone is
+still to come; it gives both configurations their whole runs.
 
 ====================  ==============================  =========================================
 configuration         result                          checks
