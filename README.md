@@ -68,9 +68,9 @@ scan inputs), which a build of its own closed at +0.398 ns (lane) and
 | drop-in against release 1.1 | equal | pins, layers, outline equal | pins, outline equal |
 | coverage; mutants | 90%; 85%, 70% | 97.5%, 97.1%; 93.3%, 90% | 98.5%, 98.4%; 90.0%, 95% |
 
-`.ci/run` passed on a clean clone of 22b2e6c (the grade's flow and checks),
-21 of 21 in 1,399 s on four cores, with the grade's bench at 7.5 ns and its
-lane's placement and early sign-off.
+`.ci/run` passed on clean clones of 22b2e6c (21 of 21, 1,399 s) and 7a8a59e
+(21 of 21, 1,284 s), four cores each, with the grade's bench at 7.5 ns and
+its lane's placement and early sign-off among the steps.
 
 ![Grade's routed lane](doc/images/trk_lane_133_route.png)
 
