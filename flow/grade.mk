@@ -76,17 +76,19 @@ GRADE_SETTINGS = BUILD=$(GRADE) \
 # failing case. Flat timing reads the grade's sign-off runs.
 .PHONY: grade-own-checks
 
+# The forced-net simulation runs last: it fails on a listed miss
+# (signoff/pending), and the checks before it still run and report.
 grade-own-checks: $(GRADE_SRC)/.patched
 	$(MAKE) --no-print-directory grade-check-floorplan
 	$(MAKE) --no-print-directory grade-flat-timing grade-flat-timing-bad-enable \
 	    FLAT_LANE_RUN=$(SIGNOFF_RUNS)/trk_lane_133 FLAT_TOP_RUN=$(SIGNOFF_RUNS)/trk_top_133
 	python3 scripts/check_scan.py --top $(GRADE)/top/final.v --lane $(GRADE)/lane/final.v
 	$(MAKE) --no-print-directory grade-observe-capture-sim grade-observe-capture-sim-bad
-	$(MAKE) --no-print-directory grade-observe-force-sim grade-observe-force-sim-bad
 	BENCH_DESIGN=designs/trk_top_133.json BENCH_OUT=$(GRADE)/bench tools/bench.sh
 	$(MAKE) --no-print-directory grade-gate-sim grade-gate-sim-bad grade-channel-noise grade-channel-noise-bad
 	$(MAKE) --no-print-directory grade-port-budgets grade-port-budgets-bad grade-lead-window grade-lead-window-bad
 	$(MAKE) --no-print-directory check-top-pin-places grade-dropin grade-dropin-bad
+	$(MAKE) --no-print-directory grade-observe-force-sim-bad grade-observe-force-sim
 
 # HAND-OFF OF RELEASE 1.2
 # The grade's views of both levels, each corner in a session of its own, and
