@@ -144,13 +144,14 @@ pins' tap nets. The chains still shifted the same values, but the step now
 leaves flip-flops alone. That change came after the sign-off runs below, on
 a build of its own: lane setup +0.398 ns, hold +0.111 ns, top +0.350 ns and
 +0.078 ns (flow figures), the capture simulation 76 of 76, the forced-net
-simulation again 344 of 363. The release run signs off that design.
+simulation again 344 of 363. The release run signed off that design.
 
-Sign-off runs
-=============
+Partial sign-off runs
+=====================
 
 The design at commit 060e45b was built once (``make grade-lane grade-top``)
-and every run below read that build.
+and every run below read that build. The release run (next section)
+supersedes these figures.
 
 - The lane's whole run (``--record``) and the top's whole run started side by
   side. The top's LVS came before the lane's verdict and stopped with "nothing
@@ -180,7 +181,7 @@ its two long decks were left; the top's held up to 38 GB on its own, one deck
 has reached its DRC and 40 GB are free again, the first top when the 133 MHz
 lane has, and the three tops take turns. Estimated from these runs, the
 release run then takes about five and a half hours with the builds and own
-checks.
+checks; it took 301 minutes (next section).
 
 ===================================  ===========  ===========  ===================================
 figure (sign-off)                    lane         top          run
@@ -199,21 +200,98 @@ coverage, lines and branches         97.5, 97.1%  98.5, 98.4%
 mutants, all and control             93.3%, 90%   90.0%, 95%
 ===================================  ===========  ===========  ===================================
 
-Against release 1.1 at 8.5 ns the lane has 7,083 um2 more cell area
-(390,486 against 383,403 um2), the setup slack at its own period falls from
-+0.474 to +0.311 ns and hold rises from +0.088 to +0.107 ns. The lane's BIST
-power rises from 43.4 to 49.4 mW with the clock, and its static drop from
-0.274% to 0.497%, more than the power alone explains; the drop was not traced
-further and stays within 0.8%. The top's sign-off setup is +0.318 ns against
-1.1's +0.620 ns at 8.5 ns.
+Release run
+===========
+
+``make signoff SIGNOFF_RECORD="trk_lane_133 trk_top_133"`` ran from a clean
+clone of commit 268815e on ten cores with an empty home folder, from 18:38
+UTC on 2026-12-26. Before its own checks began, the clone was brought to
+62bf2bd, which only moves the forced-net simulation to the end of ``make
+grade-own-checks``; every file that the builds and sign-off runs read is the
+same at both commits. It built releases 1.0, 1.1 and 1.2 in 11 minutes, ran
+the six sign-off configurations staggered by free memory (about four and a
+half hours), then the own checks of all three releases (`Own checks`_), 301
+minutes in all. It ended with an error on its last step, the grade's
+forced-net simulation, a listed miss.
+
+=====================  =====================  ======  ==========  ========  ========
+configuration          result                 passed  DRC (s)     LVS (s)   ended
+=====================  =====================  ======  ==========  ========  ========
+``trk_lane``           SIGNOFF PASS           30      673 [#]_    574       19:00
+``trk_lane_observe``   SIGNOFF PASS           31      3,738       583       19:50
+``trk_lane_133``       SIGNOFF PASS           29      3,285       435       20:05
+``trk_top``            SIGNOFF PASS           31      3,857       728       20:56
+``trk_top_observe``    SIGNOFF OPEN [#]_      31      3,976       721       22:04
+``trk_top_133``        SIGNOFF PASS           30      3,926       714       23:21
+=====================  =====================  ======  ==========  ========  ========
+
+.. [#] Release 1.0's lane configuration runs the kit's main deck alone
+   (``decks.extra_rules`` is false there); every other configuration ran the
+   extra rules as well, with 0 markers in each.
+.. [#] Open on the frozen check alone, a tool item (``signoff/pending``), as
+   in the 1.1 release run.
+
+These were the first whole runs of both grade configurations: each wrote its
+figures to ``runs/signoff.csv`` (``--record``, 15 for the lane and 16 for the
+top). The staggering worked as planned: the 133 MHz lane started 22 minutes
+after the 1.1 lane, once that lane's DRC had begun and 40 GB were free, the
+first top 64 minutes after that, and the tops then ran in turn. No deck was
+stopped for memory.
+
+Release 1.1 against the grade
+=============================
+
+Figures of the release run's sign-off reports (``report.json`` of each run);
+setup at the slow corner and hold at the fast corner, each at its release's
+own period (8.5 ns and 7.5 ns). Flat timing, chains and leads are from the
+own checks of the same run, the floorplan utilization from the floorplan
+stage (placed: the floorplan check). 1.1's floorplan and placed figures are 1.0's lane, before the ECO.
+
+==================================  ============  ============  ============  ============
+figure                              1.1 lane      1.2 lane      1.1 top       1.2 top
+==================================  ============  ============  ============  ============
+synthesized cells                   19,587        19,571        6,169         6,157
+placed cells                        26,002        26,616        8,859         8,996
+cell area, um2                      383,403       390,678       162,759       164,651
+floorplan (placed) utilization      52.9% (54.1)  53.4% (54.5)  -             -
+routed utilization                  54.9%         55.3%         -             -
+wire length, um                     1,746,652     1,984,740     1,129,539     1,168,712
+setup func, capture, mbist (tap)    +0.474        +0.418        +0.620        +0.328
+setup shift                         +16.146       +16.070       +2.778        +2.357
+hold, every mode                    +0.088        +0.107        +0.041        +0.073
+flat setup, five modes              -             -             +0.474        +0.411
+flat hold, five modes               -             -             +0.030        +0.034
+scan enable tree in 40 ns           -             -             10.301        11.997
+clock latency, slow corner          1.434         1.546         2.423         2.510
+clock skew                          0.175         0.139         0.082         0.169
+SRAM clock leads, slow corner       0.553-0.612   0.636-0.716   -             -
+scan chains                         780, 776,     783, 783,     765 to 792,   765 to 783,
+                                    792, 387      782, 387      +1.75%        +0.59%
+power, BIST window, mW              43.4          49.3          181.2         205.7
+static IR drop                      0.274%        0.436%        0.305%        0.363%
+DRC with extra rules, s             3,738         3,285         3,976         3,926
+==================================  ============  ============  ============  ============
+
+Times and slacks in ns. The top's power counts its four lanes with each
+lane's own figure. The lane's worst setup path is now the tile buffer's read
+(``u_t`` ``A_DOUT[0]`` to its register, +0.418 ns) and the top's the pixel
+port's input (``pix_tdata[37]``, +0.328 ns), where 1.1's were the complex
+multiplier's products and the centroid divider. Flat hold, +0.034 ns, is an
+output port's path (``trk_data[43]``), which the top's own figure leaves to
+its output hold item. 1.1's SRAM leads are from its record
+(``runs/eco-observe.rst``). The lane's static drop rises
+from 0.274% to 0.436%, more than its power (43.4 to 49.3 mW) alone explains;
+it was not traced further and stays within 0.8%.
 
 Own checks
 ==========
 
-``make grade-own-checks`` runs each of these on the grade's build; each
-failing case ran as well and failed as it should. Flat timing read the
-netlists and parasitics of the lane's ended whole run and of the top's
-partial run above.
+``make grade-own-checks`` ran each of these on the grade's build as the
+last step of the release run; each failing case ran as well and failed as
+it should. Flat timing read the netlists and parasitics of the release run's
+``trk_lane_133`` and ``trk_top_133``. The forced-net simulation runs last and
+fails, so ``make signoff`` ends with an error on it after every other check
+has passed; the own checks of releases 1.0 and 1.1 before it all passed.
 
 =====================================  ==============================================  =====================================
 check                                  result on the grade                             failing case
@@ -231,23 +309,23 @@ testbench, RTL at 7.5 ns               28 of 28 runs pass (both simulators, rand
 full-chip gate-level runs              12 of 12 pass                                   broken tile buffer fails March C-
 channel noise                          65 nets, none warned; resets 94 and 95 fF       doubled resets and an unread SPEF
 port budgets                           every share within its budget                   halved budgets fail
-SRAM lead window                       leads 0.629 to 0.727 ns, bounds 0.420 to        a 0.9 to 1.0 ns window fails
-                                       2.925 ns
+SRAM lead window                       leads 0.636 to 0.716 ns at the slow corner      a 0.9 to 1.0 ns window fails
+                                       (0.272 to 0.363 fast), bounds 0.418 to
+                                       2.911 ns
 top pin places                         ``flow/top/pin_places.txt`` equals 1.0's pins   -
 drop-in                                top pins and outline, lane pins and outline     a top pin and a lane pin moved by
                                        equal 1.1's; 172 pins' antenna figures differ   one track each fail on that pin
-flat timing, five modes                setup +0.312 ns, hold +0.072 ns; ``scan_en``    a 5 ns dead cycle fails (-5.924 ns)
-                                       11.448 ns, +29.076 ns in 40 ns
+flat timing, five modes                setup +0.411 ns, hold +0.034 ns; ``scan_en``    a 5 ns dead cycle fails (-6.514 ns)
+                                       11.997 ns, +28.486 ns in 40 ns
 =====================================  ==============================================  =====================================
 
 Releases 1.0 and 1.1 unchanged
 ==============================
 
-After the flow's last change for the grade, ``make lane top`` at this commit
-rebuilt release 1.0 in ``build/`` (the top-pin check asks for 1.0's routed
-top), and a copy of the tree at commit f48c97f rebuilt 1.0 and the 1.1 ECO.
-Every final file equals the 1.1 release run's, byte for byte (first 16 hex
-digits of SHA-256):
+The release run rebuilt 1.0 and the 1.1 ECO from a clean clone with the
+grade's final flow, and every final file equals the 1.1 release run's, byte
+for byte (first 16 hex digits of SHA-256), as did earlier rebuilds after
+each change to a shared stage:
 
 =========================  ================  =========================  ================
 file                       hash              file                       hash
@@ -258,9 +336,11 @@ file                       hash              file                       hash
 1.1 top ``final.gds``      6a35a19ba045d651  -                          -
 =========================  ================  =========================  ================
 
-The grade's own: lane ``final.def`` f3247e0303eecdcb, ``final.gds``
-b9b784a470116aef; top ``final.def`` a856d218844182ea, ``final.gds``
-836bf247000d55f8.
+The grade's own, as signed off in the release run: lane ``final.def``
+b0414fe4561b0808, ``final.gds`` 077cc8bc053fca72; top ``final.def``
+0017b46e443765e6, ``final.gds`` 09bece7e6e466667. The partial runs' build
+of 060e45b had lane f3247e0303eecdcb and b9b784a470116aef, top
+a856d218844182ea and 836bf247000d55f8.
 
 Runs
 ====
@@ -277,5 +357,7 @@ scan outputs 2.25 ns                   +0.339     +0.112     -           top rou
 lane pin vias                          +0.339     +0.107     +0.167
 outputs 5.0 ns                         +0.465     +0.109     +0.302
 observe taps on the pin nets           +0.409     +0.111     +0.256      157 macro pins over slew
-observe taps through tap buffers       +0.330     +0.110     +0.298      sign-off runs below
+observe taps through tap buffers       +0.330     +0.110     +0.298      partial sign-off runs
+tap step leaves flip-flops alone       +0.398     +0.111     +0.350      flow figures, 7aa5243
+release run, sign-off                  +0.418     +0.107     +0.328      SIGNOFF PASS at both levels
 =====================================  =========  =========  ==========  ===================================

@@ -75,6 +75,8 @@ lane   1.2, observe taps, tap buffers   final           +0.330    0        +0.11
 top    1.2, over the final grade lane   final           +0.298    0        +0.078           -           0          161,728      grade-133.rst
 lane   1.2, partial sign-off (29)       sign-off part   +0.311    0        +0.107           -           -          390,486      grade-133.rst
 top    1.2, partial sign-off (28)       sign-off part   +0.318    0        +0.072           0           -          161,728      grade-133.rst
+lane   1.2, release run                 sign-off PASS   +0.418    0        +0.107           -           0          390,678      grade-133.rst
+top    1.2, release run                 sign-off PASS   +0.328    0        +0.073           0           0          164,651      grade-133.rst
 =====  ===============================  ==============  ========  =======  ===============  ==========  =========  ===========  ===========================
 
 The testbench records are bench-random-start.rst and, for the crossing
