@@ -8,10 +8,8 @@ Release 1.2 is a second speed grade of the block: release 1.1's function with
 levels, not as an ECO, and is a drop-in for the chip: the ports, pin order
 and places, outlines, grids, taps and routing layers are release 1.1's
 (specification, Release 1.2). Releases 1.0 and 1.1 stay built and signed off
-beside it. The partial sign-off runs below read the grade's build at commit
-060e45b. Commit 7aa5243 changes the lane's observe tap step, which no longer
-moves the parity flip-flops' scan inputs (``runs/grade-133.rst``, Observe
-taps), and the release run will sign off that design.
+beside it. Release 1.2 is commit 62bf2bd; the release run of 2026-12-26
+signed it off from a clean clone (``runs/grade-133.rst``, Release run).
 
 What changed and why
 ====================
@@ -48,56 +46,67 @@ off all three releases. ``make handoff`` writes the grade's views into
 Sign-off
 ========
 
-Release 1.2 is not yet signed off as a whole. Its sign-off runs of
-2026-12-26, on the grade's design at commit 060e45b, were partial
-(``runs/grade-133.rst``, Sign-off runs). The lane's whole run was ended
-before its verdict, after every check but DRC, faults, levels, goals and
-record had passed, and a partial run then passed every check but DRC and
-levels. A top's LVS, levels check and power take the lanes' whole run, so the
-top's partial run passed every other check. Its DRC, run alone, was ended
-unfinished: one deck had been stopped for memory while the lane's decks ran
-beside it. The release run of all three releases from a clean clone is
-still to come; it gives both configurations their whole runs.
+``make signoff`` from a clean clone of 268815e, brought to 62bf2bd before
+its own checks (that commit only moves the forced-net simulation to the end
+of ``make grade-own-checks``), rebuilt all three releases on ten cores and
+ran the six configurations, staggered by free memory, then the own checks of
+all three. Release 1.0's and 1.1's final DEF and GDS came out equal to the 1.1
+release run's, byte for byte.
 
 ====================  ==============================  =========================================
 configuration         result                          checks
 ====================  ==============================  =========================================
-``trk_lane_133``      SIGNOFF PARTIAL, 29 passed      all but frozen (none), drc, rebuilt (none),
-                                                      levels and record; LVS, faults and goals
-                                                      passed
-``trk_top_133``       SIGNOFF PARTIAL, 28 passed      all but drc, lvs, levels, rebuilt and
-                                                      record; power and IR counted the spine
-                                                      only; DRC alone ended unfinished
+``trk_lane_133``      SIGNOFF PASS, 29 passed         not applicable: lock, frozen, rebuilt,
+                                                      levels, record (its first whole run wrote
+                                                      its figures to ``runs/signoff.csv``)
+``trk_top_133``       SIGNOFF PASS, 30 passed         not applicable: lock, frozen, rebuilt,
+                                                      record (as for the lane)
+``trk_lane``,         SIGNOFF PASS                    releases 1.0 and 1.1, unchanged
+``trk_top``,
+``trk_lane_observe``
+``trk_top_observe``   SIGNOFF OPEN, 31 passed         the frozen check, a tool item
+                                                      (``signoff/pending``), as before
 ====================  ==============================  =========================================
+
+DRC with the kit's extra rules took 3,285 s on the grade's lane and 3,926 s
+on its top, with 0 markers on each. The hand-off steps of ``make handoff``,
+run after it in the same clone, wrote the grade's views into
+``build/handoff-133`` and read them back, every figure within 0.4 ps of the
+sign-off's. ``.ci/run`` passed on a clean clone of 62bf2bd, 21 of 21 in
+1,318 s on four cores.
 
 Targets
 =======
 
-Figures are from the partial sign-off runs above (``setup``, ``hold``,
-power, drop, coverage and mutants) and from the own checks on the same build
-(``runs/grade-133.rst``).
+Figures are from the release run: the sign-off reports of ``trk_lane_133``
+and ``trk_top_133`` and the own checks (``runs/grade-133.rst``). Hold
+buffers are the cells named ``hold*`` in the final DEF against the sign-off's
+cell area.
 
 ===============================  ====================  ===================  ======================
 target                           limit                 lane                 top
 ===============================  ====================  ===================  ======================
-setup, slow corner, 5% OCV,      0 ns                  +0.311 ns, shift     +0.318 ns, shift
-every mode                                             +16.095 ns           +2.445 ns
-hold, fast corner, every mode    0 ns                  +0.107 ns            +0.072 ns
-flat timing, five modes          0 ns                  -                    setup +0.312 ns,
-                                                                            hold +0.072 ns
-scan enable tree, 40 ns dead     0 ns                  -                    11.448 ns, +29.076 ns
+setup, slow corner, 5% OCV,      0 ns                  +0.418 ns, shift     +0.328 ns, shift
+every mode                                             +16.070 ns           +2.357 ns
+hold, fast corner, every mode    0 ns                  +0.107 ns            +0.073 ns
+flat timing, five modes          0 ns                  -                    setup +0.411 ns,
+                                                                            hold +0.034 ns
+scan enable tree, 40 ns dead     0 ns                  -                    11.997 ns, +28.486 ns
 cycle
-hold buffers                     under 10% of cells    1.5%                 0.8%
-static IR drop at BIST power     0.8% a level          0.497% (49.4 mW)     not measured yet
+hold buffers                     under 10% of cells    1.5%                 1.2%
+static IR drop at BIST power     0.8% a level          0.436% (49.3 mW)     0.363% (205.7 mW,
+                                                                            four lanes)
 scan chains                      16, longest 5% over   783, 783, 782, 387   765 to 783, +0.59%
                                  the mean
 frame interval                   13,000 cycles         12,579 cycles        12,579 cycles
-floorplan utilization            53% within 2 points   53.4%, 54.4% placed  -
+floorplan utilization            53% within 2 points   53.4%, 54.5% placed  -
 outline (locked goal)            1,921,000 um2 lane,   1752.00 x 1096.20    3543.84 um square
                                  12,560,000 um2 top    um
-SRAM clock lead, slow corner     0.55 to 0.85 ns       0.629 to 0.727 ns    -
-DRC with the kit's extra rules   0 markers             not run to the end   not run to the end
-LVS                              clean                 clean                not run yet
+SRAM clock lead, slow corner     0.55 to 0.85 ns       0.636 to 0.716 ns    -
+                                                       (0.272 to 0.363
+                                                       fast)
+DRC with the kit's extra rules   0 markers             0 (3,285 s)          0 (3,926 s)
+LVS                              clean                 clean                clean
 antennas, routing                clean                 clean                clean
 coverage, lines and branches     90%                   97.5%, 97.1%         98.5%, 98.4%
 mutants caught, all and control  85%, 70%              93.3%, 90%           90.0%, 95%
@@ -109,15 +118,10 @@ channel resets' noise headroom   under the warning     -                    94 f
 Open items
 ==========
 
-- The top has no whole sign-off run yet, and the release run of all three
-  releases from a clean clone, with ``make handoff`` and ``.ci/run`` on the
-  same commit, is still to come. Until then release 1.2 is not signed off as
-  a whole.
 - The forced-net simulation sees 344 of the lane's 363 macro-pin nets at
   their observe flip-flops; for the other 19 the last buffers before the pin
-  are not observed (``signoff/pending``, ``runs/grade-133.rst``).
-- The grade's hand-off views are not written yet: ``make handoff-133`` reads
-  the grade's whole sign-off runs, which the release run gives.
+  are not observed (``signoff/pending``, ``runs/grade-133.rst``). It is the
+  one own check of the grade that fails.
 - The weaknesses of release 1.1 that its function carries stand: no ATPG,
   the ``A_BM`` and ``A_DLY`` ties and the macros' own input stages untested,
   and release 1.0's open items but the ``ring_rst_n`` headroom (test note,
