@@ -20,57 +20,57 @@ lane columns, and the TopMetal2 grid over all.
 
 ## Release 1.2: the 133 MHz grade
 
-Release 1.2 is a second speed grade of the block: release 1.1's function with
-`clk` at 7.5 ns, a frame in 12,579 cycles (94.3 us, about 10,600 frames a
-second), implemented afresh at both levels and a drop-in for the chip, with
-1.1's ports, pins, outlines, grids and taps (`doc/release-1.2.rst`,
-specification section "Release 1.2", `runs/grade-133.rst`). No RTL change was
-needed. `make grade-lane` and `make grade-top` build it in `build/g133`, and
-`make grade-own-checks` runs its own checks.
+Release 1.2 is commit 62bf2bd. It is a second speed grade of the block:
+release 1.1's function with `clk` at 7.5 ns, a frame in 12,579 cycles
+(94.3 us, about 10,600 frames a second), implemented afresh at both levels
+and a drop-in for the chip, with 1.1's ports, pins, outlines, grids and taps
+(`doc/release-1.2.rst`, specification section "Release 1.2",
+`runs/grade-133.rst`). No RTL change was needed. `make grade-lane` and `make
+grade-top` build it in `build/g133`, and `make grade-own-checks` runs its own
+checks.
 
-The grade is implemented and checked but not yet signed off as a whole. The
-figures below are from its build at commit 060e45b, its own checks, and
-partial sign-off runs of 2026-12-26 (`runs/grade-133.rst`). Later commits
-change the sign-off target, checks' failing cases and documents, and one
-change to the lane's tap step (it no longer moves the parity flip-flops'
-scan inputs), which a build of its own closed at +0.398 ns (lane) and
-+0.350 ns (top) before sign-off; the release run signs off that design.
+`make signoff` from a clean clone of 268815e, brought to 62bf2bd before its
+own checks (that commit only moves the forced-net simulation to the end of
+the grade's own checks), rebuilt releases 1.0, 1.1 and 1.2 on ten cores and
+ran the six sign-off configurations (`runs/grade-133.rst`, Release run):
 
-- `trk_lane_133`: SIGNOFF PARTIAL, 29 passed, every check but DRC and levels
-  (LVS, faults, goals included). Its whole run was ended before the verdict,
-  with the DRC's main deck not run; the extra rules' six decks ran on and
-  left no marker.
-- `trk_top_133`: SIGNOFF PARTIAL, 28 passed, every check but DRC, LVS and
-  levels; its power and IR drop counted the spine alone, since a top takes
-  its lanes' figures from their whole run. Its DRC with the extra rules ran
-  alone, but it was ended unfinished after 72 minutes, with no report: one
-  of its decks had been stopped for memory while the lane's ended run still
-  had decks running beside it.
-- Own checks on the grade: every one passes with its failing case failing,
-  but the forced-net simulation, which sees 344 of the lane's 363 macro-pin
-  nets at their observe flip-flops (`signoff/pending`).
-- Still to do: the release run of all three releases from a clean clone,
-  which gives both configurations their whole runs, the top's DRC, LVS and IR
-  drop, and the grade's hand-off views (`make handoff-133`, which refuses
-  partial runs).
+- `trk_lane_133`: SIGNOFF PASS, 29 passed, DRC with the kit's extra rules
+  (0 markers, 3,285 s) and LVS among them.
+- `trk_top_133`: SIGNOFF PASS, 30 passed, DRC with the extra rules (0
+  markers, 3,926 s), LVS and levels among them.
+- `trk_lane`, `trk_top` and `trk_lane_observe`: SIGNOFF PASS;
+  `trk_top_observe`: SIGNOFF OPEN on its tool item alone, as in the 1.1
+  release run. The final DEF and GDS of 1.0 and 1.1 equal that run's byte
+  for byte.
+- Own checks: those of 1.0 and 1.1 all pass; those of the grade pass with
+  their failing cases failing, but the forced-net simulation, which sees 344
+  of the lane's 363 macro-pin nets at their observe flip-flops
+  (`signoff/pending`). It runs last, so `make signoff` ends with an error
+  on it after everything else has passed.
+- The hand-off steps of `make handoff` (`views-top`, `handoff-views`,
+  `handoff-observe`, then `handoff-133`, each a make of its own in the
+  release clone) wrote and read back the views of all three releases: every
+  figure of the grade within 0.4 ps of its sign-off, those of 1.0 and 1.1
+  equal. Their manifests say "tree not clean", since the sign-off's record
+  had written the grade's figures to `runs/signoff.csv`, committed after.
+  `.ci/run` passed on a clean clone of 62bf2bd, 21 of 21 in 1,318 s on four
+  cores. Later commits change documents, records and pictures only.
 
 | target | limit | lane | top |
 |---|---|---|---|
-| setup, slow corner, 5% OCV, every mode | 0 ns | +0.311 ns, shift +16.095 ns | +0.318 ns, shift +2.445 ns |
-| hold, fast corner, every mode | 0 ns | +0.107 ns | +0.072 ns |
-| flat timing, five modes; scan enable tree | 0 ns | - | +0.312 ns, +0.072 ns; 11.448 ns, +29.076 ns |
-| static IR drop at BIST power | 0.8% a level | 0.497% at 49.4 mW | not measured yet |
+| setup, slow corner, 5% OCV, every mode | 0 ns | +0.418 ns, shift +16.070 ns | +0.328 ns, shift +2.357 ns |
+| hold, fast corner, every mode | 0 ns | +0.107 ns | +0.073 ns |
+| flat timing, five modes; scan enable tree | 0 ns | - | setup +0.411 ns, hold +0.034 ns; 11.997 ns, +28.486 ns |
+| static IR drop at BIST power | 0.8% a level | 0.436% at 49.3 mW | 0.363% at 205.7 mW with four lanes |
+| hold buffers | under 10% of cells | 1.5% | 1.2% |
 | scan chains | 16, longest 5% over the mean | 783, 783, 782, 387 | 765 to 783, +0.59% |
 | frame interval | 13,000 cycles | 12,579 cycles | 12,579 cycles |
-| floorplan utilization | 53% within 2 points | 53.4% (54.4% placed) | - |
-| SRAM clock lead | 0.55 to 0.85 ns (grade) | 0.629 to 0.727 ns | - |
+| floorplan utilization | 53% within 2 points | 53.4% (54.5% placed, 55.3% routed) | - |
+| SRAM clock lead | 0.55 to 0.85 ns (grade) | 0.636 to 0.716 ns | - |
+| DRC with the extra rules, LVS, antennas, routing | clean | clean | clean |
 | channel resets' noise headroom | under the warning | - | 94 fF (`ring_rst_n`), 95 fF (`trst_n`) |
 | drop-in against release 1.1 | equal | pins, layers, outline equal | pins, outline equal |
 | coverage; mutants | 90%; 85%, 70% | 97.5%, 97.1%; 93.3%, 90% | 98.5%, 98.4%; 90.0%, 95% |
-
-`.ci/run` passed on clean clones of 22b2e6c (21 of 21, 1,399 s) and 7a8a59e
-(21 of 21, 1,284 s), four cores each, with the grade's bench at 7.5 ns and
-its lane's placement and early sign-off among the steps.
 
 ![Grade's routed lane](doc/images/trk_lane_133_route.png)
 
@@ -82,8 +82,8 @@ Releases 1.0 and 1.1 are still built by the same flow (`make lane top`, then
 grade's final flow their final DEF and GDS rebuilt byte for byte as in the
 1.1 release run (`runs/grade-133.rst`). `make signoff` now builds all three
 and signs off the six configurations, staggered so that no two DRC runs with
-the extra rules peak at once (a top's held 38 GB); from the runs of 2026-12-26
-that takes about five and a half hours.
+the extra rules peak at once (a top's held 38 GB); the release run of
+2026-12-26 took 301 minutes on ten cores.
 
 ## Release 1.1
 
@@ -187,16 +187,19 @@ Closed:
 - Release 1.2, the 133 MHz grade: design files, constraints and sign-off
   configurations at 7.5 ns, lane port budgets and SRAM lead window derived
   again, both levels implemented afresh in 1.1's outlines and pins, the
-  channel resets on their cleared tracks, and the grade's own checks with
-  the drop-in check (`runs/grade-133.rst`).
+  channel resets on their cleared tracks, the grade's own checks with the
+  drop-in check, and both grade configurations SIGNOFF PASS in the release
+  run from a clean clone, with DRC (extra rules) and LVS at both levels
+  (`runs/grade-133.rst`).
 
 Open items and known weaknesses:
-- Release 1.2 is not signed off as a whole: its sign-off runs so far were
-  partial, the top's DRC, LVS and IR drop and the lane's and top's whole runs
-  are still to come in the release run, and the grade's hand-off views are
-  not written yet.
 - In the grade, 19 of the lane's 363 macro-pin nets are tapped ahead of their
   last buffers, so those buffers are not observed (`signoff/pending`).
+- After a build from a clean clone, the next make runs the 1.0 top's stages
+  once more: a stage's list of inputs names the lane's views only if they
+  existed when make started. The rerun gives the same files (in the release
+  run the 1.0 top's final DEF and GDS kept their hashes after it) but costs
+  a few minutes.
 - The 1.1 top is not signed off: `trk_top_observe` is SIGNOFF OPEN for one
   tool item. Sign-off refuses a frozen start equal to the final layout, and
   the 1.1 top's DEF is 1.0's byte for byte, which `make observe-top-frozen`
