@@ -53,8 +53,9 @@ ran the six sign-off configurations (`runs/grade-133.rst`, Release run):
   figure of the grade within 0.4 ps of its sign-off, those of 1.0 and 1.1
   equal. Their manifests say "tree not clean", since the sign-off's record
   had written the grade's figures to `runs/signoff.csv`, committed after.
-  `.ci/run` passed on a clean clone of 62bf2bd, 21 of 21 in 1,318 s on four
-  cores. Later commits change documents, records and pictures only.
+  `.ci/run` passed on clean clones of 62bf2bd (21 of 21 in 1,318 s) and of
+  76431db, the documents' commit (21 of 21 in 1,320 s), on four cores each.
+  Later commits change documents, records and pictures only.
 
 | target | limit | lane | top |
 |---|---|---|---|
