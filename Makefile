@@ -97,7 +97,7 @@ $(TOP_NETLIST): export SYNTH_RTL = $(TOP_RTL)
 $(TOP_NETLIST): export SYNTH_SDC = $(TOP_SDC)
 $(TOP_NETLIST): export SYNTH_BLACKBOXES = trk_lane
 $(TOP_NETLIST): export SYNTH_MACRO_LIBS = $(LANE_LIB)
-$(TOP_NETLIST): export SYNTH_MACRO_LEFS = $(if $(LANE_LIB),$(LANE_LEF))
+$(TOP_NETLIST): export SYNTH_MACRO_LEFS = $(LANE_LEF)
 
 # LANE LAYOUT
 floorplan-lane: $(LANE_DIR)/pdn.odb

@@ -72,12 +72,10 @@ GRADE_SETTINGS = BUILD=$(GRADE) \
 
 # OWN CHECKS
 # Those of release 1.1, run on the grade's build, and the grade's own: the
-# port budgets, the SRAM lead window and the drop-in check, each with its
-# failing case. Flat timing reads the grade's sign-off runs.
+# port budgets, the SRAM lead window, the drop-in check and the observe taps
+# read from the macro pins, each with its failing case. Flat timing reads the grade's sign-off runs.
 .PHONY: grade-own-checks
 
-# The forced-net simulation runs last: it fails on a listed miss
-# (signoff/pending), and the checks before it still run and report.
 grade-own-checks: $(GRADE_SRC)/.patched
 	$(MAKE) --no-print-directory grade-check-floorplan
 	$(MAKE) --no-print-directory grade-flat-timing grade-flat-timing-bad-enable \
@@ -88,6 +86,7 @@ grade-own-checks: $(GRADE_SRC)/.patched
 	$(MAKE) --no-print-directory grade-gate-sim grade-gate-sim-bad grade-channel-noise grade-channel-noise-bad
 	$(MAKE) --no-print-directory grade-port-budgets grade-port-budgets-bad grade-lead-window grade-lead-window-bad
 	$(MAKE) --no-print-directory check-top-pin-places grade-dropin grade-dropin-bad
+	$(MAKE) --no-print-directory grade-observe-taps-check grade-observe-taps-check-bad
 	$(MAKE) --no-print-directory grade-observe-force-sim-bad grade-observe-force-sim
 
 # HAND-OFF OF RELEASE 1.2

@@ -133,153 +133,24 @@ if {[info exists ::env(LANE_PIN_VIAS)] && $::env(LANE_PIN_VIAS) ne ""} {
 # OBSERVE TAPS AT THE MACRO PINS
 # A grade may give LANE_PIN_TAPS. Synthesized with the rest, an observe tree
 # takes its input from the net that the RTL names, ahead of the buffers and
-# inverter pairs that placement and repair put before the macro pin. Each such
-# tree input moves to the net at the pin itself, through a tap buffer of its
-# own beside the pin's driver, so that the tree also sees those buffers while
-# the pin's net stays short.
-proc pin_upstream {net} {
-    set upstream {}
-    while {[llength $upstream] < 16} {
-        set driver NULL
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver $iterm
-            }
-        }
-        if {$driver eq "NULL"} break
-        set cell [[[$driver getInst] getMaster] getName]
-        if {![regexp {^sg13g2_(buf|dlygate|inv)_} $cell]} break
-        set input [[[$driver getInst] findITerm A] getNet]
-        if {$input eq "NULL"} break
-        if {![string match sg13g2_inv_* $cell]} {
-            set net $input
-        } else {
-            set first NULL
-            foreach iterm [$input getITerms] {
-                if {[$iterm isOutputSignal]} {
-                    set first $iterm
-                }
-            }
-            if {$first eq "NULL" || ![string match sg13g2_inv_* [[[$first getInst] getMaster] getName]]} break
-            set net [[[$first getInst] findITerm A] getNet]
-            if {$net eq "NULL"} break
-            lappend ::inverted_nets $input
-        }
-        if {$net in $upstream} break
-        lappend upstream $net
-    }
-    return $upstream
-}
-
-# Moves the taps, or with move 0 only finds them, and returns the nets. A
-# tree input and a macro pin stand for the same signal when their walks up
-# end on the same net, so a tree on another branch of the pin's buffer tree is
-# found too. The walk from a pin also lists the nets between the inverters of
-# a pair, since a tree gate that drives one of those is part of the pin's chain.
-proc walk_root {net} {
-    set ::inverted_nets {}
-    set upstream [pin_upstream $net]
-    return [expr {[llength $upstream] ? [lindex $upstream end] : $net}]
-}
-
-proc retap_observe {{move 1}} {
-    set nets [dict create]
-    foreach wrapper {u_w0 u_w1 u_w2 u_t u_p} {
-        set by_root [dict create]
-        set chains [dict create]
-        foreach iterm [[$::block findInst $wrapper.u_macro] getITerms] {
-            if {![regexp {^A_(ADDR|DIN|MEN|WEN|REN)} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
-            set pin_net [$iterm getNet]
-            set root [walk_root $pin_net]
-            dict lappend by_root $root $pin_net
-            dict set chains $pin_net [concat [list $pin_net] [pin_upstream $pin_net] $::inverted_nets]
-        }
-        foreach inst [$::block getInsts] {
-            if {![string match $wrapper.u_observe/* [$inst getName]]} continue
-            # Only the trees' own gates: the parity flip-flops' scan inputs
-            # take the chain as stitched.
-            if {[regexp {^sg13g2_(s?df|dl)} [[$inst getMaster] getName]]} continue
-            foreach load [$inst getITerms] {
-                if {![$load isInputSignal] || [$load getNet] eq "NULL"} continue
-                set net [$load getNet]
-                if {[dict exists $chains $net]} continue
-                set ::inverted_nets {}
-                set seen 0
-                foreach above [pin_upstream $net] {
-                    if {[dict exists $chains $above] && [lindex [dict get $chains $above] 0] eq $above} {
-                        set seen 1
-                    }
-                }
-                if {$seen} continue
-                set root [walk_root $net]
-                if {![dict exists $by_root $root] || [llength [dict get $by_root $root]] != 1} continue
-                set pin_net [lindex [dict get $by_root $root] 0]
-
-                # A tree inverter whose output also feeds the pin's chain, as
-                # the first of an inverter pair, hands that load to an inverter
-                # of its own, so that the tree can take the pin's net.
-                set shared {}
-                foreach output [$inst getITerms] {
-                    if {[$output isOutputSignal] && [$output getNet] in [dict get $chains $pin_net]} {
-                        set shared [$output getNet]
-                    }
-                }
-                if {$shared ne ""} {
-                    if {![string match sg13g2_inv_* [[$inst getMaster] getName]]} continue
-                    if {$move} {
-                        set split [odb::dbInst_create $::block [[ord::get_db] findMaster sg13g2_inv_2] observe_split_[incr ::splits]]
-                        $split setLocation {*}[$inst getLocation]
-                        $split setPlacementStatus PLACED
-                        set split_net [odb::dbNet_create $::block observe_split_net_$::splits]
-                        foreach iterm [$shared getITerms] {
-                            if {[$iterm isInputSignal] && ![string match $wrapper.u_observe/* [[$iterm getInst] getName]]} {
-                                $iterm disconnect
-                                $iterm connect $split_net
-                            }
-                        }
-                        [$split findITerm A] connect $net
-                        [$split findITerm Y] connect $split_net
-                        dict set nets [$shared getName] $shared
-                    }
-                }
-                if {$move} {
-                    if {![dict exists $::tap_nets $pin_net]} {
-                        set tap [odb::dbInst_create $::block [[ord::get_db] findMaster sg13g2_buf_2] observe_tap_[incr ::taps]]
-                        set driver [lindex [lmap iterm [$pin_net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
-                        $tap setLocation {*}[[$driver getInst] getLocation]
-                        $tap setPlacementStatus PLACED
-                        set tap_net [odb::dbNet_create $::block observe_tap_net_$::taps]
-                        [$tap findITerm A] connect $pin_net
-                        [$tap findITerm X] connect $tap_net
-                        dict set ::tap_nets $pin_net $tap_net
-                    }
-                    $load disconnect
-                    $load connect [dict get $::tap_nets $pin_net]
-                }
-                dict set nets [$net getName] $net
-                dict set nets [$pin_net getName] $pin_net
-            }
-        }
-    }
-    return $nets
-}
+# inverters that placement and repair put before the macro pin. Each tree
+# input moves to a tap of its own pin, beside the pin's driver, so that the
+# tree also sees those buffers while the pin's net stays short. The repairs
+# below then keep off the pins' nets and the taps, which they would otherwise
+# split or remove.
+source [file dirname [info script]]/observe_taps.tcl
 set pin_taps [expr {[info exists ::env(LANE_PIN_TAPS)] && $::env(LANE_PIN_TAPS) ne ""}]
-set splits 0
-set taps 0
-set tap_nets [dict create]
-
-# The repairs below then keep off the nets at the macro pins, which they would
-# otherwise split with new buffers ahead of the pins and behind the taps.
 if {$pin_taps} {
-    set retapped [retap_observe]
-    foreach wrapper {u_w0 u_w1 u_w2 u_t u_p} {
+    lassign [place_observe_taps] tap_count moved removed
+    foreach wrapper $observe_wrappers {
         foreach iterm [[$block findInst $wrapper.u_macro] getITerms] {
             if {[regexp {^A_(ADDR|DIN|MEN|WEN|REN)} [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
                 set_dont_touch [get_nets [[$iterm getNet] getName]]
             }
         }
     }
-    puts "TAPS [dict size $retapped] nets changed by moving observe taps to the macro pins, which are kept"
+    set_dont_touch [get_cells observe_tap_*]
+    puts "TAPS $tap_count taps at the macro pins, $moved tree inputs moved to them, $removed repeaters left without a load removed"
 }
 
 # GLOBAL ROUTE
@@ -514,13 +385,16 @@ if {[llength [setup_margin]]} {
     puts [format "ECO setup %.3f ns on extracted wires before, %d nets routed again" $before_slack [dict size $nets]]
 }
 
-# A tap left ahead of a buffer would leave that buffer unobserved.
+# The check reads the layout from the pins, after every repair above.
 if {$pin_taps} {
-    set left [dict size [retap_observe 0]]
-    if {$left} {
-        fail "observe taps: $left nets still feed an observe tree ahead of a macro pin's buffers"
+    lassign [check_observe_taps] pins faults
+    foreach fault $faults {
+        puts "OBSERVE TAP FAULT: [join $fault {: }]"
     }
-    pass observe_taps "every observe tree input on the net at its macro pin"
+    if {[llength $faults]} {
+        fail "observe taps: [llength $faults] faults on $pins macro pins"
+    }
+    pass observe_taps "each of $pins macro pins feeds its own parity flip-flop through its tap and no other"
 }
 
 foreach blockage $pin_blockages {
