@@ -20,9 +20,10 @@ TOP_SDC ?= constraints/trk_top_func.sdc
 LANE_NETLIST := $(LANE_DIR)/synth.v
 TOP_NETLIST := $(TOP_DIR)/synth.v
 
-# Views of the hardened lane, read by the top once the lane has them
+# Views of the hardened lane. The top's synthesis and layout stages read them,
+# and name them among their inputs from the first build on.
 LANE_LEF := $(LANE_DIR)/trk_lane.lef
-LANE_LIB ?= $(wildcard $(LANE_DIR)/trk_lane_slow.lib)
+LANE_LIB ?= $(LANE_DIR)/trk_lane_slow.lib
 
 export LANE_NETLIST TOP_NETLIST
 
@@ -84,8 +85,8 @@ $(LANE_NETLIST): export SYNTH_BLACKBOXES =
 $(LANE_NETLIST): export SYNTH_MACRO_LIBS =
 $(LANE_NETLIST): export SYNTH_MACRO_LEFS =
 
-# The top sees each lane as a black box, timed by the lane's view once it exists.
-$(SYNTH_DIR)/trk_top.inputs: $(TOP_RTL) $(TOP_SDC) $(LANE_LIB) tools/synth.tcl tools/tools.mk FORCE
+# The top sees each lane as a black box, timed by the lane's view.
+$(SYNTH_DIR)/trk_top.inputs: $(TOP_RTL) $(TOP_SDC) $(LANE_LIB) $(LANE_LEF) tools/synth.tcl tools/tools.mk FORCE
 	$(call stamp,$(SYNTHESIS_VERSION) $(LIBS_SLOW))
 
 $(TOP_NETLIST): $(SYNTH_DIR)/trk_top.inputs
@@ -177,7 +178,7 @@ $(LANE_DIR)/cts.inputs: $(LANE_DIR)/place.odb $(LANE_SDC) flow/common.tcl flow/f
 $(LANE_DIR)/cts.odb: $(LANE_DIR)/cts.inputs
 	$(call layout_stage,flow/lane/cts.tcl,$(LANE_SDC))
 
-$(LANE_DIR)/route.inputs: $(LANE_DIR)/cts.odb $(LANE_SDC) flow/common.tcl flow/lane/route.tcl FORCE
+$(LANE_DIR)/route.inputs: $(LANE_DIR)/cts.odb $(LANE_SDC) flow/common.tcl flow/lane/route.tcl flow/lane/observe_taps.tcl FORCE
 	$(call stamp,$(LAYOUT_VERSION) $(LIBS_SLOW) $(LIBS_FAST) $(ROUTER_THREADS) $(CUT_OHMS) $(SRAM_LEAD) $(SETUP_MARGIN) $(LANE_PIN_VIAS) $(LANE_PIN_TAPS))
 
 $(LANE_DIR)/route.odb: $(LANE_DIR)/route.inputs

@@ -1,4 +1,4 @@
-LANE_LIB_FAST ?= $(wildcard $(LANE_DIR)/trk_lane_fast.lib)
+LANE_LIB_FAST ?= $(LANE_DIR)/trk_lane_fast.lib
 
 export LANE_LEF LANE_LIB LANE_LIB_FAST
 
