@@ -113,13 +113,14 @@ The lane's chains are then 780, 776 and 792 flip-flops long, chain 3 stays at
 (+1.75%). The positions are those of the chain trace of the capture
 simulation on the ECO'd lane (``runs/eco-observe.rst``).
 
-In the 133 MHz grade (release 1.2) the observe flip-flops are synthesized and
-placed with the rest, and the chains are stitched by placement, so they sit
-where their place puts them. The lane's chains are 783, 783, 782 and 387 flip-
+In the 133 MHz grade (releases 1.2 and 1.2.1) the observe flip-flops are
+synthesized and placed with the rest, and the chains are stitched by
+placement, so they sit where their place puts them. The lane's chains are 783, 783, 782 and 387 flip-
 flops long, and the block's 16 run from 765 to 783 against a mean of 778.4
 (+0.59%). The positions below are those of the grade's chain trace (``make
-grade-observe-capture-sim``); chain 3's positions count from the lane's own
-segment, which comes first on block chain 12 + i.
+grade-observe-capture-sim``), the same for 1.2 and 1.2.1, whose route stage
+alone differs; chain 3's positions count from the lane's own segment, which
+comes first on block chain 12 + i.
 
 ==========  ===================  ==================================================================
 lane chain  position             observe flip-flop
@@ -645,10 +646,14 @@ What production test does not cover
   trees and flip-flops are proved against the patched RTL by sign-off's equiv
   and rtl checks of ``trk_lane_observe``; where each tree taps its net, on
   the pin's side of the last buffer, rests on the forced-net and capture
-  simulations alone.
-- In the 133 MHz grade 19 of the 363 pin nets a lane are tapped ahead of
-  their last buffers (``runs/grade-133.rst``, Observe taps), so those
-  buffers are not observed.
+  simulations alone. In the 133 MHz grade (release 1.2.1) the route stage's
+  check from the pins shows it as well: every one of the 363 pin nets a lane
+  feeds its group's tree through a tap of its own, and no other group. On
+  the build of a9bf705 from a clean clone (``runs/grade-133-taps.rst``) the
+  check passed with 0 unobserved, 0 untapped and 0 stray pins, the
+  forced-net simulation saw 363 of 363 nets at their flip-flops with none
+  stray, and the capture simulation unloaded all 76 flip-flops; in release
+  1.2 the forced-net simulation saw 344.
 - The SRAM read data reach the scan flip-flops behind the macros only through
   the functional read ports, so their read paths are tested only as far as
   the March test's compare logic uses them.
