@@ -17,18 +17,18 @@ trk_lane,wire_length_um,1.72901e+06
 trk_lane_133,bench_frame_cycles,12579
 trk_lane_133,bench_mbist_end_ns,237237
 trk_lane_133,bench_mbist_start_ns,191061
-trk_lane_133,cell_area_um2,390678
+trk_lane_133,cell_area_um2,390807
 trk_lane_133,core_area_um2,1.92054e+06
 trk_lane_133,die_area_um2,1.92054e+06
 trk_lane_133,excepted_endpoints,0
 trk_lane_133,exceptions,6
-trk_lane_133,hold_slack_ns,0.107494
+trk_lane_133,hold_slack_ns,0.107338
 trk_lane_133,period_ns,7.5
-trk_lane_133,power_mw,49.3278
-trk_lane_133,setup_slack_ns,0.417923
+trk_lane_133,power_mw,49.3146
+trk_lane_133,setup_slack_ns,0.335321
 trk_lane_133,synth_cells,19571
 trk_lane_133,timed_endpoints,26616
-trk_lane_133,wire_length_um,1.98474e+06
+trk_lane_133,wire_length_um,1.99803e+06
 trk_lane_observe,bench_frame_cycles,12579
 trk_lane_observe,bench_mbist_end_ns,267737
 trk_lane_observe,bench_mbist_start_ns,216361
@@ -63,19 +63,19 @@ trk_top,wire_length_um,1.12954e+06
 trk_top_133,bench_frame_cycles,12579
 trk_top_133,bench_mbist_end_ns,237237
 trk_top_133,bench_mbist_start_ns,191061
-trk_top_133,cell_area_um2,164651
+trk_top_133,cell_area_um2,162881
 trk_top_133,core_area_um2,4.6631e+06
 trk_top_133,die_area_um2,1.25588e+07
 trk_top_133,excepted_endpoints,2796
 trk_top_133,exceptions,25
-trk_top_133,hold_slack_ns,0.072856
+trk_top_133,hold_slack_ns,0.067529
 trk_top_133,max_delays_ns,7.5
 trk_top_133,period_ns,7.5
-trk_top_133,power_mw,205.686
-trk_top_133,setup_slack_ns,0.328072
-trk_top_133,synth_cells,6157
+trk_top_133,power_mw,205.652
+trk_top_133,setup_slack_ns,0.32269
+trk_top_133,synth_cells,6178
 trk_top_133,timed_endpoints,19677
-trk_top_133,wire_length_um,1.16871e+06
+trk_top_133,wire_length_um,1.15469e+06
 trk_top_observe,bench_frame_cycles,12579
 trk_top_observe,bench_mbist_end_ns,267737
 trk_top_observe,bench_mbist_start_ns,216361
