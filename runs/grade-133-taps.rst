@@ -181,3 +181,151 @@ views' paths, and the top's synthesis also waits for the lane's abstract,
 which it reads. Rebuilt on the new stamps, the 1.0 lane and top gave the
 release hashes again (lane ``final.def`` 9eff3fa928c28d4c, top ``final.def``
 6800933060494300).
+
+Run from a clean clone of a9bf705
+=================================
+
+``make signoff SIGNOFF_RECORD="trk_lane_133 trk_top_133"`` ran from a clean
+clone of a9bf705, the release 1.2.1 candidate, on twelve cores with an empty
+home folder, from 04:06 UTC on 2026-12-27. It built releases 1.0, 1.1 and
+1.2.1 in 11 minutes. Every final file of 1.0 and 1.1 equals the 1.2 release
+run's, and the grade's equal those of the rebuilt grade above, on another
+machine (first 16 hex digits of SHA-256):
+
+=========================  ================  =========================  ================
+file                       hash              file                       hash
+=========================  ================  =========================  ================
+1.0 lane ``final.def``     9eff3fa928c28d4c  1.0 top ``final.def``      6800933060494300
+1.0 lane ``final.gds``     c1eb8b9600063b88  1.0 top ``final.gds``      8ffc13c7769ec434
+1.1 lane ``final.def``     1717a30cf0c03f26  1.1 lane ``final.gds``     c3c60ee56ca45cce
+1.1 top ``final.gds``      6a35a19ba045d651  -                          -
+1.2.1 lane ``final.def``   22bfea6313258fdc  1.2.1 top ``final.def``    aa35953ba646a70e
+1.2.1 lane ``final.gds``   dc9df586dde753b3  1.2.1 top ``final.gds``    1b97e5b00d57fc77
+=========================  ================  =========================  ================
+
+The lanes' sign-off runs then passed:
+
+=====================  =====================  ======  ==========  ========  ========
+configuration          result                 passed  DRC (s)     LVS (s)   ended
+=====================  =====================  ======  ==========  ========  ========
+``trk_lane``           SIGNOFF PASS           30      860 [#]_    795       04:34
+``trk_lane_observe``   SIGNOFF PASS           31      5,532       824       05:51
+``trk_lane_133``       SIGNOFF PASS           29      5,051       528       06:12
+=====================  =====================  ======  ==========  ========  ========
+
+.. [#] Release 1.0's lane configuration runs the kit's main deck alone.
+
+This machine ran the sign-off about one and a half times as long as the 1.2
+release run's (DRC with the extra rules 5,532 s against 3,738 s on the same
+1.1 lane, LVS 795 s against 574 s on the same 1.0 lane). At that pace the
+three tops, which take turns for memory, and the own checks would have ended
+about eight hours after the start, past the time this run had. The run was
+therefore stopped at 05:52, one minute into ``trk_top``, so that the grade's
+top and the grade's own checks could run in the same clone by their own
+targets. So this is not the release run: ``trk_top`` and ``trk_top_observe``
+did not run, and ``make signoff`` did not reach its end.
+
+``make signoff-trk_top_133``, started by hand at 05:53 with its make
+prerequisites held, began before ``trk_lane_133`` had ended; its LVS found no
+passed run of the lane's GDS yet and gave an error on the lane macro
+("nothing shows that this macro is clean"), which ``make signoff`` prevents
+by running the top after the lane. That run was stopped in its DRC at 07:15
+and started again, the lane's run then complete.
+
+The second run of ``trk_top_133`` ended at 08:59 with SIGNOFF PASS, 30
+passed: setup +0.323 ns at the slow corner (shift +2.540 ns), hold +0.068 ns
+at the fast corner, DRC with the extra rules 0 markers in 5,842 s, LVS clean
+in 948 s with the lane taken from its passed run, static drop 0.373% (4.476
+mV) at 205.7 mW with four lanes. It wrote the grade top's figures to
+``runs/signoff.csv``, as ``trk_lane_133`` did in ``make signoff``.
+
+==================================  ============  ============  ============  ============
+figure                              1.2 lane      1.2.1 lane    1.2 top       1.2.1 top
+==================================  ============  ============  ============  ============
+synthesized cells                   19,571        19,571        6,157         6,178
+placed cells                        26,616        26,600        8,996         8,796
+cell area, um2                      390,678       390,807       164,651       162,881
+wire length, um                     1,984,740     1,998,028     1,168,712     1,154,693
+setup, slow, every mode but shift   +0.418        +0.335        +0.328        +0.323
+setup shift                         +16.070       +16.118       +2.357        +2.540
+hold, fast, every mode              +0.107        +0.107        +0.073        +0.068
+clock latency, slow corner          1.546         1.520         2.510         2.711
+clock skew                          0.139         0.144         0.169         0.326
+power, BIST window, mW              49.3          49.3          205.7         205.7
+static IR drop                      0.436%        0.413%        0.363%        0.373%
+DRC with extra rules, s             3,285         5,051         3,926         5,842
+==================================  ============  ============  ============  ============
+
+Times and slacks in ns; 1.2's figures are its release run's
+(``runs/grade-133.rst``), 1.2.1's this run's, on a machine that ran DRC
+about one and a half times as long. The lane's setup margin fell from
++0.418 to +0.335 ns and stays above the limit. The top's synthesis reads the
+lane's timing views, which changed with the lane's layout, and gave 21 more
+cells; its clock tree came out with more latency and skew. Neither was traced
+further, since every figure is within its limit.
+
+Memory of a top's DRC
+---------------------
+
+Available memory and each DRC deck's resident size were sampled every 20 s
+from 05:52 on. The two runs of ``trk_top_133`` differ:
+
+- The first, which started before the lane's run had passed, ran four or
+  five decks of the extra rules at once for over an hour, the largest at
+  18.1 GB, and took available memory down to 0.3 GB at 06:38, with no other
+  run beside it. Its decks also ran far longer than the second run's.
+- The second, with the lane's run passed, never used more than 3.2 GB in one
+  deck, and available memory stayed at 33.2 GB or more through its whole
+  DRC; its last two decks ran from 07:25 to 08:58 on about 4 GB.
+
+The sign-off takes a macro of the project's own as checked when an earlier
+run passed DRC and LVS on the same GDS. The second run's DRC notes "black
+boxes, not checked inside: trk_lane (passed in
+build/signoff/trk_lane_133/report.json)"; the first, stopped in its DRC,
+left no such note, and its LVS had found no passed run of the lane, so its
+DRC most likely checked the lanes' contents as well. If so, a top run after
+its own lane's needs about a third of the memory that ``make signoff``'s
+stagger allows for (38 GB), and the three tops need not take turns, which
+would shorten the release run on this machine by up to two tops' turns of
+about 105 minutes each. The stagger was not changed in this run.
+
+Own checks of the grade
+-----------------------
+
+``make grade-own-checks`` ran whole in the same clone after the second
+``trk_top_133`` run (09:00 to 09:18), and exited 0; each failing case ran as
+well and failed as it should. Flat timing read the netlists and parasitics
+of the ``trk_lane_133`` and ``trk_top_133`` runs above.
+
+=====================================  ==============================================  =====================================
+check                                  result on the 1.2.1 build                       failing case
+=====================================  ==============================================  =====================================
+floorplan and chains                   every item passes; lane chains 783, 783, 782,   (cases of release 1.0, unchanged)
+                                       387; 16 chains 765 to 783, +0.59%
+chain trace (``check_scan.py``)        passes                                          -
+shift and capture simulation           19 of 19 shift items; 76 of 76 observe          a wrong group and a moved input fail
+                                       flip-flops unload their pins' parity in 16      on that flip-flop in all four lanes
+                                       patterns
+testbench, RTL at 7.5 ns               28 of 28 runs pass                              -
+full-chip gate-level runs              12 of 12 pass                                   broken tile buffer fails March C-
+channel noise                          65 nets, none warned; resets 94 and 95 fF       doubled resets and an unread SPEF
+port budgets                           every share within its budget                   halved budgets fail
+SRAM lead window                       leads 0.655 to 0.709 ns at the slow corner      a 0.9 to 1.0 ns window fails
+                                       (0.256 to 0.346 fast), bounds 0.451 to
+                                       2.666 ns
+top pin places, drop-in                top pins and outline, lane pins and outline     a top pin and a lane pin moved by
+                                       equal 1.1's; 172 of 175 lane pins' antenna      one track each fail on that pin
+                                       figures differ (not compared)
+flat timing, five modes                setup +0.336 ns, hold +0.042 ns; ``scan_en``    a 5 ns dead cycle fails (-6.519 ns)
+                                       12.301 ns, +28.481 ns in 40 ns
+observe taps from the pins             passes on 363 pins: 0 unobserved, 0 untapped,   a bypassed tap on ``u_w1``
+                                       0 stray                                         ``A_DIN[1]`` fails (1 unobserved)
+forced-net simulation                  363 of 363 nets seen, 0 stray, 0 against the    the cut ``u_p`` ``A_ADDR[2]`` is
+                                       parity                                          missed
+=====================================  ==============================================  =====================================
+
+The same checks had run piece by piece on the same build earlier in the
+clone, with the same results. The hand-off (``make handoff``) was not run on
+this build, and ``make own-checks`` and ``make observe-checks``, the checks
+of releases 1.0 and 1.1 in ``make signoff``, did not run, since their tops'
+sign-off runs did not.

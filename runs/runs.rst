@@ -77,6 +77,10 @@ lane   1.2, partial sign-off (29)       sign-off part   +0.311    0        +0.10
 top    1.2, partial sign-off (28)       sign-off part   +0.318    0        +0.072           0           -          161,728      grade-133.rst
 lane   1.2, release run                 sign-off PASS   +0.418    0        +0.107           -           0          390,678      grade-133.rst
 top    1.2, release run                 sign-off PASS   +0.328    0        +0.073           0           0          164,651      grade-133.rst
+lane   1.2.1, taps paired from flops    final           +0.310    0        +0.109 (flow)    -           0          390,807      grade-133-taps.rst
+top    1.2.1, over the tapped lane      final           +0.346    0        +0.073 (flow)    -           0          162,881      grade-133-taps.rst
+lane   1.2.1, clean clone of a9bf705    sign-off PASS   +0.335    0        +0.107           -           0          390,807      grade-133-taps.rst
+top    1.2.1, clean clone of a9bf705    sign-off PASS   +0.323    0        +0.068           0           0          162,881      grade-133-taps.rst
 =====  ===============================  ==============  ========  =======  ===============  ==========  =========  ===========  ===========================
 
 The testbench records are bench-random-start.rst and, for the crossing
