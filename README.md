@@ -18,6 +18,56 @@ The routed top, 3543.84 um square: the four lanes in the corners, the spine's
 logic in the east-west arm, the ring and TAP wires in the channel between the
 lane columns, and the TopMetal2 grid over all.
 
+## Release 1.2.1: the grade with every SRAM pin observed (not yet released)
+
+Release 1.2.1 is the 133 MHz grade of release 1.2 with every SRAM functional
+input pin of the lane observed after its last buffer; its candidate is
+commit a9bf705 (`doc/release-1.2.1.rst`, `runs/grade-133-taps.rst`). The
+RTL, constraints, outlines, pins and limits are 1.2's. Only the lane's route
+stage changed: its tap step finds each parity tree from its flip-flop back
+through the observe module's XOR cells and pairs each tree input with the
+pin of the same source, so every one of the 363 pins a lane gets a tap of its
+own, and its check is judged from the pins. The top's stages now name the
+lane's views among their inputs from the first build, so a clean build is no
+longer followed by a rerun of the top.
+
+From a clean clone of a9bf705 on 2026-12-27 (`runs/grade-133-taps.rst`,
+Run from a clean clone of a9bf705):
+
+- The build gave 1.0's and 1.1's final DEF and GDS byte for byte as in the
+  1.2 release run.
+- `trk_lane`, `trk_lane_observe` and `trk_lane_133`: SIGNOFF PASS in `make
+  signoff` (the grade's lane: 29 passed, setup +0.335 ns, hold +0.107 ns,
+  DRC with the extra rules 0 markers in 5,051 s, LVS clean).
+- `trk_top_133`: SIGNOFF PASS, 30 passed, run by its own target in the same
+  clone after the lane's run (setup +0.323 ns, hold +0.068 ns, DRC with the
+  extra rules 0 markers in 5,842 s, LVS clean, static drop 0.373% at 205.7
+  mW with four lanes).
+- The grade's observe checks: the check from the pins passes (0 unobserved,
+  0 untapped, 0 stray) and fails on a bypassed tap; the forced-net
+  simulation sees 363 of 363 nets at their flip-flops with none stray, where
+  1.2 saw 344 with 3 stray, and misses its cut pin as it should; the capture
+  simulation unloads all 76 observe flip-flops.
+- `make grade-own-checks` ran whole after it and passed, each failing case
+  failing: flat timing setup +0.336 ns and hold +0.042 ns, the full-chip
+  gate-level runs, the lead window, port budgets, channel noise and the
+  drop-in check against 1.1.
+- `.ci/run` passed on a clean clone of a9bf705, 21 of 21 in 2,065 s on
+  three cores.
+
+It is not yet released: the release run, one `make signoff` from a clean
+clone to its end, did not fit in the time this run had. This machine ran the
+sign-off about one and a half times as long as the 1.2 release run's, and the
+three tops, which `make signoff` runs in turn for memory, would have ended
+about eight hours after the start. The grade's top, run after its lane had
+passed, held its DRC within about 14 GB, so the tops may not need to take
+turns; the stagger is unchanged until a run shows it
+(`runs/grade-133-taps.rst`, Memory of a top's DRC). The `make signoff` run
+was stopped one minute into `trk_top`; `trk_top` and `trk_top_observe` did
+not run, and the layouts they judge are byte for byte those that passed them
+in the 1.2 release run. Release 1.2, commit 62bf2bd, stays the grade's
+release and is built by its own commit.
+
 ## Release 1.2: the 133 MHz grade
 
 Release 1.2 is commit 62bf2bd. It is a second speed grade of the block:
@@ -55,7 +105,8 @@ ran the six sign-off configurations (`runs/grade-133.rst`, Release run):
   had written the grade's figures to `runs/signoff.csv`, committed after.
   `.ci/run` passed on clean clones of 62bf2bd (21 of 21 in 1,318 s) and of
   76431db, the documents' commit (21 of 21 in 1,320 s), on four cores each.
-  Later commits change documents, records and pictures only.
+  Later commits up to d41fecd change documents, records and pictures only;
+  aa54c5a and a9bf705 begin release 1.2.1.
 
 | target | limit | lane | top |
 |---|---|---|---|
@@ -75,8 +126,9 @@ ran the six sign-off configurations (`runs/grade-133.rst`, Release run):
 
 ![Grade's routed lane](doc/images/trk_lane_133_route.png)
 
-The routed lane of the grade (`make grade-images`): the same macro places as
-1.0 and 1.1, with the logic placed afresh at 7.5 ns.
+The routed lane of the grade (`make grade-images`), as built by a9bf705
+(release 1.2.1's candidate): the same macro places as 1.0 and 1.1, with the
+logic placed afresh at 7.5 ns.
 
 Releases 1.0 and 1.1 are still built by the same flow (`make lane top`, then
 `make observe`), whose settings for the grade are empty for them; with the
@@ -192,21 +244,36 @@ Closed:
   drop-in check, and both grade configurations SIGNOFF PASS in the release
   run from a clean clone, with DRC (extra rules) and LVS at both levels
   (`runs/grade-133.rst`).
+- Release 1.2.1's fix of the grade's observe taps (commit a9bf705): the tap
+  step pairs each tree input with its pin from the parity flip-flop back,
+  every pin of the five macros has its tap, and the route stage's check is
+  judged from the pins, with a bypassed-tap case; on a clean-clone build the
+  forced-net simulation sees 363 of 363 nets with none stray
+  (`runs/grade-133-taps.rst`). The 1.2 misses are explained pin by pin, and
+  the cause of the grade's higher static drop is recorded (the grade's
+  placement loads two rails; the grid is unchanged and not at fault).
+- The top's stages name the lane's views among their inputs from the first
+  build, so a clean build is no longer followed by a rerun of the top.
 
 Open items and known weaknesses:
-- In the grade, 19 of the lane's 363 macro-pin nets are tapped ahead of their
-  last buffers, so those buffers are not observed (`signoff/pending`).
-- After a build from a clean clone, the next make runs the 1.0 top's stages
-  once more: a stage's list of inputs names the lane's views only if they
-  existed when make started. The rerun gives the same files (in the release
-  run the 1.0 top's final DEF and GDS kept their hashes after it) but costs
-  a few minutes.
+- Release 1.2.1 is not yet released: its release run, one `make signoff` from
+  a clean clone of a9bf705 run to its end, then `make handoff`, has not run
+  whole. On the machine of 2026-12-27 the sign-off ran about one and a half
+  times as long as in the 1.2 release run, and the whole run would have taken
+  about eight hours; `trk_top` and `trk_top_observe` did not run on 1.2.1's
+  commit (the layouts they judge are the 1.2 release run's, byte for byte).
+  The forced-net row stays in `signoff/pending` until that run passes it.
+- In release 1.2, 19 of the lane's 363 macro-pin nets are tapped ahead of
+  their last buffers, so those buffers are not observed; release 1.2.1
+  fixes it.
 - The 1.1 top is not signed off: `trk_top_observe` is SIGNOFF OPEN for one
   tool item. Sign-off refuses a frozen start equal to the final layout, and
   the 1.1 top's DEF is 1.0's byte for byte, which `make observe-top-frozen`
   checks instead (`signoff/pending`). Every other check of that run passed.
   Tried again on 2026-12-26 with the same sign-off release (1.6d): the same
   refusal; a start given as the 1.0 top's database fails to load in sign-off.
+  Tried once more on 2026-12-27 with the frozen check alone: the same
+  refusal.
 - No ATPG has been run, so fault coverage is not measured and no tester
   patterns exist. Release 1.1 observes the SRAMs' functional input nets; still
   untested in production are the `A_BM` and `A_DLY` ties, the macros' own
@@ -271,7 +338,9 @@ grade, which `make handoff-observe` and `make handoff-133` write alone, with the
 observe-checks` (the ECO's own checks, `make observe-held` among them) and
 `make observe-rerun` (the route stage's repairs measured on the ECO), `make bench`
 (every testbench run in both simulators), `make check-floorplan`,
-`make channel-noise`, and `make images` and `make observe-images` (the
+`make channel-noise`, `make grade-observe-taps-check` (the grade's observe
+taps judged from the macro pins; `make grade-observe-taps-check-bad` shows it
+failing on a bypassed tap), and `make images` and `make observe-images` (the
 pictures in `doc/images`).
 
 Required tools: the installed `signoff` command (the sign-off itself, never
