@@ -53,7 +53,8 @@ Run from a clean clone of a9bf705):
   gate-level runs, the lead window, port budgets, channel noise and the
   drop-in check against 1.1.
 - `.ci/run` passed on a clean clone of a9bf705, 21 of 21 in 2,065 s on
-  three cores.
+  three cores, and on one of 350ce4f, whose later commits change documents
+  and records only, 21 of 21 in 1,816 s on twelve.
 
 It is not yet released: the release run, one `make signoff` from a clean
 clone to its end, did not fit in the time this run had. This machine ran the
