@@ -16,6 +16,7 @@ module trk_tb;
   localparam int  STATUS_RING_CYCLES = 20;    // the ring's status copy is current
   localparam int  HELD_CYCLES = 300;          // a stall this long shows the port is closed
   localparam logic [15:0] STATUS_DEFINED = 16'h07FF;
+  localparam int  RACE_CYCLES = 120;          // clk cycles watched after CONTROL is written
 
   // CLOCKS
   // Odd start offsets keep the three clocks from sharing edges. clk_stop holds
@@ -367,6 +368,29 @@ module trk_tb;
     u_ring.idle(STATUS_RING_CYCLES);
   endtask
 
+  // To the next rising edge of tck at which all three clocks stand in the same
+  // phase as at every other such edge, so that what follows repeats exactly.
+  longint tck_edges = 0;
+  always @(posedge tck) tck_edges++;
+
+  task automatic align_clocks();
+    int  period_edges = 0;
+    real clk_edges;
+    for (int n = 4; n <= 4000 && period_edges == 0; n += 4) begin
+      clk_edges = n * TCK_PERIOD / clk_period;
+      if (clk_edges - $floor(clk_edges + 0.5) < 1.0e-6 && $floor(clk_edges + 0.5) - clk_edges < 1.0e-6) begin
+        period_edges = n;
+      end
+    end
+    if (period_edges == 0) begin
+      abandon($sformatf("clk period %0.4f ns never returns to the phase of tck and ring_clk", clk_period));
+    end
+    do begin
+      @(posedge tck);
+      #1;
+    end while (tck_edges % period_edges != 0);
+  endtask
+
   // A lane may hand over its result before its template update ends, so
   // STATUS is polled until every lane is idle.
   task automatic wait_idle(input string what);
@@ -647,6 +671,109 @@ module trk_tb;
     u_result.arm(post_results);
     u_pixel.send(post_beats);
     wait_results(FRAME_TIMEOUT * (post_results.size() + 1), "mbist_post");
+
+    bist_race();
+  endtask
+
+  // MEMORY BIST AGAINST A FRAME'S LAST AND FIRST BEATS
+  // Update-IR of MBIST_RUN falls at the same phase of the clocks in every
+  // trial, and the beats are offered from a later cycle in each. A frame whose
+  // 1024 beats were all taken before the port stopped is committed, so it
+  // counts no error. A frame of which fewer were taken is discarded with one
+  // frame error, and after BIST the rest of it would be dropped.
+  task automatic bist_race();
+    int taken;
+    int errors_counted;
+    int partial = 0;
+    int whole = 0;
+    int unstarted = 0;
+
+    u_result.disarm();
+    u_pixel.ready_check = 1'b0;
+    for (int last = 1; last >= 0; last--) begin
+      for (int offset = 0; offset <= 12; offset++) begin
+        bist_trial(last, offset, taken, errors_counted);
+        if (last) begin
+          if (errors_counted != (taken == 1024 ? 0 : 1)) begin
+            fail($sformatf("memory BIST requested as the last beats came (offset %0d): %0d beats taken, %0d frame errors",
+                           offset, taken, errors_counted));
+          end
+          if (taken == 1024) whole++; else partial++;
+        end else begin
+          if (errors_counted != (taken > 0 ? 1 : 0)) begin
+            fail($sformatf("memory BIST requested as the first beats came (offset %0d): %0d beats taken, %0d frame errors",
+                           offset, taken, errors_counted));
+          end
+          if (taken > 0) partial++; else unstarted++;
+        end
+      end
+    end
+    if (whole == 0 || partial == 0 || unstarted == 0) begin
+      abandon($sformatf("BIST race: %0d whole, %0d partial and %0d unstarted frames, one of each needed", whole, partial,
+                        unstarted));
+    end
+    $display("BIST race: %0d whole, %0d partial and %0d unstarted frames", whole, partial, unstarted);
+    u_pixel.ready_check = 1'b1;
+  endtask
+
+  // From a core reset, with no template valid and the counters at zero. With
+  // last set, 1020 beats of a frame go in before MBIST_RUN is loaded and the last
+  // four are offered from offset clk cycles after Update-IR; otherwise the
+  // first eight beats of a frame are. The trial ends in a core reset, which
+  // aborts BIST.
+  task automatic bist_trial(input bit last, input int offset, output int taken, output int errors_counted);
+    logic [48:0] frame[$];
+    logic [48:0] head[$];
+    logic [48:0] tail[$];
+    logic [15:0] count;
+    realtime     seen;
+    int          frames_before;
+
+    clk_quarter();
+    rst_n = 1'b0;
+    u_pixel.flush();
+    #(RESET_NS);
+    rst_n = 1'b1;
+    wait_ready(int'(3 * SETTINGS_RING_CYCLES * RING_PERIOD / clk_period), "BIST race");
+    for (int i = 0; i < 1024; i++) begin
+      frame.push_back({i == 0, 48'($urandom)});
+    end
+    for (int i = 0; i < 1024; i++) begin
+      if (last ? i < 1020 : 1'b0) begin
+        head.push_back(frame[i]);
+      end else if (last ? 1'b1 : i < 8) begin
+        tail.push_back(frame[i]);
+      end
+    end
+    frames_before = u_pixel.frames;
+    if (last) begin
+      u_pixel.send(head);
+      wait_source(frames_before + 1, 1020, 2 * FRAME_TIMEOUT, "BIST race");
+    end
+    align_clocks();
+    seen = u_tap.update_ir_time;
+    fork
+      u_tap.load(IR_MBIST_RUN);
+      begin
+        do begin
+          @(negedge tck);
+          #1;
+        end while (u_tap.update_ir_time == seen);
+        repeat (offset) @(posedge clk);
+        #(clk_period / 4.0);
+        u_pixel.send(tail);
+      end
+    join
+    repeat (300) @(posedge clk);
+    taken = u_pixel.frames > frames_before ? u_pixel.frame_beat : 0;
+    status_settle();
+    u_ring.read(REG_FRAME_ERRORS, count);
+    errors_counted = count;
+    clk_quarter();
+    rst_n = 1'b0;
+    u_pixel.flush();
+    #(RESET_NS);
+    rst_n = 1'b1;
   endtask
 
   // TAP
@@ -1339,7 +1466,8 @@ module trk_tb;
     u_pixel.send(beats);
 
     // TRACK_ENABLE cleared during the frame that is cut at 700 beats. That
-    // frame goes on to its cut, and the frame that cuts it waits to start.
+    // frame goes on to its cut. The port takes the pix_tuser that cuts it, so
+    // that frame goes in whole, and the frame after it waits to start.
     wait_source(2, 100, 3 * FRAME_TIMEOUT, "frame cut at 700 beats");
     u_ring.write(REG_CONTROL, 16'h0030);
     u_ring.idle(SETTINGS_RING_CYCLES);
@@ -1351,8 +1479,9 @@ module trk_tb;
       end
       @(posedge clk);
     end
-    if (!(u_pixel.frames == 2 && u_pixel.frame_beat == 700) && !(u_pixel.frames == 3 && u_pixel.frame_beat <= 2)) begin
-      fail($sformatf("source held at frame %0d beat %0d with TRACK_ENABLE clear", u_pixel.frames, u_pixel.frame_beat));
+    if (!(u_pixel.frames == 3 && u_pixel.frame_beat == 1024)) begin
+      fail($sformatf("source held at frame %0d beat %0d with TRACK_ENABLE clear, not at frame 3 beat 1024",
+                     u_pixel.frames, u_pixel.frame_beat));
     end
     u_ring.write(REG_CONTROL, CONTROL_RESET);
     wait_results(FRAME_TIMEOUT * (results.size() + 2), "framing");
@@ -1425,6 +1554,74 @@ module trk_tb;
     status_settle();
     u_ring.expect_read(REG_FRAME_ERRORS, 16'h0000, 16'hFFFF);
     u_ring.expect_read(REG_FRAME_COUNT, 16'h0000, 16'hFFFF);
+
+    enable_race();
+  endtask
+
+  // TRACK_ENABLE AGAINST A FIRST BEAT
+  // A trial without a frame finds the last cycle in which pix_tready is high
+  // after TRACK_ENABLE is written clear. The first beat of a frame is then
+  // offered in each cycle around it, in trials that repeat the first one cycle
+  // for cycle. A first beat that the port takes starts a frame that goes in
+  // without a stall, which the source's check judges.
+  task automatic enable_race();
+    logic [RACE_CYCLES-1:0] ready;
+    logic [RACE_CYCLES-1:0] again;
+    int                     last_high = -1;
+
+    enable_trial(-1, ready);
+    if (ready[0] !== 1'b1) begin
+      abandon("enable race: pix_tready low before TRACK_ENABLE was cleared");
+    end
+    for (int i = 0; i < RACE_CYCLES - 1 && last_high < 0; i++) begin
+      if (ready[i] === 1'b1 && ready[i + 1] === 1'b0) begin
+        last_high = i;
+      end
+    end
+    if (last_high < 4) begin
+      abandon("enable race: pix_tready did not fall after TRACK_ENABLE was cleared");
+    end
+    for (int offer = last_high - 3; offer <= last_high + 1; offer++) begin
+      enable_trial(offer, again);
+      for (int i = 0; i < offer; i++) begin
+        if (again[i] !== ready[i]) begin
+          abandon($sformatf("enable race: the trial offering at cycle %0d did not repeat the first", offer));
+        end
+      end
+    end
+    $display("enable race: pix_tready last high %0d cycles after the write, first beats offered %0d to %0d",
+             last_high, last_high - 3, last_high + 1);
+    rst_n = 1'b0;
+    u_pixel.flush();
+    #(RESET_NS);
+    rst_n = 1'b1;
+  endtask
+
+  // Both resets from the same phase of the three clocks, CONTROL written clear,
+  // and a frame's first 16 beats offered from cycle offer after the write.
+  task automatic enable_trial(input int offer, output logic [RACE_CYCLES-1:0] ready);
+    logic [48:0] part[$];
+    align_clocks();
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    u_pixel.flush();
+    #(RESET_NS);
+    rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    u_ring.idle(40);
+    u_ring.write(REG_CONTROL, 16'h0030);
+    part.delete();
+    for (int i = 0; i < 16; i++) begin
+      part.push_back({i == 0, 48'($urandom)});
+    end
+    for (int i = 0; i < RACE_CYCLES; i++) begin
+      @(posedge clk);
+      #(clk_period / 4.0);
+      ready[i] = pix_tready;
+      if (i == offer - 1) begin
+        u_pixel.send(part);
+      end
+    end
   endtask
 
   // CORNER FRAMES

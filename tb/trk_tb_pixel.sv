@@ -35,22 +35,35 @@ module trk_tb_pixel (
 
   // SEND
   // Values are read before the edge takes effect, as the design sees them.
-  // Once three beats of a frame are in, every cycle up to its last beat must
-  // find pix_tready high, since the port may only hold the first beats while
-  // its skid buffer drains. A beat with pix_tuser may start a new frame, so it
-  // is exempt.
+  // Once a frame's first beat is in, pix_tready may be low for at most two
+  // cycles before its third beat, while the port's skid buffer drains, and
+  // every cycle from then to its last beat must find it high. In the cycle
+  // after the last beat the port must be closed, because the four tile buffers
+  // then hold the frame that no lane has read.
+  bit last_taken = 1'b0;          // the beat taken at the edge before was a frame's 1024th
+  int start_low = 0;              // cycles with pix_tready low since the frame's first beat
+
   always @(posedge clk) begin
-    if (ready_check && frame_beat >= 3 && frame_beat < 1024 && !(pix_tvalid && pix_tuser)
-        && pix_tready !== 1'b1) begin
-      complain($sformatf("pix_tready %b after beat %0d of frame %0d", pix_tready, frame_beat, frames));
+    if (ready_check && frame_beat >= 1 && frame_beat < 1024 && pix_tready !== 1'b1) begin
+      start_low++;
+      if (frame_beat >= 3 || start_low > 2) begin
+        complain($sformatf("pix_tready %b after beat %0d of frame %0d, %0d cycles low since its first beat", pix_tready,
+                           frame_beat, frames, start_low));
+      end
     end
+    if (ready_check && last_taken && pix_tready !== 1'b0) begin
+      complain($sformatf("pix_tready %b in the cycle after the last beat of frame %0d", pix_tready, frames));
+    end
+    last_taken = 1'b0;
 
     if (pix_tvalid && pix_tready === 1'b1) begin
       void'(beats.pop_front());
       accepted++;
       frame_beat = pix_tuser ? 1 : frame_beat + 1;
+      last_taken = ready_check && frame_beat == 1024;
       if (pix_tuser) begin
         frames++;
+        start_low = 0;
       end
       stall_run = 0;
     end else if (pix_tvalid) begin
@@ -86,6 +99,8 @@ module trk_tb_pixel (
     pix_tvalid = 1'b0;
     pix_tuser = 1'b0;
     frame_beat = 0;
+    last_taken = 1'b0;
+    start_low = 0;
     stall_run = 0;
   endtask
 
