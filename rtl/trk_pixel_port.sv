@@ -25,9 +25,12 @@ module trk_pixel_port (
   // PORT REGISTER
   // The input delay leaves about a third of the period, so the data pins reach
   // these flip-flops with no logic in front and are taken every cycle. Only the
-  // valid bit passes one gate.
+  // valid bit passes one gate. Every beat taken here is framed in the next
+  // cycle, under the decisions made when it was taken, so the port never holds
+  // a beat back.
   logic [BEAT_BITS-1:0] port_beat;
   logic                 port_valid;
+  logic                 port_user;
 
   always_ff @(posedge clk) begin
     port_beat <= {pix_tuser, pix_tdata};
@@ -41,49 +44,14 @@ module trk_pixel_port (
     end
   end
 
-  // SKID BUFFER
-  // pix_tready comes from a register and the port register adds a cycle, so up
-  // to two beats can still arrive after the framing stops taking them.
-  logic [1:0][BEAT_BITS-1:0] skid_beat;
-  logic [1:0]                skid_count;
-  logic [1:0]                skid_count_next;
-  logic                      skid_pop;
-  logic                      skid_push;
-  logic                      push_index;
-  logic                      head_valid;
-  logic [BEAT_BITS-1:0]      head_beat;
-  logic                      head_user;
-  logic                      consume;
-
-  assign head_valid = skid_count != 2'd0 || port_valid;
-  assign head_beat = skid_count != 2'd0 ? skid_beat[0] : port_beat;
-  assign head_user = head_beat[BEAT_BITS-1];
-
-  assign skid_pop = consume && skid_count != 2'd0;
-  assign skid_push = port_valid && !(consume && skid_count == 2'd0);
-  assign skid_count_next = skid_count - 2'(skid_pop) + 2'(skid_push);
-  assign push_index = skid_count[0] ^ skid_pop;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      skid_count <= 2'd0;
-    end else begin
-      skid_count <= skid_count_next;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (skid_push && !push_index) begin
-      skid_beat[0] <= port_beat;
-    end else if (skid_pop) begin
-      skid_beat[0] <= skid_beat[1];
-    end
-    if (skid_push && push_index) begin
-      skid_beat[1] <= port_beat;
-    end
-  end
+  assign port_user = port_beat[BEAT_BITS-1];
 
   // FRAMING
+  // A beat with pix_tuser starts a frame: pix_tready was high for it, so the
+  // start was allowed when it was taken, or a frame was in progress, which it
+  // cuts. A BIST request discards the frame in progress only once pix_tready is
+  // low and no taken beat is still in the port register, so a frame whose last
+  // beat was taken is committed.
   logic       in_frame;
   logic       dropping;                  // the beats outside a frame have been counted
   logic [9:0] beat_count;
@@ -96,53 +64,40 @@ module trk_pixel_port (
   logic       write;
   logic       last_beat;
   logic       discard;
-  logic       hold_start;
   logic       drop;
   logic       port_error;
   logic       in_frame_next;
+  logic [9:0] beat_count_next;
 
   assign start_allowed = settings_loaded && track_enable && !bist_request && &tile_free_seen
                          && awaiting == 4'd0 && !commit_pending;
 
   always_comb begin
-    consume = 1'b0;
     start = 1'b0;
     write = 1'b0;
     discard = 1'b0;
-    hold_start = 1'b0;
     drop = 1'b0;
     port_error = 1'b0;
-    if (in_frame) begin
-      if (bist_request) begin
-        discard = 1'b1;
-        port_error = 1'b1;
-      end else if (head_valid && head_user) begin
-        port_error = 1'b1;
-        if (start_allowed) begin
-          consume = 1'b1;
-          start = 1'b1;
-          write = 1'b1;
-        end else begin
-          hold_start = 1'b1;
-        end
-      end else if (head_valid) begin
-        consume = 1'b1;
-        write = 1'b1;
-      end
-    end else if (head_valid && start_allowed) begin
-      consume = 1'b1;
-      if (head_user) begin
+    if (port_valid) begin
+      if (port_user) begin
         start = 1'b1;
+        write = 1'b1;
+        port_error = in_frame;
+      end else if (in_frame) begin
         write = 1'b1;
       end else begin
         drop = 1'b1;
         port_error = !dropping;
       end
+    end else if (in_frame && bist_request && !pix_tready) begin
+      discard = 1'b1;
+      port_error = 1'b1;
     end
   end
 
   assign last_beat = write && !start && beat_count == 10'd1023;
-  assign in_frame_next = start || (in_frame && !discard && !hold_start && !last_beat);
+  assign in_frame_next = start || (in_frame && !discard && !last_beat);
+  assign beat_count_next = start ? 10'd1 : write ? beat_count + 10'd1 : beat_count;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -155,16 +110,12 @@ module trk_pixel_port (
       awaiting <= 4'd0;
     end else begin
       in_frame <= in_frame_next;
-      if (start || hold_start || last_beat) begin
+      if (start || last_beat) begin
         dropping <= 1'b0;
       end else if (discard || drop) begin
         dropping <= 1'b1;
       end
-      if (start) begin
-        beat_count <= 10'd1;
-      end else if (write) begin
-        beat_count <= beat_count + 10'd1;
-      end
+      beat_count <= beat_count_next;
       commit_pending <= last_beat;
       if (commit_pending) begin
         frame_number <= frame_number + 8'd1;
@@ -179,12 +130,27 @@ module trk_pixel_port (
   end
 
   // READY
+  // The beat on the pins in this cycle is the frame's 1024th when the framing,
+  // with the beat of the port register counted, has taken 1023, and it closes
+  // the port at the edge that takes it. A first beat taken at that edge keeps
+  // it open for its frame, whatever the start conditions have become. Between
+  // frames the port opens only while a start is allowed, and never in the cycle
+  // in which the framing takes a frame's last beat, since the commit has not yet
+  // reached the conditions.
+  logic last_slot;
+  logic taken_last;
+  logic taken_first;
+
+  assign last_slot = in_frame_next && beat_count_next == 10'd1023;
+  assign taken_last = pix_tvalid && pix_tready && !pix_tuser && last_slot;
+  assign taken_first = pix_tvalid && pix_tready && pix_tuser;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pix_tready <= 1'b0;
     end else begin
-      pix_tready <= settings_loaded && !bist_request && skid_count_next == 2'd0
-                    && (in_frame_next || (start_allowed && !last_beat));
+      pix_tready <= settings_loaded && !bist_request && !taken_last
+                    && (in_frame_next || taken_first || (start_allowed && !last_beat));
     end
   end
 
@@ -226,7 +192,7 @@ module trk_pixel_port (
   always_ff @(posedge clk) begin
     centre_lane <= {beat_index[9], beat_index[3]};
     centre_addr <= {beat_index[8:4], beat_index[2:0]};
-    centre_data <= head_beat[47:0];
+    centre_data <= port_beat[47:0];
     centre_frame <= frame_number;
   end
 
@@ -251,7 +217,7 @@ module trk_pixel_port (
     end
   end
 
-  assign idle = !in_frame && !commit_pending && !centre_valid && !centre_commit
+  assign idle = !port_valid && !in_frame && !commit_pending && !centre_valid && !centre_commit
                 && lane_pix_valid == 4'd0 && lane_pix_commit == 4'd0 && awaiting == 4'd0;
 
 endmodule
