@@ -61,9 +61,10 @@ A beat transfers when ``pix_tvalid`` and ``pix_tready`` are both high.
 after it. Between frames it is high only while all four tile buffers are free,
 ``TRACK_ENABLE`` is set and memory BIST is neither pending nor running. Within
 a frame it stays high, unless memory BIST is requested, which discards the
-partial frame. It can drop for a cycle or two at a frame's start while beats
-that were already held in the port's skid buffer drain. Framing rules are in the specification (Errors and special
-cases). ``pix_tvalid`` may drop at any beat.
+partial frame. After a frame's first beat, ``pix_tready`` can be low for at
+most two cycles before the frame's third beat, and it is high from then to the
+1024th beat unless memory BIST is requested. Framing rules are in the
+specification (Errors and special cases). ``pix_tvalid`` may drop at any beat.
 
 Tracking output
 ---------------
@@ -96,13 +97,15 @@ will be cut short. Read data replaces the data bytes only once the fourth byte
 has arrived, and a write needs the complete packet. Packets may follow each other
 without a gap. This node's address is 4'h3.
 
-Every byte leaves on ``ring_out_data`` exactly two ``ring_clk`` cycles after
-it arrived, with its valid. A complete packet whose header names node 3 and
-whose served bit is clear is served: a write loads the register with the data
-bytes, a read replaces the data bytes with the register's value, and in both
-cases the served bit is set in the forwarded header. Any other packet passes
-unchanged. A write to a read-only or unused address changes nothing, and a
-read of an unused address returns zero; both are still marked served.
+A byte that the node samples at a rising edge of ``ring_clk`` is driven on
+``ring_out_data``, with its valid, from the next rising edge, so the next node
+samples it two edges after this one did. A complete packet whose header names
+node 3 and whose served bit is clear is served: a write loads the register
+with the data bytes, a read replaces the data bytes with the register's value,
+and in both cases the served bit is set in the forwarded header. Any other
+packet passes unchanged. A write to a read-only or unused address changes
+nothing, and a read of an unused address returns zero; both are still marked
+served.
 
 During ring reset ``ring_out_valid`` is low and input bytes are dropped. The
 node leaves reset two ``ring_clk`` edges after ``ring_rst_n`` rises, through
@@ -119,29 +122,31 @@ address  name             type  reset     content
 0x01     CONTROL          RW    16'h0031  [0] TRACK_ENABLE, [1] TEMPLATE_FREEZE, [6:4] GAIN_K
 0x02     SCRATCH          RW    16'h0000  no effect on the design
 0x03     STATUS           RO    -         [3:0] lane idle, [7:4] template valid, [8] BIST done,
-                                          [9] any BIST fail, [10] core settings loaded
+                                          [9] any BIST fail, [10] core settings loaded,
+                                          [15:11] zero
 0x04     FRAME_COUNT      RO    16'h0000  results sent on ``trk_``, modulo 2**16
 0x05     FRAME_ERRORS     RO    16'h0000  frame errors, saturating at 16'hFFFF
 0x06     BIST_FAIL_LO     RO    16'h0000  per-macro fail bits [15:0]
-0x07     BIST_FAIL_HI     RO    16'h0000  [3:0] fail bits [19:16], [4] BIST done
+0x07     BIST_FAIL_HI     RO    16'h0000  [3:0] fail bits [19:16], [4] BIST done, [15:5] zero
 =======  ===============  ====  ========  ======================================================
 
 Unwritable bits of CONTROL read zero. Fail bit ``5 * lane + m`` belongs to
-macro ``m`` of that lane (0 ``W0``, 1 ``W1``, 2 ``W2``, 3 ``T``, 4 ``P``).
-The counters, fail bits and status are core values; the ring reads the copy
-that the status handshake last delivered, which is at most about 16
-``ring_clk`` cycles old. They read zero while the core is in reset.
+macro ``m`` of that lane (0 ``W0``, 1 ``W1``, 2 ``W2``, 3 ``T``, 4 ``P``). The
+counters, fail bits and status are core values; the ring reads the copy that
+the status handshake last delivered, which is at most 16 ``ring_clk`` cycles
+old when the read's fourth byte arrives. They read zero while the core is in
+reset.
 
 Writes and the core
 -------------------
 
 CONTROL is held in the ring domain and copied to the core continuously. A
-write takes effect in the core within about eight ``ring_clk`` cycles. A write
-during core reset is kept, and the core receives it after its reset ends,
-before ``pix_tready`` can rise. ``GAIN_K`` and ``TEMPLATE_FREEZE`` are taken by
-each lane at the start of a frame, so a frame runs with one setting.
-``TRACK_ENABLE`` cleared stops new frames at a frame boundary; a frame in
-progress is completed.
+write takes effect in the core within eight ``ring_clk`` cycles after the last
+byte of the write. A write during core reset is kept, and the core receives it
+after its reset ends, before ``pix_tready`` can rise. ``GAIN_K`` and
+``TEMPLATE_FREEZE`` are taken by each lane at the start of a frame, so a frame
+runs with one setting. ``TRACK_ENABLE`` cleared stops new frames at a frame
+boundary; a frame in progress is completed.
 
 TAP
 ===
@@ -149,7 +154,8 @@ TAP
 The TAP follows IEEE Std 1149.1 (the reference document, Practical
 applications of IEEE 1149.1 TAP and boundary scan, sections on the TAP
 controller, the instruction register and the test instructions). The
-controller has the 16 standard states and ``trst_n``. The instruction
+controller has the 16 standard states and ``trst_n``, whose low level clears
+``tdo_en`` at once. The instruction
 register is four bits, captures 4'b0001 in Capture-IR, and loads IDCODE in
 Test-Logic-Reset. Data and instructions shift in at ``tdi`` least significant
 bit first.
@@ -176,15 +182,18 @@ run, it captures done 0 and all fail bits 0. Reading it from the TAP and
 reading BIST_FAIL from the ring at the same time is allowed; both give the
 same values.
 
-MBIST_RUN crosses to the core as a level, set at Update-IR and cleared at
-the next Capture-IR or Test-Logic-Reset, and BIST starts on its rising edge
-in the core. A level rather than a toggle is used because a toggle cleared by
-``trst_n`` would look like a new request. MBIST_RUN while BIST is running is
-ignored. MBIST_RUN during a frame stops
-the pixel port, discards the partial frame, and waits for every lane to
-finish its frame and hand over its result, so back-pressure on ``trk_ready``
-delays BIST. A core reset aborts BIST, clears done and the fail bits. BIST
-clears every template-valid flag.
+MBIST_RUN crosses to the core as a level, set at Update-IR and cleared at the
+next Capture-IR or Test-Logic-Reset, and BIST starts on its rising edge in the
+core. The pixel port can still take beats up to the fifth rising edge of
+``clk`` after the rising edge of ``tck`` that ends Update-IR, and none after
+it. A new run clears done within four ``clk`` cycles after that edge. A run
+level that is still high when a core reset ends starts no run, so MBIST_RUN
+must be loaded again. A level rather than a toggle is used because a toggle
+cleared by ``trst_n`` would look like a new request. MBIST_RUN while BIST is
+running is ignored. MBIST_RUN during a frame stops the pixel port, discards
+the partial frame, and waits for every lane to finish its frame and hand over
+its result, so back-pressure on ``trk_ready`` delays BIST. A core reset aborts
+BIST, clears done and the fail bits. BIST clears every template-valid flag.
 
 Lane ports
 ==========

@@ -29,12 +29,13 @@ marks the first beat. The beat goes to lane
 The pixel port accepts a frame's first beat only when all four tile buffers
 are free, the settings have arrived from the register ring after the last
 reset, ``TRACK_ENABLE`` is set and memory BIST is neither pending nor running.
-From then on it accepts the whole frame without stalling. On the 1024th beat
-the frame is committed: every lane receives the commit with the frame number
-(8 bits, counting committed frames from 0 after core reset) and marks its tile
-buffer as holding an unread tile. A lane starts a frame when it holds a
-committed tile, its last result has been taken and it is not in BIST. Its
-tile buffer is free again once the frame's first pass has read it.
+From then on it takes the frame as the interface note bounds ``pix_tready``
+(Pixel stream). On the 1024th beat the frame is committed: every lane receives
+the commit with the frame number (8 bits, counting committed frames from 0
+after core reset) and marks its tile buffer as holding an unread tile. A lane
+starts a frame when it holds a committed tile, its last result has been taken
+and it is not in BIST. Its tile buffer is free again once the frame's first
+pass has read it.
 
 Each lane then runs the schedule below on one complex multiplier. The centroid
 takes the four lane results of one frame and drives one tracking result on the
@@ -57,7 +58,7 @@ exponent decision), 23 boundaries in all, so a frame takes at most
 12,288 + 368 = 12,656 cycles at ``MULTIPLIERS`` of 3 or 4. The throughput
 target is one frame every 13,000 cycles, measured by the testbench's
 sustained run. With ``MULTIPLIERS = 2`` every product takes two cycles and a
-frame takes about 25,000.
+frame takes at most 2 x 12,288 + 368 = 24,944 cycles.
 
 Memories
 --------
@@ -290,14 +291,18 @@ Errors and special cases
 - A frame is exactly 1024 beats. A ``pix_tuser`` before the 1024th beat
   discards the partial frame, counts one frame error, and starts a new frame
   with that beat. The partial tiles are never committed, so the lanes and
-  their templates never see them.
+  their templates never see them. This holds with ``TRACK_ENABLE`` clear too:
+  the frame that the ``pix_tuser`` starts is completed, and ``TRACK_ENABLE``
+  stops the frame after it.
 - Beats outside a frame (after the 1024th beat, or after core reset, and
-  before the next ``pix_tuser``) are accepted and dropped. Each run of such
-  beats counts one frame error.
+  before the next ``pix_tuser``) are accepted and dropped. All such beats up
+  to the next ``pix_tuser`` count one frame error together, whatever gaps
+  ``pix_tvalid`` leaves between them.
 - When memory BIST is requested, the pixel port stops accepting beats,
   discards a partial frame (one frame error), and waits until every lane is
-  idle. After BIST, beats are dropped until the next ``pix_tuser`` without a
-  further error, since the partial frame has been counted already.
+  idle. After BIST, beats are dropped until the next ``pix_tuser``: the rest
+  of a frame that BIST cut counts no further error, and beats after a BIST
+  that cut no frame count as any beats outside a frame do.
 - Back-pressure: a lane holds its result until the centroid takes it, and
   starts no new frame before then. The centroid holds its output until
   ``trk_ready``. Back-pressure on ``trk_ready`` therefore reaches the lanes,
@@ -342,7 +347,9 @@ Ring reset alone (``ring_rst_n``)
   Returns the ring registers to their reset values and stops the ring output.
   The settings handshake then carries the reset values to the core within
   about eight ring clock periods; a frame already committed finishes with the
-  settings it started with.
+  settings it started with. A ring reset alone does not close the pixel port,
+  and frames run with the settings that the core holds until the reset values
+  arrive.
 
 TAP reset (``trst_n``, or five TCK cycles with TMS high)
   Returns the TAP controller to Test-Logic-Reset and loads IDCODE, which also
