@@ -251,8 +251,8 @@ SIGNOFF_RUNS := $(BUILD)/signoff
 # Release 1.1 is the ECO on release 1.0's databases, so both are built, and
 # release 1.2 is the 133 MHz grade, built afresh. The runs go side by side,
 # since the extra DRC rules of each run on one core, but a top's LVS takes its
-# lanes as clean only once their own run has passed, and the tops take turns,
-# since the extra rules on a top hold about 27 GB.
+# lanes as clean only once their own run has passed, and the runs are
+# staggered by memory (below).
 SIGNOFF_CONFIGS := trk_lane trk_top trk_lane_observe trk_top_observe trk_lane_133 trk_top_133
 
 signoff: lane top observe grade-lane grade-top
@@ -268,26 +268,31 @@ signoff: lane top observe grade-lane grade-top
 SIGNOFF_RECORD ?=
 
 $(foreach config,$(SIGNOFF_CONFIGS),signoff-$(config)): signoff-%:
-	signoff run signoff/$*.toml --out $(SIGNOFF_RUNS)/$* $(if $(filter $*,$(SIGNOFF_RECORD)),--record) \
+	$(TOP_WAIT) signoff run signoff/$*.toml --out $(SIGNOFF_RUNS)/$* $(if $(filter $*,$(SIGNOFF_RECORD)),--record) \
 	    > $(BUILD)/signoff_$*.log 2>&1; status=$$?; tail -n 3 $(BUILD)/signoff_$*.log; exit $$status
 
 signoff-trk_top: signoff-trk_lane
-signoff-trk_top_observe: signoff-trk_lane_observe signoff-trk_top
-signoff-trk_top_133: signoff-trk_lane_133 signoff-trk_top_observe
+signoff-trk_top_observe: signoff-trk_lane_observe
+signoff-trk_top_133: signoff-trk_lane_133
 
 # MEMORY
-# A DRC with the kit's extra rules held up to 32 GB on a lane and 38 GB on a
-# top, of the machine's 47 GB, and a top's deck was stopped for memory when
-# one ran beside another. The 133 MHz lane starts once the 1.1 lane has
-# reached its DRC and its peak has passed, and the first top once the 133 MHz
-# lane's has; the tops then take turns. make signoff sets SIGNOFF_STAGGER, so
-# that a configuration run on its own does not wait.
+# A DRC with the kit's extra rules held up to 32 GB on a lane while its six
+# decks ran together, and a top's deck was stopped for memory when the top,
+# checking the lanes' contents, ran beside a lane's DRC. A top run after its lane's run has
+# passed takes the lane as checked, and its DRC held at most 14 GB
+# (runs/grade-133-taps.rst, Memory of a top's DRC). So the 133 MHz lane starts
+# once the 1.1 lane has reached its DRC and its peak has passed, the first top
+# once the 133 MHz lane's has, and each top after its own lane's run, when
+# 16 GB are free. make signoff sets SIGNOFF_STAGGER, so that a configuration
+# run on its own does not wait.
 .PHONY: wait-lane-observe-drc wait-lane-133-drc
 WAIT_FOR_MEMORY := scripts/wait_for_memory.sh 40
+TOP_MEMORY_GB := 16
 
 ifdef SIGNOFF_STAGGER
 signoff-trk_lane_133: | wait-lane-observe-drc
 signoff-trk_top: | wait-lane-133-drc
+signoff-trk_top signoff-trk_top_observe signoff-trk_top_133: private TOP_WAIT = scripts/wait_for_memory.sh $(TOP_MEMORY_GB) &&
 endif
 
 wait-lane-observe-drc:
