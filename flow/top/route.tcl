@@ -209,6 +209,63 @@ if {[catch {check_placement -verbose} message]} {
     fail "placement: $message"
 }
 
+# LANE PIN ENTRY
+# The lane's abstract holds each Metal2 pin's own wire inside the lane as an
+# obstruction that starts 0.32 um from the edge, in the pin's column. A wire
+# that meets the pin sideways inside the outline then lies beside that
+# obstruction, closer than Metal2 spacing, which the router did not undo (a
+# jog onto res_valid of u_lane1). Along each lane's pin edge, from 0.06 to
+# 1 um inside the outline, Metal2 is blocked but for each pin's column and
+# the 0.25 um that spacing next to a long edge asks for, so that the router
+# enters every pin straight. The blockages serve the router alone.
+set entry_blockages {}
+set entry_band_inner [ord::microns_to_dbu 0.06]
+set entry_band_outer [ord::microns_to_dbu 1.0]
+set entry_margin [ord::microns_to_dbu 0.25]
+set metal2 [[ord::get_db_tech] findLayer Metal2]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "trk_lane"} continue
+    set outline [$inst getBBox]
+    set columns {}
+    set bottom 0
+    set top 0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} continue
+        foreach mpin [[$iterm getMTerm] getMPins] {
+            foreach box [$mpin getGeometry] {
+                if {[[$box getTechLayer] getName] ne "Metal2"} continue
+                set rect [odb::Rect]
+                $rect init [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+                [$inst getTransform] apply $rect
+                lappend columns [list [expr {[$rect xMin] - $entry_margin}] [expr {[$rect xMax] + $entry_margin}]]
+                if {[$rect yMin] == [$outline yMin]} { incr bottom } elseif {[$rect yMax] == [$outline yMax]} { incr top }
+            }
+        }
+    }
+    if {($bottom > 0) == ($top > 0) || $bottom + $top != [llength $columns]} {
+        fail "lane pin entry: [$inst getName] has Metal2 pins on $bottom bottom and $top top edge places of [llength $columns]"
+    }
+    if {$bottom} {
+        set y0 [expr {[$outline yMin] + $entry_band_inner}]
+        set y1 [expr {[$outline yMin] + $entry_band_outer}]
+    } else {
+        set y0 [expr {[$outline yMax] - $entry_band_outer}]
+        set y1 [expr {[$outline yMax] - $entry_band_inner}]
+    }
+    set x [$outline xMin]
+    foreach column [lsort -integer -index 0 $columns] {
+        lassign $column left right
+        if {$left > $x} {
+            lappend entry_blockages [odb::dbObstruction_create $block $metal2 $x $y0 $left $y1]
+        }
+        set x [expr {max($x, $right)}]
+    }
+    if {$x < [$outline xMax]} {
+        lappend entry_blockages [odb::dbObstruction_create $block $metal2 $x $y0 [$outline xMax] $y1]
+    }
+    puts "LANE PIN ENTRY [$inst getName]: [llength $columns] Metal2 pins on its [expr {$bottom ? "bottom" : "top"}] edge"
+}
+
 # RESETS FIRST
 # A grade may give RESETS_FIRST, which routes the two resets alone before any
 # other net. Another net's pin can stand on a reset's cleared track at the
@@ -371,8 +428,8 @@ set_thread_count $::env(ROUTER_THREADS)
 detailed_route -output_drc $reports/route.drc.rpt -bottom_routing_layer Metal2 -top_routing_layer TopMetal1 -verbose 1
 set_thread_count $::env(THREADS)
 
-# The resets' blockages served the router alone.
-foreach blockage $reset_blockages {
+# The resets' and the pin entries' blockages served the router alone.
+foreach blockage [concat $reset_blockages $entry_blockages] {
     odb::dbObstruction_destroy $blockage
 }
 foreach net $held_resets {
