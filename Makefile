@@ -27,15 +27,21 @@ LANE_LIB ?= $(LANE_DIR)/trk_lane_slow.lib
 
 export LANE_NETLIST TOP_NETLIST
 
+# TOP PINS
+# Every top keeps the signal pins where release 1.0 placed them
+# (flow/top/pin_places.txt, written from 1.0's routed top by make
+# top-pin-places), so that each build of it is a drop-in for the chip. The
+# pin placer alone moves them with any change of the top's netlist.
+TOP_PIN_PLACES ?= flow/top/pin_places.txt
+
 # GRADE SETTINGS
 # Empty for releases 1.0 and 1.1, which they leave as they were built. The
 # 133 MHz grade (flow/grade.mk) gives each: the lane outline, the SRAM lead
-# window, the top's pin places, the channel resets routed first, a setup
-# margin for repair, a balanced lane reset tree, vias out of the lane pins and
-# observe taps at the macro pins.
+# window, the channel resets routed first, a setup margin for repair, a
+# balanced lane reset tree, vias out of the lane pins and observe taps at the
+# macro pins.
 LANE_OUTLINE ?=
 SRAM_LEAD ?=
-TOP_PIN_PLACES ?=
 RESETS_FIRST ?=
 SETUP_MARGIN ?=
 LANE_RESET_TREE ?=
