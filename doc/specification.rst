@@ -495,8 +495,10 @@ RTL freeze
 The RTL was frozen once the first whole runs of both levels called for no
 further change: the lane signed off, and the top met timing in every mode with
 flat timing across both levels passing. It was opened once since, for the tile
-mean (design review, finding 17), which a failing model test called for. Any
-further RTL change needs a reason from a report, a review or a failing test.
+mean (design review, finding 17), which a failing model test called for, and
+once for the pixel port, whose framing of beats taken just before a decision
+failed the testbench's pixel port checks. Any further RTL change needs a
+reason from a report, a review or a failing test.
 
 =====  ======================  ======================  ===================
 level  die (um)                core (um)               utilization

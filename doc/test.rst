@@ -432,6 +432,20 @@ port 12 + i). Two runs of ``tb/trk_tb.sv`` cover the test ports there.
   datapath clock would otherwise cover in functional mode, where the core
   synchronizer always gives the reset two ``clk`` edges.
 
+The pixel monitor (``tb/trk_tb_pixel.sv``) judges ``pix_tready`` in every run:
+once a frame's first beat is taken it may be low for at most two cycles
+before the frame's third beat and must be high from then to the 1024th, and
+it must be low in the cycle after a 1024th beat. ``+test=framing`` also lets a
+``pix_tuser`` cut a frame after ``TRACK_ENABLE`` was written clear, and the new
+frame must go in whole, and offers a first beat in each cycle around the fall
+of ``pix_tready`` after ``TRACK_ENABLE`` is written clear, in trials that repeat
+cycle for cycle. ``+test=mbist`` loads MBIST_RUN as a frame's last four beats
+and as its first eight are offered, at 13 offsets each from the same phase of
+the clocks, and FRAME_ERRORS must count one error for a frame of which fewer
+than 1024 beats were taken and none for one taken whole; at 8.5 and at 7.5 ns
+the trials gave 3 whole, 16 partial and 7 unstarted frames
+(``runs/pixel-port.rst``).
+
 Memory BIST
 ===========
 
