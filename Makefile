@@ -34,15 +34,19 @@ export LANE_NETLIST TOP_NETLIST
 # pin placer alone moves them with any change of the top's netlist.
 TOP_PIN_PLACES ?= flow/top/pin_places.txt
 
+# The channel resets are routed before every other net from receivers fixed
+# in line with their pins (flow/top/route.tcl, Channel resets), in every top:
+# a receiver that legalization moved aside drew trst_n off its cleared track
+# in the rebuilt 1.0 top, beside scan_in[6], over the router's noise warning.
+RESETS_FIRST ?= 1
+
 # GRADE SETTINGS
 # Empty for releases 1.0 and 1.1, which they leave as they were built. The
 # 133 MHz grade (flow/grade.mk) gives each: the lane outline, the SRAM lead
-# window, the channel resets routed first, a setup margin for repair, a
-# balanced lane reset tree, vias out of the lane pins and observe taps at the
-# macro pins.
+# window, a setup margin for repair, a balanced lane reset tree, vias out of
+# the lane pins and observe taps at the macro pins.
 LANE_OUTLINE ?=
 SRAM_LEAD ?=
-RESETS_FIRST ?=
 SETUP_MARGIN ?=
 LANE_RESET_TREE ?=
 LANE_PIN_VIAS ?=

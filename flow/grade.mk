@@ -14,9 +14,9 @@ GRADE_PATCHES := eco/observe/rtl.patch $(wildcard grade/rtl.patch)
 GRADE_LANE_OUTLINE := 1752.00 1096.20
 
 # The top keeps the signal pins of releases 1.0 and 1.1, whose places come from
-# flow/top/pin_places.txt, as every top's do (Makefile, TOP PINS).
-# The channel resets are routed before every other net, so that ring_rst_n
-# keeps its cleared Metal4 track from the pin.
+# flow/top/pin_places.txt, and routes the channel resets before every other
+# net, so that ring_rst_n keeps its cleared Metal4 track from the pin, as every
+# top does (Makefile, TOP PINS).
 GRADE_TOP_PIN_PLACES := flow/top/pin_places.txt
 GRADE_RESETS_FIRST := 1
 
