@@ -47,48 +47,48 @@ trk_lane_observe,wire_length_um,1.74639e+06
 trk_top,bench_frame_cycles,12579
 trk_top,bench_mbist_end_ns,267737
 trk_top,bench_mbist_start_ns,216361
-trk_top,cell_area_um2,162759
+trk_top,cell_area_um2,150965
 trk_top,core_area_um2,4.6631e+06
 trk_top,die_area_um2,1.25588e+07
-trk_top,excepted_endpoints,2796
+trk_top,excepted_endpoints,2788
 trk_top,exceptions,25
-trk_top,hold_slack_ns,0.041002
+trk_top,hold_slack_ns,0.065971
 trk_top,max_delays_ns,8.5
 trk_top,period_ns,8.5
-trk_top,power_mw,180.376
-trk_top,setup_slack_ns,0.620034
-trk_top,synth_cells,6169
-trk_top,timed_endpoints,19677
-trk_top,wire_length_um,1.12954e+06
+trk_top,power_mw,179.714
+trk_top,setup_slack_ns,0.679662
+trk_top,synth_cells,5640
+trk_top,timed_endpoints,18667
+trk_top,wire_length_um,1.13142e+06
 trk_top_133,bench_frame_cycles,12579
 trk_top_133,bench_mbist_end_ns,237237
 trk_top_133,bench_mbist_start_ns,191061
-trk_top_133,cell_area_um2,162881
+trk_top_133,cell_area_um2,151707
 trk_top_133,core_area_um2,4.6631e+06
 trk_top_133,die_area_um2,1.25588e+07
-trk_top_133,excepted_endpoints,2796
+trk_top_133,excepted_endpoints,2788
 trk_top_133,exceptions,25
-trk_top_133,hold_slack_ns,0.067529
+trk_top_133,hold_slack_ns,0.073425
 trk_top_133,max_delays_ns,7.5
 trk_top_133,period_ns,7.5
-trk_top_133,power_mw,205.652
-trk_top_133,setup_slack_ns,0.32269
-trk_top_133,synth_cells,6178
-trk_top_133,timed_endpoints,19677
-trk_top_133,wire_length_um,1.15469e+06
+trk_top_133,power_mw,205.052
+trk_top_133,setup_slack_ns,0.112029
+trk_top_133,synth_cells,5665
+trk_top_133,timed_endpoints,18667
+trk_top_133,wire_length_um,1.11922e+06
 trk_top_observe,bench_frame_cycles,12579
 trk_top_observe,bench_mbist_end_ns,267737
 trk_top_observe,bench_mbist_start_ns,216361
-trk_top_observe,cell_area_um2,162759
+trk_top_observe,cell_area_um2,150965
 trk_top_observe,core_area_um2,4.6631e+06
 trk_top_observe,die_area_um2,1.25588e+07
-trk_top_observe,excepted_endpoints,2796
+trk_top_observe,excepted_endpoints,2788
 trk_top_observe,exceptions,25
-trk_top_observe,hold_slack_ns,0.041002
+trk_top_observe,hold_slack_ns,0.065971
 trk_top_observe,max_delays_ns,8.5
 trk_top_observe,period_ns,8.5
-trk_top_observe,power_mw,181.192
-trk_top_observe,setup_slack_ns,0.620034
-trk_top_observe,synth_cells,6169
-trk_top_observe,timed_endpoints,19677
-trk_top_observe,wire_length_um,1.12954e+06
+trk_top_observe,power_mw,180.551
+trk_top_observe,setup_slack_ns,0.679662
+trk_top_observe,synth_cells,5640
+trk_top_observe,timed_endpoints,18667
+trk_top_observe,wire_length_um,1.13142e+06
