@@ -81,6 +81,15 @@ lane   1.2.1, taps paired from flops    final           +0.310    0        +0.10
 top    1.2.1, over the tapped lane      final           +0.346    0        +0.073 (flow)    -           0          162,881      grade-133-taps.rst
 lane   1.2.1, clean clone of a9bf705    sign-off PASS   +0.335    0        +0.107           -           0          390,807      grade-133-taps.rst
 top    1.2.1, clean clone of a9bf705    sign-off PASS   +0.323    0        +0.068           0           0          162,881      grade-133-taps.rst
+top    pixel port, first route          route, failed   -         -        -                0           1 router   -            pixel-port.rst
+top    pixel port, pins by placer       final           +0.813    0        +0.075 (flow)    0           0          151,874      pixel-port.rst
+top    pixel port, resets not first     own checks      -         -        -                -           -          -            pixel-port.rst
+lane   pixel port, 1.0 lane             sign-off PASS   +0.474    0        +0.071           -           0          376,869      pixel-port.rst
+lane   pixel port, 1.1 lane             sign-off PASS   +0.474    0        +0.088           -           0          383,403      pixel-port.rst
+lane   pixel port, grade lane           sign-off PASS   +0.335    0        +0.107           -           0          390,807      pixel-port.rst
+top    pixel port, 1.0 top              sign-off PASS   +0.680    0        +0.066           0           0          150,965      pixel-port.rst
+top    pixel port, 1.1 top              sign-off OPEN   +0.680    0        +0.066           0           0          150,965      pixel-port.rst
+top    pixel port, grade top            sign-off PASS   +0.112    0        +0.073           0           0          151,707      pixel-port.rst
 =====  ===============================  ==============  ========  =======  ===============  ==========  =========  ===========  ===========================
 
 The testbench records are bench-random-start.rst and, for the crossing
