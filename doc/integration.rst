@@ -18,6 +18,10 @@ both levels on the layouts of release 1.0, which are recorded in
 Liberty, release 0.1.4, as the flow, the timing views and flat timing do
 (``signoff/*.toml``, CELL LIBERTY). The release run from a clean clone
 rebuilt the same layouts byte for byte and gave SIGNOFF PASS at both levels.
+The tree built now, with the repaired pixel port, keeps the lanes of every
+release byte for byte and lays the tops out again in the same outline, pins
+and grid; its own figures are in ``runs/pixel-port.rst``, and the channel
+resets' figures below are its own.
 
 ==============================  ==========================  ==========================  ======================
 figure                          lane                        top                         record
@@ -557,7 +561,7 @@ function at both levels, a drop-in for the chip:
   positions.
 - Both channel resets run straight down their cleared Metal4 tracks, with
   94 fF and 95 fF of headroom to the router's noise warning (``ring_rst_n``
-  had 14 fF in 1.0).
+  had 14 fF in releases 1.0 and 1.1 as released).
 - ``make handoff`` writes the grade's views into ``build/handoff-133/`` by
   the same steps as 1.0's and 1.1's, from the grade's sign-off runs;
   ``make handoff-133`` writes them alone.
@@ -587,13 +591,14 @@ from their pins at the north and south ends of the channel to their first
 cell in the arm, with no buffer on the way. A glitch on either wire is a reset
 of the ring or of the TAP. The route stage clears the Metal4 track of each
 reset pin with routing blockages that keep every other wire 2.4 um away, on
-Metal4 and on the layers over and under it, and makes the receiver in the arm
-a kept ``sg13g2_buf_16`` (``runs/top-channel.rst``).
+Metal4 and on the layers over and under it, makes the receiver in the arm a
+kept ``sg13g2_buf_16`` fixed on the site in line with the pin, and routes both
+resets before every other net (``runs/top-channel.rst``,
+``runs/pixel-port.rst``).
 
 - ``trst_n`` has its pin on Metal4 and runs alone down the cleared track.
-- ``ring_rst_n`` has its pin on Metal2. The router steps it 3.4 um aside on
-  Metal3 at the pin and runs it down another Metal4 track, two tracks from
-  ``ring_in_data[6]`` the whole way.
+- ``ring_rst_n`` has its pin on Metal2, steps up to Metal4 at the pin and
+  runs alone down the cleared track.
 
 The channel noise check (``make channel-noise``, among the own checks) lists
 the 65 nets along the channel with the router's noise figure for each. On the
@@ -604,22 +609,19 @@ first warns (at 0.62 of the supply).
 ================  ========  ==========================  ========
 net               total fF  largest aggressor, fF       headroom
 ================  ========  ==========================  ========
-``trst_n``        84.8      -                           94 fF
-``ring_rst_n``    110.2     ``ring_in_data[6]``, 52.2   14 fF
+``trst_n``        84.9      -                           94 fF
+``ring_rst_n``    84.6      -                           95 fF
 ================  ========  ==========================  ========
 
 The headroom assumes the drive of the constraints, so the chip should drive
 both pins from a buffer at least as strong as ``sg13g2_buf_4``, placed at the
-pin. The chip's wire from that buffer to ``ring_rst_n`` adds to the load and
-must stay well under 14 fF, and switching wires should not run beside either
-reset on the approach.
+pin. The chip's wire from that buffer adds to the load and must stay well
+under the headroom, and switching wires should not run beside either reset on
+the approach.
 
 Known limits
 ============
 
-- ``ring_rst_n`` has 14 fF of headroom to the router's noise warning, because
-  it runs two tracks from ``ring_in_data[6]`` down the channel. The chip's
-  wire to its pin must stay short (Reset wires in the channel).
 - The Liberty views of both levels are written from the functional
   constraints alone, where ``scan_en`` and ``test_mode`` are held at 0.
   ``scan_en`` has no timing arc in any view, and the shift and capture modes

@@ -5,10 +5,13 @@ Meiningen-TRK release 1.2.1
 Release 1.2.1 is the 133 MHz grade of release 1.2 with every SRAM functional
 input pin of the lane observed after its last buffer. The RTL, constraints,
 outlines, pins, grids and limits are 1.2's, and so is the function: release
-1.1's, with ``clk`` at 7.5 ns. Its candidate is commit a9bf705. It is not yet
+1.1's, with ``clk`` at 7.5 ns. Its candidate is commit a9bf705. It was not
 released: its release run, one ``make signoff`` from a clean clone to its
-end, has not yet run whole (Sign-off). Release 1.2, commit 62bf2bd, stays the
-grade's release, and its layout stays built by its own commit.
+end, did not run whole (Sign-off), and the repair of the pixel port came
+first (``runs/pixel-port.rst``). The tree after that repair holds this
+change, with the grade's lane byte for byte the candidate's. Release 1.2,
+commit 62bf2bd, stays the grade's release, and its layout stays built by its
+own commit.
 
 What changed and why
 ====================

@@ -250,6 +250,15 @@ The figures will change as follows.
   (``build/lane/chains.rpt`` and ``build/top/chains.rpt``) and from the chain
   check of the shift simulation.
 
+In the tree built now, with the repaired pixel port, T is 1,414, so chains 12
+and 13 hold 741 flip-flops (354 in the spine) and chains 14 and 15 hold 740
+(353), in every configuration. The lane chains stay as above: 777, 776 and
+776 in 1.0, 780, 776 and 792 in the 1.1 lane, 783, 783 and 782 in the grade.
+The longest chain is then 1.25% (1.0), 2.57% (1.1) and 1.41% (grade) over the
+mean. The domain changes, and so the extra lockup latches, fall on chain 15
+in 1.0 and 1.1 and on chain 14 in the grade (``runs/pixel-port.rst``; the
+chain checks of its own checks).
+
 Entering scan mode
 ------------------
 
