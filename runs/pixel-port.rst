@@ -73,6 +73,12 @@ held start are gone.
   low and the port register holds no taken beat, so a frame whose 1024 beats
   were all taken is committed and answered before BIST runs.
 - The port counts as idle for BIST only with no beat in the port register.
+- A BIST request still closes the port at the same edge: ``pix_tready``'s
+  next value holds the request as before, so the last clk edge at which the
+  port takes beats after MBIST_RUN (interface note, TAP) is unchanged. Once
+  a frame's first beat is taken, ``pix_tready`` stays high to its 1024th beat
+  unless BIST is requested, within the interface note's bound of two low
+  cycles.
 
 ``pix_tvalid`` and ``pix_tuser`` now pass three gates to ``pix_tready``'s
 flip-flop. In the 133 MHz top's final stage that path had +0.200 ns at the
