@@ -255,3 +255,25 @@ grade top       a32aec8a58958d9b  bda302e2945e49c6
 files, and the layout pictures) with an empty home folder, 21 of 21 in
 1,809 s on three cores, beside the sign-off runs.
 
+Hand-off
+========
+
+``make handoff`` in the same clone at b11e994 (from 20:57): ``views-top``,
+then the views of 1.0, 1.1 and the grade. For 1.0 and 1.1 every figure read
+back from the hand-off views equalled the sign-off's (8 of the lane, 10 of
+the top, 0 ps), and the manifests name b11e994 with a clean tree. For the
+grade the top's 10 figures read back equal, but the lane's shift setup read
+16.094 ns against the sign-off's 16.118 ns, 24.5 ps off against a tolerance
+of 10 ps, so ``handoff-133`` stopped before its manifests.
+
+The worst shift path is ``g_chain[2].u_lockup.u_cell`` to ``scan_out[2]``,
+whose output budget counts from the reference register of the clock's mean
+arrival. The sign-off run's slow session took ``u_butterfly.blend_real[17]``
+(clock pin at 1.639 ns), the hand-off session ``u_bist.mem_bist_addr[5]``
+(1.614 ns); over all 2,745 register clock pins of the hand-off read the mean
+of the late arrivals is 1.624 ns. Both sessions load one corner and call the
+same helper, so they rank the registers on different arrivals; which input
+differs (netlist and parasitics against DEF and parasitics) was not traced.
+The grade's lane is 1.2.1's candidate's byte for byte, whose hand-off had not
+run before, and release 1.2's lane read back within 0.4 ps. The miss stands
+in ``signoff/pending``.
