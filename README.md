@@ -14,60 +14,122 @@ hard block.
 
 ![Routed top](doc/images/trk_top_route.png)
 
-The routed top, 3543.84 um square: the four lanes in the corners, the spine's
-logic in the east-west arm, the ring and TAP wires in the channel between the
-lane columns, and the TopMetal2 grid over all.
+The routed top as built now (below), 3543.84 um square: the four lanes in the
+corners, the spine's logic in the east-west arm, the ring and TAP wires in the
+channel between the lane columns, and the TopMetal2 grid over all.
 
-## Release 1.2.1: the grade with every SRAM pin observed (not yet released)
+## The block as built now: the pixel port repaired
 
-Release 1.2.1 is the 133 MHz grade of release 1.2 with every SRAM functional
-input pin of the lane observed after its last buffer; its candidate is
-commit a9bf705 (`doc/release-1.2.1.rst`, `runs/grade-133-taps.rst`). The
-RTL, constraints, outlines, pins and limits are 1.2's. Only the lane's route
-stage changed: its tap step finds each parity tree from its flip-flop back
-through the observe module's XOR cells and pairs each tree input with the
-pin of the same source, so every one of the 363 pins a lane gets a tap of its
-own, and its check is judged from the pins. The top's stages now name the
-lane's views among their inputs from the first build, so a clean build is no
-longer followed by a rerun of the top.
+The tree at its latest commit builds all three configurations of the block, 1.0, the
+1.1 ECO and the 133 MHz grade, with a repaired pixel port; its figures come
+from the sign-off run of a141cec below. No release has been cut from it:
+the releases' own commits still build their layouts with the port as it was
+(1.0 29a1603, 1.1 bfb1bb8, 1.2 62bf2bd, and 1.2.1's candidate a9bf705).
 
-From a clean clone of a9bf705 on 2026-12-27 (`runs/grade-133-taps.rst`,
-Run from a clean clone of a9bf705):
+The port framed each beat one cycle after it transferred, under that later
+cycle's conditions. It took a beat in the cycle after a frame's 1024th, held
+a frame after its first beat when the start conditions fell just after that
+beat was taken, and at a BIST request lost a frame taken whole or completed,
+after BIST, one it should have discarded. It now frames every beat under the
+decisions made when the beat was taken (commit 1aae3ae, `runs/pixel-port.rst`).
+The testbench's pixel port checks failed in 24 of the 28 bench runs on the
+old port and pass in all 28, at 8.5 and at 7.5 ns. The interface note and the
+specification now state, with bounds, what they had left open (pixel stream,
+ring forwarding, register reads, TAP reset, MBIST_RUN, the frame time at
+`MULTIPLIERS = 2`, frame errors, a ring reset alone).
 
-- The build gave 1.0's and 1.1's final DEF and GDS byte for byte as in the
-  1.2 release run.
-- `trk_lane`, `trk_lane_observe` and `trk_lane_133`: SIGNOFF PASS in `make
-  signoff` (the grade's lane: 29 passed, setup +0.335 ns, hold +0.107 ns,
-  DRC with the extra rules 0 markers in 5,051 s, LVS clean).
-- `trk_top_133`: SIGNOFF PASS, 30 passed, run by its own target in the same
-  clone after the lane's run (setup +0.323 ns, hold +0.068 ns, DRC with the
-  extra rules 0 markers in 5,842 s, LVS clean, static drop 0.373% at 205.7
-  mW with four lanes).
-- The grade's observe checks: the check from the pins passes (0 unobserved,
-  0 untapped, 0 stray) and fails on a bypassed tap; the forced-net
-  simulation sees 363 of 363 nets at their flip-flops with none stray, where
-  1.2 saw 344 with 3 stray, and misses its cut pin as it should; the capture
-  simulation unloads all 76 observe flip-flops.
-- `make grade-own-checks` ran whole after it and passed, each failing case
-  failing: flat timing setup +0.336 ns and hold +0.042 ns, the full-chip
-  gate-level runs, the lead window, port budgets, channel noise and the
-  drop-in check against 1.1.
-- `.ci/run` passed on a clean clone of a9bf705, 21 of 21 in 2,065 s on
-  three cores, and on one of 350ce4f, whose later commits change documents
-  and records only, 21 of 21 in 1,816 s on twelve.
+The lanes hold no part of the port: the 1.0 lane, the 1.1 lane's ECO and the
+grade's lane rebuild byte for byte as before. The three tops were laid out
+afresh, and every top now takes what the grade's top alone, or none, took
+before:
 
-It is not yet released: the release run, one `make signoff` from a clean
-clone to its end, did not fit in the time this run had. This machine ran the
-sign-off about one and a half times as long as the 1.2 release run's, and the
-three tops, which `make signoff` runs in turn for memory, would have ended
-about eight hours after the start. The grade's top, run after its lane had
-passed, held its DRC within about 14 GB, so the tops may not need to take
-turns; the stagger is unchanged until a run shows it
-(`runs/grade-133-taps.rst`, Memory of a top's DRC). The `make signoff` run
-was stopped one minute into `trk_top`; `trk_top` and `trk_top_observe` did
-not run, and the layouts they judge are byte for byte those that passed them
-in the 1.2 release run. Release 1.2, commit 62bf2bd, stays the grade's
-release and is built by its own commit.
+- release 1.0's signal pins (`flow/top/pin_places.txt`), since the pin placer
+  moved 177 of the 184 pins with the new netlist (b74b9b5);
+- the channel resets routed first from receivers fixed in line with their
+  pins, since legalization drew `trst_n` off its cleared track beside
+  `scan_in[6]` and over the router's noise warning (a141cec); `ring_rst_n`
+  now has 95 fF of headroom in every top, where 1.0 and 1.1 had 14 fF;
+- Metal2 blocked along each lane's pin edge but for the pins' columns while
+  routing, since the router left one spacing violation beside a lane pin
+  (7378fd5).
+
+The rebuilt 1.0 and 1.1 tops keep their released outline, pins and grid and
+stay drop-ins for the chip. No ECO or metal change of the earlier layouts
+became unneeded: the 1.1 lane's ECO still builds release 1.1's lane and gave
+the same layout again.
+
+The sign-off of the tree built now ran on 2026-12-27 in one clone on
+fifteen cores with an empty home folder (`runs/pixel-port.rst`, Sign-off).
+The clone was made at 1aae3ae and brought to a141cec by the flow fixes
+above; every layout that the runs judged was built from a141cec's files, and
+a clean clone of b11e994, whose design and flow files are a141cec's, built
+all six final DEF and GDS files byte for byte the same. `make signoff`
+ran the lanes; once the rebuilt 1.0 top had failed its channel noise check,
+its waiting top runs were ended, the tops were built again at a141cec, and
+each top ran by its own target after its lane's run had passed, the three
+side by side (at least 12 GB stayed free).
+
+| configuration | result | setup, slow corner | hold, fast corner | DRC (extra rules), LVS | static drop, power |
+|---|---|---|---|---|---|
+| `trk_lane` | SIGNOFF PASS, 30 passed | +0.474 ns, shift +16.144 ns | +0.071 ns | 0 markers (main deck, 625 s), clean | 0.272% at 43.2 mW |
+| `trk_top` | SIGNOFF PASS, 30 passed | +0.680 ns, shift +4.030 ns | +0.066 ns | 0 markers (4,988 s), clean | 0.286% at 179.7 mW with four lanes |
+| `trk_lane_observe` | SIGNOFF PASS, 31 passed | +0.474 ns, shift +16.146 ns | +0.088 ns | 0 markers (3,767 s), clean | 0.274% at 43.4 mW |
+| `trk_top_observe` | SIGNOFF OPEN on its frozen tool item alone, 30 passed | +0.680 ns, shift +4.031 ns | +0.066 ns | 0 markers (4,677 s), clean | 0.287% at 180.6 mW |
+| `trk_lane_133` | SIGNOFF PASS, 30 passed | +0.335 ns, shift +16.118 ns | +0.107 ns | 0 markers (3,938 s), clean | 0.413% at 49.3 mW |
+| `trk_top_133` | SIGNOFF PASS, 30 passed | +0.112 ns, shift +3.578 ns | +0.073 ns | 0 markers (4,409 s), clean | 0.365% at 205.1 mW |
+
+The three tops have 5,640 (1.0 and 1.1) and 5,665 (grade) synthesized cells
+of their own, where 1.2.1's candidate had 6,178: the skid buffer and its
+control are gone. The grade top's setup margin fell from +0.323 to +0.112 ns;
+its worst path is now `pix_tdata[4]` to the port register, within the
+pixel bus's 2.0 ns.
+
+The own checks then ran in the same clone by their targets, as `make
+signoff` runs them, each with its failing cases failing, and all passed:
+
+- `make own-checks`: flat timing +0.474 ns setup and +0.066 ns hold in all
+  five modes, the scan enable tree 10.510 ns to 12,283 pins (+30.076 ns in
+  the 40 ns dead cycle), chains of 740 to 777 flip-flops (+1.25% over the
+  mean), the shift simulation, all 28 bench runs, the 12 gate-level runs on
+  the final netlists of the top and its four lanes, and channel noise with
+  94 fF (`trst_n`) and 95 fF (`ring_rst_n`) of headroom.
+- `make observe-checks`: the capture simulation unloads all 76 observe
+  flip-flops, the forced-net simulation sees 363 of 363 nets, the ECO'd lane
+  is proved equal to the 1.0 lane at its ports and SRAM pins, the observe
+  flip-flops' clocks are within 0.052 ns of their neighbours, the 1.1 top's
+  DEF, netlist and SPEF equal 1.0's, the held nets keep 1.0's wiring, and
+  flat timing gives +0.474 and +0.066 ns.
+- `make grade-own-checks`: flat timing +0.324 ns setup and +0.039 ns hold,
+  the scan enable tree 11.645 ns (+28.886 ns), the capture simulation 76 of
+  76, the forced-net simulation 363 of 363 with none stray, the taps judged
+  from the pins (0 unobserved, 0 untapped, 0 stray), the port budgets, the
+  SRAM lead window, the drop-in check against 1.1 (outline, all 184 pins and
+  both supply pins equal), channel noise 94 and 95 fF, and the gate-level
+  runs.
+
+`.ci/run` passed on a clean clone of 2755948, whose design and flow files are
+a141cec's, 21 of 21 in 1,809 s on three cores.
+
+`make handoff` then ran in the same clone. The views of 1.0 and 1.1 were
+written and read back with every figure within 10 ps of the sign-off (0 ps),
+and their manifests name b11e994 with a clean tree. The grade's top also read
+back within 10 ps, but the grade's lane did not: its shift setup reads
+16.094 ns against the sign-off's 16.118 ns (24.5 ps), so `make handoff`
+stopped there and the grade's manifests were not written (Open items).
+
+## Release 1.2.1 (not released)
+
+Release 1.2.1 was to be the grade with every SRAM functional input pin of the
+lane observed after its last buffer; its candidate is a9bf705
+(`doc/release-1.2.1.rst`, `runs/grade-133-taps.rst`). Its route stage finds
+each parity tree from its flip-flop back through the observe module's XOR
+cells and gives every one of the 363 pins a lane its own tap, and its check is
+judged from the pins; the top's stages name the lane's views among their
+inputs from the first build. Both are in the tree built now, whose grade lane
+is the candidate's byte for byte, and the sign-off run above covers them: the
+forced-net simulation sees 363 of 363 nets with none stray, where release 1.2
+saw 344 with 3 stray. 1.2.1 was not released: its release run did not fit the
+time of its run, and the pixel port repair came first.
 
 ## Release 1.2: the 133 MHz grade
 
@@ -128,16 +190,14 @@ ran the six sign-off configurations (`runs/grade-133.rst`, Release run):
 ![Grade's routed lane](doc/images/trk_lane_133_route.png)
 
 The routed lane of the grade (`make grade-images`), as built by a9bf705
-(release 1.2.1's candidate): the same macro places as 1.0 and 1.1, with the
-logic placed afresh at 7.5 ns.
+(release 1.2.1's candidate) and again by the tree built now: the same macro
+places as 1.0 and 1.1, with the logic placed afresh at 7.5 ns.
 
-Releases 1.0 and 1.1 are still built by the same flow (`make lane top`, then
-`make observe`), whose settings for the grade are empty for them; with the
-grade's final flow their final DEF and GDS rebuilt byte for byte as in the
-1.1 release run (`runs/grade-133.rst`). `make signoff` now builds all three
-and signs off the six configurations, staggered so that no two DRC runs with
-the extra rules peak at once (a top's held 38 GB); the release run of
-2026-12-26 took 301 minutes on ten cores.
+At 62bf2bd the flow built releases 1.0 and 1.1 with the grade's settings
+empty, and their final DEF and GDS byte for byte as in the 1.1 release run
+(`runs/grade-133.rst`). The tree built now gives every top the grade's pin
+places and reset routing, and its lanes are still 1.0's and 1.1's byte for
+byte.
 
 ## Release 1.1
 
@@ -169,15 +229,16 @@ The routed lane of release 1.1: the four 512x64 banks and the 256x48 tile
 buffer, the parity trees and observe flip-flops among the logic at their pin
 edges.
 
-Release 1.0 (commit 29a1603, `doc/release-1.0.rst`) is still built and
-signed off by the same `make signoff`, which builds it first and the ECO on
-it (`make lane top`, then `make observe`), and `make handoff` writes the views
-of both releases.
+Release 1.0 is commit 29a1603 (`doc/release-1.0.rst`). In the tree built
+now, `make signoff` builds its configuration first and the ECO on it (`make
+lane top`, then `make observe`), both with the repaired pixel port, and `make
+handoff` writes the views of all three configurations.
 
 ## Targets and results
 
 Figures are release 1.1's, from its release run unless the record says
-otherwise; release 1.0's are in `doc/release-1.0.rst`. The records are in
+otherwise; release 1.0's are in `doc/release-1.0.rst`, and those of the tree
+built now in its section above. The records are in
 `runs/`.
 
 | target | limit | lane | top | record |
@@ -213,7 +274,14 @@ Closed:
 - Specification, interfaces, review table, integration notes, test note and
   release note (`doc/`); bit-exact reference model (`model/`) and the
   testbench cases it generates (`tests/cases/`).
-- Complete RTL of both levels (`rtl/`), frozen (specification, RTL freeze).
+- Complete RTL of both levels (`rtl/`), frozen (specification, RTL freeze),
+  opened for the tile mean and for the pixel port.
+- The pixel port frames each beat under the decisions made when it was taken:
+  `pix_tready` falls at the edge that takes a frame's 1024th beat, a taken
+  first beat starts its frame, and a BIST request discards a frame only once
+  none of its taken beats is on its way (`runs/pixel-port.rst`). The
+  testbench's pixel port checks pass at 8.5 and at 7.5 ns, and all three
+  configurations were laid out again and signed off with it (above).
 - Self-checking top-level testbench (`tb/`): twelve runs pass in Verilator and
   in the four-state simulator, from random starts, at gate level in both
   sign-off runs, and on the final netlists of the top and its four lanes
@@ -255,18 +323,28 @@ Closed:
   placement loads two rails; the grid is unchanged and not at fault).
 - The top's stages name the lane's views among their inputs from the first
   build, so a clean build is no longer followed by a rerun of the top.
+- Every top keeps release 1.0's pins and routes the channel resets first, so
+  that `ring_rst_n` and `trst_n` run alone on their tracks in 1.0 and 1.1 as
+  in the grade.
 
 Open items and known weaknesses:
-- Release 1.2.1 is not yet released: its release run, one `make signoff` from
-  a clean clone of a9bf705 run to its end, then `make handoff`, has not run
-  whole. On the machine of 2026-12-27 the sign-off ran about one and a half
-  times as long as in the 1.2 release run, and the whole run would have taken
-  about eight hours; `trk_top` and `trk_top_observe` did not run on 1.2.1's
-  commit (the layouts they judge are the 1.2 release run's, byte for byte).
-  The forced-net row stays in `signoff/pending` until that run passes it.
+- The grade's hand-off fails its read-back on one figure: the lane's shift
+  setup reads 24.5 ps under the sign-off (limit 10 ps). Both count the
+  `scan_out` budgets from the register that sign-off's helper finds nearest
+  the mean clock arrival, and the hand-off session picked
+  `u_bist.mem_bist_addr[5]` (1.614 ns at the slow corner) where the sign-off
+  run picked `u_butterfly.blend_real[17]` (1.639 ns); why the two sessions
+  rank the registers differently was not traced. The lane is 1.2.1's
+  candidate's, byte for byte, whose hand-off had not run before; 1.2's lane
+  read back within 0.4 ps (`signoff/pending`, `runs/pixel-port.rst`).
+- No release has been cut from the tree built now; each release's commit still
+  builds its layout with the pixel port as it was. In releases 1.0 to 1.2 the
+  port takes a beat in the cycle after a frame's last, can hold a frame after
+  its first beat, and can lose or wrongly complete a frame at a BIST request
+  (`runs/pixel-port.rst`, Cause).
 - In release 1.2, 19 of the lane's 363 macro-pin nets are tapped ahead of
-  their last buffers, so those buffers are not observed; release 1.2.1
-  fixes it.
+  their last buffers, so those buffers are not observed; the tree built now
+  observes all 363.
 - The 1.1 top is not signed off: `trk_top_observe` is SIGNOFF OPEN for one
   tool item. Sign-off refuses a frozen start equal to the final layout, and
   the 1.1 top's DEF is 1.0's byte for byte, which `make observe-top-frozen`
@@ -287,10 +365,10 @@ Open items and known weaknesses:
 - The observe flip-flops went to the nearest chains, 16 to lane chain 2 and 3
   to chain 0, not six or seven a chain as planned; the longest chain is 1.75%
   over the mean.
-- In releases 1.0 and 1.1 `ring_rst_n` keeps only 14 fF of headroom to the
-  router's noise warning, because its route steps off its corridor at the pin
-  (`runs/top-channel.rst`); the grade routes it straight down its corridor
-  with 94 fF.
+- In releases 1.0 and 1.1 as released, `ring_rst_n` keeps only 14 fF of
+  headroom to the router's noise warning, because its route steps off its
+  corridor at the pin (`runs/top-channel.rst`); the grade, and every top built
+  now, route it straight down its corridor.
 - With an extended source whose background slopes across the tile, a lane
   still reads well under the true shift, because the slope wraps into a step
   at the tile edges that does not move with the scene. A window on the tile's
@@ -354,7 +432,7 @@ under `$PDK_ROOT`. Everything that names a tool stands in `tools/`.
 | folder | content |
 |---|---|
 | `doc/` | specification, interfaces, review table, integration notes, test note, release note |
-| `rtl/` | SystemVerilog, one module per file, frozen at release 1.0 |
+| `rtl/` | SystemVerilog, one module per file, frozen at release 1.0 but for the pixel port repair |
 | `eco/` | release 1.1's RTL patch and the testbenches of its checks |
 | `tb/` | testbench and scan shift testbench |
 | `model/` | reference model and the case generator |
