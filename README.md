@@ -108,7 +108,9 @@ signoff` runs them, each with its failing cases failing, and all passed:
   runs.
 
 `.ci/run` passed on a clean clone of 2755948, whose design and flow files are
-a141cec's, 21 of 21 in 1,809 s on three cores.
+a141cec's, 21 of 21 in 1,809 s on three cores, and on a clean clone of
+1127578, the documents' commit, 21 of 21 in 1,861 s on twelve; the later
+commit changes this README only.
 
 `make handoff` then ran in the same clone. The views of 1.0 and 1.1 were
 written and read back with every figure within 10 ps of the sign-off (0 ps),
