@@ -253,7 +253,9 @@ grade top       a32aec8a58958d9b  bda302e2945e49c6
 
 ``.ci/run`` passed on a clean clone of 2755948 (a141cec's design and flow
 files, and the layout pictures) with an empty home folder, 21 of 21 in
-1,809 s on three cores, beside the sign-off runs.
+1,809 s on three cores, beside the sign-off runs, and on a clean clone of
+1127578, whose later commits change documents only, 21 of 21 in 1,861 s on
+twelve cores.
 
 Hand-off
 ========
