@@ -316,6 +316,7 @@ own-checks: check-floorplan flat-timing flat-timing-bad-enable
 	tools/shift_sim.sh --top $(TOP_DIR)/final.v --lane $(LANE_DIR)/final.v
 	tools/bench.sh
 	$(MAKE) gate-sim gate-sim-bad channel-noise channel-noise-bad
+	$(MAKE) antenna-gds-cases antenna-gds-lane antenna-gds-top
 
 # FULL-CHIP GATE-LEVEL RUNS
 # Every testbench run on the top's final netlist with all four lanes as their
@@ -346,6 +347,9 @@ include flow/observe_shift.mk
 # RELEASE 1.2
 include flow/grade.mk
 include flow/grade_dropin.mk
+
+# LAYOUT ANTENNA CHECK
+include flow/antenna.mk
 
 # LAYOUT PICTURES
 # The pictures in doc/images are made here from the placed and routed

@@ -87,6 +87,7 @@ grade-own-checks: $(GRADE_SRC)/.patched
 	$(MAKE) --no-print-directory grade-port-budgets grade-port-budgets-bad grade-lead-window grade-lead-window-bad
 	$(MAKE) --no-print-directory check-top-pin-places grade-dropin grade-dropin-bad
 	$(MAKE) --no-print-directory grade-observe-taps-check grade-observe-taps-check-bad
+	$(MAKE) --no-print-directory grade-antenna-gds-lane grade-antenna-gds-top
 	$(MAKE) --no-print-directory grade-observe-force-sim-bad grade-observe-force-sim
 
 # HAND-OFF OF RELEASE 1.2

@@ -231,6 +231,7 @@ observe-checks:
 	tools/gate_sim.sh --top $(TOP_DIR)/final.v --lane $(OBSERVE_LANE)/final.v --break-sram --out $(OBSERVE)/gatesim_bad
 	$(MAKE) --no-print-directory flat-timing flat-timing-bad-enable FLAT_DIR=$(OBSERVE_TOP)/flat \
 	    FLAT_LANE_RUN=$(SIGNOFF_RUNS)/trk_lane_observe FLAT_TOP_RUN=$(SIGNOFF_RUNS)/trk_top_observe
+	$(MAKE) --no-print-directory observe-antenna-gds-lane observe-antenna-gds-top
 
 # TOP KEPT WHOLE
 # The 1.1 top's layout, netlist and parasitics must be 1.0's byte for byte.

@@ -105,7 +105,7 @@ CI_CPUS ?= 0-3
 SIGNOFF := taskset -c $(CI_CPUS) signoff run
 CI_STEPS := ci-signoff-lane ci-signoff-top ci-observe-bench ci-grade-bench ci-mutants-lane ci-mutants-top ci-flow \
     ci-equivalence ci-place-top ci-early-lane ci-early-top ci-grade-place ci-grade-early ci-floorplan-lane ci-floorplan-top \
-    check-floorplan-bad check-floorplan-bad-top ci-equivalence-bad ci-model ci-scan-bad lane-antenna-cases
+    check-floorplan-bad check-floorplan-bad-top ci-equivalence-bad ci-model ci-scan-bad lane-antenna-cases antenna-gds-cases
 
 .PHONY: ci $(filter ci-%,$(CI_STEPS))
 
