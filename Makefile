@@ -188,7 +188,7 @@ $(LANE_DIR)/cts.inputs: $(LANE_DIR)/place.odb $(LANE_SDC) flow/common.tcl flow/f
 $(LANE_DIR)/cts.odb: $(LANE_DIR)/cts.inputs
 	$(call layout_stage,flow/lane/cts.tcl,$(LANE_SDC))
 
-$(LANE_DIR)/route.inputs: $(LANE_DIR)/cts.odb $(LANE_SDC) flow/common.tcl flow/lane/route.tcl flow/lane/observe_taps.tcl FORCE
+$(LANE_DIR)/route.inputs: $(LANE_DIR)/cts.odb $(LANE_SDC) flow/common.tcl flow/lane/route.tcl flow/lane/observe_taps.tcl flow/diodes.tcl FORCE
 	$(call stamp,$(LAYOUT_VERSION) $(LIBS_SLOW) $(LIBS_FAST) $(ROUTER_THREADS) $(CUT_OHMS) $(SRAM_LEAD) $(SETUP_MARGIN) $(LANE_PIN_VIAS) $(LANE_PIN_TAPS))
 
 $(LANE_DIR)/route.odb: $(LANE_DIR)/route.inputs

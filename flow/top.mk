@@ -207,7 +207,7 @@ $(TOP_DIR)/cts.inputs: $(TOP_DIR)/place.odb $(TOP_MODE_SDC) $(LANE_VIEWS) flow/c
 $(TOP_DIR)/cts.odb: $(TOP_DIR)/cts.inputs
 	$(call layout_stage,flow/top/cts.tcl,$(TOP_SDC))
 
-$(TOP_DIR)/route.inputs: $(TOP_DIR)/cts.odb $(TOP_MODE_SDC) $(LANE_VIEWS) flow/common.tcl flow/top/route.tcl FORCE
+$(TOP_DIR)/route.inputs: $(TOP_DIR)/cts.odb $(TOP_MODE_SDC) $(LANE_VIEWS) flow/common.tcl flow/top/route.tcl flow/diodes.tcl FORCE
 	$(call stamp,$(LAYOUT_VERSION) $(LIBS_SLOW) $(LIBS_FAST) $(ROUTER_THREADS) $(RESETS_FIRST) $(SETUP_MARGIN))
 
 $(TOP_DIR)/route.odb: $(TOP_DIR)/route.inputs

@@ -262,6 +262,14 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 
 # ANTENNAS
+# Boundary diodes (flow/diodes.tcl) at the lane's pins, at the SRAM inputs and
+# beside the cells that the SRAM outputs drive, then the router's repair of
+# what its own check finds.
+source [file dirname [info script]]/../diodes.tcl
+global_route -start_incremental
+set boundary_diodes [insert_boundary_diodes [boundary_diode_targets {ports block_inputs block_output_loads}]]
+global_route -end_incremental
+estimate_parasitics -global_routing
 repair_antennas sg13g2_antennanp -ratio_margin 10
 if {[catch {check_placement -verbose} message]} {
     fail "placement: $message"
@@ -396,6 +404,8 @@ if {$pin_taps} {
     }
     pass observe_taps "each of $pins macro pins feeds its own parity flip-flop through its tap and no other"
 }
+
+audit_boundary_diodes $boundary_diodes $::boundary_diode_reach
 
 foreach blockage $pin_blockages {
     odb::dbObstruction_destroy $blockage

@@ -965,6 +965,66 @@ global_route -end_incremental
 set_thread_count $::env(ROUTER_THREADS)
 detailed_route -output_drc $reports/route.drc.rpt -bottom_routing_layer Metal2 -top_routing_layer Metal5 -verbose 1
 set_thread_count $::env(THREADS)
+
+# ANTENNAS OF THE ROUTED ECO
+# A net routed again may carry more metal to a gate than it did. Each gate
+# pin that the router's check finds over a limit gets a sg13g2_antennanp diode
+# on fill beside it, and its net is routed once more, the held nets still
+# held. The check below then counts what is left.
+proc antenna_pins {report} {
+    set found [dict create]
+    set net {}
+    set pin {}
+    set file [open $report]
+    foreach line [split [read $file] \n] {
+        if {[regexp {^Net: (\S+)} $line -> name]} {
+            set net $name
+            set pin {}
+        } elseif {[regexp {^\s+Pin:\s+(\S+)} $line -> name]} {
+            set pin $name
+        } elseif {[string match *VIOLATED* $line]} {
+            if {$net eq "" || $pin eq ""} {
+                fail "antennas: a violation outside a net and pin in $report"
+            }
+            dict set found "$net $pin" [list $net $pin]
+        }
+    }
+    close $file
+    dict values $found
+}
+check_antennas -report_file $reports/route.eco_antenna.rpt
+set eco_diodes {}
+set violations [antenna_pins $reports/route.eco_antenna.rpt]
+if {[llength $violations]} {
+    global_route -start_incremental
+    set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+    foreach violation $violations {
+        lassign $violation net_name pin_name
+        set net [$block findNet $net_name]
+        set split [string last / $pin_name]
+        set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
+        if {$net eq "NULL" || $inst eq "NULL"} {
+            fail "antennas: no net $net_name or pin $pin_name in the lane"
+        }
+        set iterm [$inst findITerm [string range $pin_name [expr {$split + 1}] end]]
+        set diode [odb::dbInst_create $block $diode_master eco_antenna_[llength $eco_diodes]]
+        place_on_fill $diode [pin_centre $iterm]
+        [$diode findITerm A] connect $net
+        lappend eco_diodes $diode
+        lappend new_cells $diode
+        touch $net
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_connect
+    global_route -end_incremental
+    set_thread_count $::env(ROUTER_THREADS)
+    detailed_route -output_drc $reports/route.drc.rpt -bottom_routing_layer Metal2 -top_routing_layer Metal5 -verbose 1
+    set_thread_count $::env(THREADS)
+}
+puts "ECO [llength $eco_diodes] antenna diodes on [llength $violations] gate pins over a limit after routing"
+
 dict for {name boxes} $held_boxes {
     foreach obstruction $boxes {
         odb::dbObstruction_destroy $obstruction
@@ -1011,6 +1071,7 @@ set summary [join [list \
     "nets_routed [dict size $touched]" \
     "held_nets [dict size $held]" \
     "router_violations $drc_count" \
+    "antenna_diodes [llength $eco_diodes]" \
     "antenna_violations $antenna_count"] \n]
 set file [open $reports/eco.rpt w]
 puts $file $summary

@@ -360,6 +360,13 @@ puts [join $repaired_summary \n]
 # ANTENNAS
 # The count on global routes leaves out what bridges can cure. The detailed
 # router then repairs the rest, with bridges and sg13g2_antennanp diodes.
+# Boundary diodes (flow/diodes.tcl) beside the cells that the lanes' outputs
+# drive come first; the lanes carry their own at their pins.
+source [file dirname [info script]]/../diodes.tcl
+global_route -start_incremental
+set boundary_diodes [insert_boundary_diodes [boundary_diode_targets {block_output_loads}]]
+global_route -end_incremental
+estimate_parasitics -global_routing
 set global_antennas [check_antennas -report_file $reports/route.global.antenna.rpt]
 repair_antennas sg13g2_antennanp -ratio_margin 10
 if {[catch {check_placement -verbose} message]} {
@@ -427,6 +434,8 @@ global_route -end_incremental
 set_thread_count $::env(ROUTER_THREADS)
 detailed_route -output_drc $reports/route.drc.rpt -bottom_routing_layer Metal2 -top_routing_layer TopMetal1 -verbose 1
 set_thread_count $::env(THREADS)
+
+audit_boundary_diodes $boundary_diodes $::boundary_diode_reach
 
 # The resets' and the pin entries' blockages served the router alone.
 foreach blockage [concat $reset_blockages $entry_blockages] {
