@@ -486,10 +486,15 @@ top's views and checks are built on them.
 - Abstract LEF, whose pins carry their antenna areas. The lane's abstract
   gives the gate and diffusion areas of its pins, which the top's antenna
   check reads. Its ``test_mode`` pin has no gate area, because the lane does
-  not read it. With these areas the top needs no blanket diodes beside the
-  lanes. Repair and the router placed 24 diodes in the top, and its sign-off
-  antenna check passes (``runs/lane-antenna-abstract.rst``,
-  ``runs/release-1.0.rst``).
+  not read it. Each lane carries a diode beside each of its signal pins,
+  inside its outline, and beside each SRAM input pin and each cell that an
+  SRAM output drives; the top carries one beside each cell that a lane
+  output drives. An abstract gives a driver's diffusion at the pin, while
+  inside the block only a higher metal may join it, so the chip's wires on
+  the top's pins meet the same question: the layout antenna check
+  (``scripts/antenna_gds.sh``) measures the top's GDS with the lanes and
+  SRAMs drawn in and passes (``runs/antenna-gds.rst``); the layouts built
+  with these diodes are not yet signed off in a whole run.
 - Liberty views at the slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
   (1.32 V, -40 C) corners.
 - The final netlist, with fill cells left out.

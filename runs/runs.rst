@@ -90,6 +90,12 @@ lane   pixel port, grade lane           sign-off PASS   +0.335    0        +0.10
 top    pixel port, 1.0 top              sign-off PASS   +0.680    0        +0.066           0           0          150,965      pixel-port.rst
 top    pixel port, 1.1 top              sign-off OPEN   +0.680    0        +0.066           0           0          150,965      pixel-port.rst
 top    pixel port, grade top            sign-off PASS   +0.112    0        +0.073           0           0          151,707      pixel-port.rst
+top    antenna, grade top at d209776    layout check    -         -        -                -           -          -            antenna-gds.rst
+lane   boundary diodes, 1.0 lane        slack, elec.    +0.461    0        +0.070           -           0          386,928      antenna-gds.rst
+lane   boundary diodes, 1.1 lane        electr. FAIL    +0.461    0        +0.093           -           0          -            antenna-gds.rst
+lane   boundary diodes, grade lane      slack, elec.    +0.415    0        +0.108           -           0          400,939      antenna-gds.rst
+top    boundary diodes, 1.0 top         slack, elec.    +0.658    0        +0.075           0           0          -            antenna-gds.rst
+top    boundary diodes, grade top       slack, elec.    +0.118    0        +0.063           0           0          -            antenna-gds.rst
 =====  ===============================  ==============  ========  =======  ===============  ==========  =========  ===========  ===========================
 
 The testbench records are bench-random-start.rst and, for the crossing

@@ -14,15 +14,49 @@ hard block.
 
 ![Routed top](doc/images/trk_top_route.png)
 
-The routed top as built now (below), 3543.84 um square: the four lanes in the
+The routed top as built at a141cec, before the boundary diodes, 3543.84 um square: the four lanes in the
 corners, the spine's logic in the east-west arm, the ring and TAP wires in the
 channel between the lane columns, and the TopMetal2 grid over all.
 
-## The block as built now: the pixel port repaired
+## The block as built now: boundary diodes (not signed off)
 
-The tree at its latest commit builds all three configurations of the block, 1.0, the
-1.1 ECO and the 133 MHz grade, with a repaired pixel port; its figures come
-from the sign-off run of a141cec below. No release has been cut from it:
+The tree at its latest commit builds every layout with antenna diodes where a
+net crosses a hardened block's edge; its figures come from bca8617's files
+(`runs/antenna-gds.rst`). The sign-off's antenna item reads the SRAMs and
+lanes by their abstracts, and its DRC leaves antennas out, so a new own check,
+`scripts/antenna_gds.sh`, measures each final GDS with the blocks drawn in:
+a driver's or diode's diffusion counts for a layer only where that layer's net
+reaches it, and any gate at the technology LEF's limit (200, cumulative metal)
+fails. On the layouts of d209776 it failed the grade's top on two gates of
+`u_lane2/res_frame[1]$_DFFE_PN0P_` (the lane's `res_frame[2]` net) at 397.5
+on Metal3, and passed the other five layouts.
+
+The flow now places a `sg13g2_antennanp` diode beside each lane signal pin,
+each SRAM input pin and each cell input that an SRAM output drives (1,831 a
+lane), and in the top beside each cell input that a lane output drives (327,
+326 in the grade), with an audit that each stays on its net within 60 um; the
+1.1 ECO adds a diode on fill at each gate pin over the router's limit after
+its routing (nine). With them the layout antenna check passes all six final
+GDS files, 0 markers.
+
+What has not run on these layouts: a whole sign-off run, the own checks other
+than the layout antenna check, and the hand-off. Sign-off's slack and
+electrical items alone passed on `trk_lane` (+0.461/+0.070 ns), `trk_lane_133`
+(+0.415/+0.108 ns), `trk_top` (+0.658/+0.075 ns) and `trk_top_133`
+(+0.118/+0.063 ns); on `trk_lane_observe` the electrical item fails one slew,
+0.758 ns against 0.595 ns at `u_w2.u_macro/A_DIN[52]`, where the 1.1 ECO's
+observe tap joins a net that now carries the pin's diode (`signoff/pending`).
+`.ci/run` passed on a clean clone of bca8617, 22 of 22 in 1,392 s on four
+cores with an empty home folder.
+
+The sign-off figures below are those of the layouts of a141cec, before the
+diodes.
+
+## The pixel port repaired (layouts of a141cec)
+
+The tree builds all three configurations of the block, 1.0, the 1.1 ECO and
+the 133 MHz grade, with a repaired pixel port; the figures of this section
+come from the sign-off run of a141cec below. No release has been cut from it:
 the releases' own commits still build their layouts with the port as it was
 (1.0 29a1603, 1.1 bfb1bb8, 1.2 62bf2bd, and 1.2.1's candidate a9bf705).
 
@@ -291,11 +325,16 @@ Closed:
 - Constraints for every mode (`constraints/`), sign-off configurations
   (`signoff/`), both levels' flows to GDS, scan stitching by placement, the
   lane abstract with the antenna areas of its pins, and the hand-off views.
-- Both levels sign off in whole runs, every mode, from a clean checkout; the
-  own checks (floorplan and chains, shift simulation, flat timing with the
+- The layout antenna check (`make antenna-gds-lane`, `antenna-gds-top` and
+  their 1.1 and grade forms, in the own checks): every final GDS measured
+  with the SRAMs and lanes drawn in, all six passing with the boundary
+  diodes (`runs/antenna-gds.rst`).
+- Both levels sign off in whole runs, every mode, from a clean checkout (the
+  layouts of a141cec); the own checks (floorplan and chains, shift simulation, flat timing with the
   scan enable tree, full-chip gate-level runs, channel noise) pass.
 - The review of the signed-off design: isolated channel resets, the IR step
-  traced, the own antenna deck and stuck-at tool removed, the scan enable
+  traced, an own antenna deck that repeated the sign-off's routed-wire check
+  and a stuck-at tool removed, the scan enable
   tree timed, every row filled, documents brought to the runs.
 - Release 1.1: the SRAMs' functional inputs observed by parity flip-flops, as
   an RTL patch on a copy and a functional ECO on the routed 1.0 lane, with
@@ -330,6 +369,11 @@ Closed:
   in the grade.
 
 Open items and known weaknesses:
+- The layouts built with boundary diodes (bca8617) are not signed off: no
+  whole sign-off run, own checks or hand-off has run on them, and the 1.1
+  lane fails sign-off's slew item at `u_w2.u_macro/A_DIN[52]` (0.758 ns
+  against 0.595 ns; `signoff/pending`, `runs/antenna-gds.rst`). The layout
+  antenna check passes all six of them.
 - The grade's hand-off fails its read-back on one figure: the lane's shift
   setup reads 24.5 ps under the sign-off (limit 10 ps). Both count the
   `scan_out` budgets from the register that sign-off's helper finds nearest
