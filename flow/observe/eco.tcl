@@ -892,6 +892,101 @@ close $file
 # SUPPLIES
 global_connect
 
+# SLEW AT THE SRAM INPUTS
+# A tap lengthens the wire of the SRAM input net that it joins, and the pin's
+# net may already carry a boundary diode. On placement estimates at the slow
+# corner, in the functional mode, each SRAM input pin on a net that the ECO
+# changed whose slew exceeds a share of its Liberty limit gets the ECO's loads
+# on that net fed by a buffer beside the pin, so that the pin's net gains a
+# stub alone. The placement estimate of such a net read 0.54 ns where its
+# extracted wire gave 0.74 ns, hence the share of 70%.
+set slew_share 0.7
+set slew_buffer_master sg13g2_buf_2
+set sram_slew_limits [dict create]
+foreach lib $::env(LIBS_SLOW) {
+    if {![regexp {(RM_IHPSG13_[^/]*?)_slow_} [file tail $lib] -> cell]} continue
+    set source [open $lib]
+    set text [read $source]
+    close $source
+    set limits [lmap {whole value} [regexp -all -inline {max_transition\s*:\s*"?([0-9.]+)"?\s*;} $text] {set value}]
+    if {![llength $limits]} {
+        fail "slew: no max_transition in $lib"
+    }
+    dict set sram_slew_limits $cell [tcl::mathfunc::min {*}$limits]
+}
+
+proc pin_slew {iterm} {
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}
+}
+
+proc sram_slew_pins {} {
+    set found {}
+    dict for {name net} $::touched {
+        foreach iterm [$net getITerms] {
+            set master [[$iterm getInst] getMaster]
+            if {![$master isBlock] || ![$iterm isInputSignal]} continue
+            if {![dict exists $::sram_slew_limits [$master getName]]} {
+                fail "slew: no Liberty limit for [$master getName]"
+            }
+            set limit [dict get $::sram_slew_limits [$master getName]]
+            lappend found [list $iterm $net [pin_slew $iterm] $limit]
+        }
+    }
+    return $found
+}
+
+estimate_parasitics -placement
+set slew_buffers {}
+set slew_lines {}
+set new_names [lmap inst $new_cells {$inst getName}]
+set slew_nets [dict create]
+foreach item [sram_slew_pins] {
+    lassign $item iterm net slew limit
+    if {$slew <= $slew_share * $limit || [dict exists $slew_nets [$net getName]]} continue
+    dict set slew_nets [$net getName] 1
+    set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    set loads {}
+    foreach other [$net getITerms] {
+        if {[$other isInputSignal] && [[$other getInst] getName] in $new_names} {
+            lappend loads [get_pins [[$other getInst] getName]/[[$other getMTerm] getName]]
+        }
+    }
+    if {![llength $loads]} {
+        fail "slew: $pin_name at [format %.3f $slew] ns on a changed net with no new load"
+    }
+    set name "eco_slew_[llength $slew_buffers]"
+    set inst [insert_buffer -buffer_cell $slew_buffer_master -load_pins $loads \
+        -buffer_name $name -net_name "${name}_net"]
+    set inst [$block findInst [get_full_name $inst]]
+    dict set place [$inst getName] [pin_centre $iterm]
+    place_new [list $inst]
+    lappend slew_buffers $inst
+    lappend new_cells $inst
+    lappend new_names [$inst getName]
+    foreach other [$inst getITerms] {
+        touch [$other getNet]
+    }
+    lappend slew_lines [list $pin_name $slew [llength $loads] $name]
+}
+global_connect
+estimate_parasitics -placement
+set slew_worst 0.0
+foreach item [sram_slew_pins] {
+    lassign $item iterm net slew limit
+    set slew_worst [expr {max($slew_worst, $slew / $limit)}]
+    if {$slew > $slew_share * $limit} {
+        fail "slew: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] at [format %.3f $slew] ns after its buffer"
+    }
+}
+set slew_lines [lmap line $slew_lines {
+    lassign $line pin_name slew loads name
+    format "%-48s slew %.3f ns on placement estimates, %d loads behind %s" $pin_name $slew $loads $name
+}]
+puts [join $slew_lines \n]
+puts [format "ECO %d buffers for SRAM input slew; worst SRAM input then at %.0f%% of its limit on placement estimates" \
+    [llength $slew_buffers] [expr {100 * $slew_worst}]]
+
 # HOLD BEFORE ROUTING
 # The new shift paths are timed with the shift mode's case analysis on
 # placement estimates, and delay cells go before each SCD pin short of the
@@ -992,10 +1087,18 @@ proc antenna_pins {report} {
     close $file
     dict values $found
 }
-check_antennas -report_file $reports/route.eco_antenna.rpt
+# The router moves neighbouring wires as it routes the diodes' nets, which
+# can put other gates over a limit: the rounds go on until the check is clean
+# or four have run.
 set eco_diodes {}
-set violations [antenna_pins $reports/route.eco_antenna.rpt]
-if {[llength $violations]} {
+set antenna_rounds 0
+set diode_pins 0
+while {$antenna_rounds < 4} {
+    check_antennas -report_file $reports/route.eco_antenna_$antenna_rounds.rpt
+    set violations [antenna_pins $reports/route.eco_antenna_$antenna_rounds.rpt]
+    if {![llength $violations]} break
+    incr antenna_rounds
+    incr diode_pins [llength $violations]
     global_route -start_incremental
     set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
     foreach violation $violations {
@@ -1023,7 +1126,7 @@ if {[llength $violations]} {
     detailed_route -output_drc $reports/route.drc.rpt -bottom_routing_layer Metal2 -top_routing_layer Metal5 -verbose 1
     set_thread_count $::env(THREADS)
 }
-puts "ECO [llength $eco_diodes] antenna diodes on [llength $violations] gate pins over a limit after routing"
+puts "ECO [llength $eco_diodes] antenna diodes on $diode_pins gate pins over a limit after routing, in $antenna_rounds rounds"
 
 dict for {name boxes} $held_boxes {
     foreach obstruction $boxes {
@@ -1066,18 +1169,21 @@ set summary [join [list \
     "observe_flops [llength $observe_flops]" \
     "clock_leaf_buffers $new_leaves" \
     "shift_hold_delay_cells [llength $delay_cells]" \
+    "slew_buffers [llength $slew_buffers]" \
     "fill_removed [llength $removed_fill]" \
     "fill_added $refill" \
     "nets_routed [dict size $touched]" \
     "held_nets [dict size $held]" \
     "router_violations $drc_count" \
     "antenna_diodes [llength $eco_diodes]" \
+    "antenna_rounds $antenna_rounds" \
     "antenna_violations $antenna_count"] \n]
 set file [open $reports/eco.rpt w]
 puts $file $summary
 puts $file [join $clock_lines \n]
 puts $file [join $stitch_lines \n]
 puts $file [join $hold_lines \n]
+puts $file [join $slew_lines \n]
 close $file
 puts $summary
 if {$drc_count || $antenna_count} {
