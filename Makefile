@@ -292,24 +292,26 @@ signoff-trk_top_133: signoff-trk_lane_133
 # passed takes the lane as checked, and its DRC held at most 14 GB
 # (runs/grade-133-taps.rst, Memory of a top's DRC). So the 133 MHz lane starts
 # once the 1.1 lane has reached its DRC and its peak has passed, the first top
-# once the 133 MHz lane's has, and each top after its own lane's run, when
-# 16 GB are free. make signoff sets SIGNOFF_STAGGER, so that a configuration
-# run on its own does not wait.
-.PHONY: wait-lane-observe-drc wait-lane-133-drc
+# once the 133 MHz lane's run has ended, and each top after its own lane's
+# run, when 16 GB are free. The first top waits for the lane's end, not for
+# 40 GB, since with the other two tops running 40 GB never came free.
+# make signoff sets SIGNOFF_STAGGER, so that a configuration run on its own
+# does not wait.
+.PHONY: wait-lane-observe-drc wait-lane-133-end
 WAIT_FOR_MEMORY := scripts/wait_for_memory.sh 40
 TOP_MEMORY_GB := 16
 
 ifdef SIGNOFF_STAGGER
 signoff-trk_lane_133: | wait-lane-observe-drc
-signoff-trk_top: | wait-lane-133-drc
+signoff-trk_top: | wait-lane-133-end
 signoff-trk_top signoff-trk_top_observe signoff-trk_top_133: private TOP_WAIT = scripts/wait_for_memory.sh $(TOP_MEMORY_GB) &&
 endif
 
 wait-lane-observe-drc:
 	$(WAIT_FOR_MEMORY) $(SIGNOFF_RUNS)/trk_lane_observe/drc/checked.gds $(SIGNOFF_RUNS)/trk_lane_observe/report.json
 
-wait-lane-133-drc:
-	$(WAIT_FOR_MEMORY) $(SIGNOFF_RUNS)/trk_lane_133/drc/checked.gds $(SIGNOFF_RUNS)/trk_lane_133/report.json
+wait-lane-133-end:
+	scripts/wait_for_memory.sh $(TOP_MEMORY_GB) $(SIGNOFF_RUNS)/trk_lane_133/report.json
 
 own-checks: check-floorplan flat-timing flat-timing-bad-enable
 	python3 scripts/check_scan.py --top $(TOP_DIR)/final.v --lane $(LANE_DIR)/final.v
