@@ -1,12 +1,27 @@
 #!/usr/bin/env python3
 import argparse
 import json
+import re
 import sys
 
 GROUPS = {"u_w0": 4, "u_t": 4, "u_w1": 4, "u_w2": 4, "u_p": 3}
 OBSERVE_FLOPS = {f"{wrapper}.u_observe.parity_held[{group}]$_DFF_P_"
                  for wrapper, count in GROUPS.items() for group in range(count)}
-ASSUMED = ["inputs held at constants: scan_en=0", "boxes, compared at their pins alone: 5"]
+SRAMS = 5
+DIODE = re.compile(r"^\s*sg13g2_antennanp\s+(\S+)\s*\(", re.M)
+ECO_DIODE = re.compile(r"eco_antenna_\d+")
+
+
+def assumed(gold_diodes, new_diodes):
+    # The antenna diodes have no function in the Liberty, so the proof takes
+    # them as boxes and compares them at their pins, paired by name, beside
+    # the SRAMs. The ECO's own diodes only load a net of the revised side and
+    # are let off.
+    lines = ["inputs held at constants: scan_en=0",
+             f"boxes, compared at their pins alone: {SRAMS + gold_diodes}"]
+    if new_diodes:
+        lines.append(f"cells of the candidate that only load a net let off: {new_diodes}")
+    return lines
 
 
 def fail(message):
@@ -41,11 +56,33 @@ def survey(report):
     print(f"unread on both sides, with scan_out removed: {', '.join(sorted(unread)) or 'none'}")
 
 
-def proof(report):
+def diodes(gold_path, revised_path):
+    # Every diode of the 1.0 lane is in the revised lane by name, and the
+    # revised lane adds only the ECO's diodes. Prints the two counts.
+    found = []
+    for path in (gold_path, revised_path):
+        try:
+            with open(path) as handle:
+                found.append(set(DIODE.findall(handle.read())))
+        except OSError as error:
+            fail(f"no netlist: {error}")
+    gold, revised = found
+    if not gold:
+        fail(f"no sg13g2_antennanp in {gold_path}")
+    if gold - revised:
+        fail(f"diodes of the 1.0 lane missing in the revised lane: {sorted(gold - revised)[:5]}")
+    stray = sorted(name for name in revised - gold if not ECO_DIODE.fullmatch(name))
+    if stray:
+        fail(f"diodes added in the revised lane other than the ECO's: {stray[:5]}")
+    print(len(gold), len(revised - gold))
+
+
+def proof(report, gold_diodes, new_diodes):
     if report["exit_code"] != 0 or report["verdict"] != "EQUIVALENT":
         fail(f"the proof ended with {report['exit_code']} {report['verdict']}: {report['why']}")
-    if report["assumes"] != ASSUMED:
-        fail(f"the pass rests on more than scan_en held low and the SRAMs at their pins: {report['assumes']}")
+    if report["assumes"] != assumed(gold_diodes, new_diodes):
+        fail(f"the pass rests on more than scan_en held low, the SRAMs and {gold_diodes} diodes at their pins "
+             f"and {new_diodes} new diodes let off: {report['assumes']}")
     if report["mode"]["strictness"] != "strict" or "mode strict" not in report["claim"]:
         fail(f"the claim is not of mode strict: {report['claim']}")
 
@@ -62,17 +99,23 @@ def proof(report):
         if left:
             fail(f"points of the {design['role']} left out: {left}")
     counted = report["counted"]
-    if counted["sinks_let_off"] or any(counted["instances_dropped"]) or any(counted["no_source_let_off"]):
-        fail(f"cells or sinks were let off: {counted}")
+    if (counted["sinks_let_off"] != new_diodes or any(counted["instances_dropped"])
+            or any(counted["no_source_let_off"])):
+        fail(f"cells or sinks were let off other than the {new_diodes} new diodes: {counted}")
 
-    # Each observe flip-flop has five pins, none compared
+    # Each observe flip-flop has five pins and each new diode one, none compared
     stores = counted["stores"]
     extra_points = revised["compare_points"]["collected"] - points["collected"]
-    if stores[1] - stores[0] != len(OBSERVE_FLOPS) or extra_points != 5 * len(OBSERVE_FLOPS):
-        fail(f"the revised netlist has {stores[1] - stores[0]} registers and {extra_points} register pins "
-             f"more than the golden, not {len(OBSERVE_FLOPS)} and {5 * len(OBSERVE_FLOPS)}")
-    print(f"compared: {counted['outputs_compared']} outputs, {counted['box_pins_compared']} SRAM pins, "
+    expected_points = 5 * len(OBSERVE_FLOPS) + new_diodes
+    if stores[1] - stores[0] != len(OBSERVE_FLOPS) or extra_points != expected_points:
+        fail(f"the revised netlist has {stores[1] - stores[0]} registers and {extra_points} register and diode "
+             f"pins more than the golden, not {len(OBSERVE_FLOPS)} and {expected_points}")
+    if revised["compare_points"]["sink_only_pins_ignored"] != new_diodes:
+        fail(f"{revised['compare_points']['sink_only_pins_ignored']} pins of the revised netlist ignored as sinks "
+             f"alone, not the {new_diodes} new diodes")
+    print(f"compared: {counted['outputs_compared']} outputs, {counted['box_pins_compared']} SRAM and diode pins, "
           f"{points['sequential_inputs']} register pins; registers {stores[0]} golden, {stores[1]} revised")
+    print(f"diodes: {gold_diodes} compared at their pins, {new_diodes} of the ECO let off")
     print(f"proof time {report['resources']['wall_s']:.1f} s, peak {report['resources']['peak_rss_mb']} MB")
 
 
@@ -87,11 +130,19 @@ def difference(report, point):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("kind", choices=["survey", "proof", "difference"])
-    parser.add_argument("report")
-    parser.add_argument("--status", type=int, required=True, help="the exit code of the run")
+    parser.add_argument("kind", choices=["survey", "proof", "difference", "diodes"])
+    parser.add_argument("report", help="the report; for diodes, the golden netlist")
+    parser.add_argument("revised", nargs="?", help="for diodes, the revised netlist")
+    parser.add_argument("--gold-diodes", type=int, default=0, help="diodes of the golden netlist")
+    parser.add_argument("--new-diodes", type=int, default=0, help="diodes that the revised netlist adds")
+    parser.add_argument("--status", type=int, help="the exit code of the run; needed but for diodes")
     parser.add_argument("--point", help="the compare point that a bad netlist must break")
     arguments = parser.parse_args()
+    if arguments.kind == "diodes":
+        diodes(arguments.report, arguments.revised)
+        return
+    if arguments.status is None:
+        fail(f"{arguments.kind} needs --status")
     try:
         with open(arguments.report) as handle:
             report = json.load(handle)
@@ -103,7 +154,7 @@ def main():
         if arguments.kind == "survey":
             survey(report)
         elif arguments.kind == "proof":
-            proof(report)
+            proof(report, arguments.gold_diodes, arguments.new_diodes)
         else:
             difference(report, arguments.point)
     except (KeyError, TypeError, ValueError) as error:

@@ -62,6 +62,17 @@ eqcheck --config pairing.yaml > pairing_run.log 2>&1 || status=$?
 grep "registers without partner" pairing_run.log | sed 's/^\[[^]]*\] \[[a-z]*\] \[eqcheck\] //' || true
 python3 "$tools/eqcheck_observe_report.py" survey pairing.json --status "$status"
 
+# DIODES
+# The antenna diodes are compared at their pins like the SRAMs; the ECO's own
+# diodes load a net of the revised lane alone.
+counts=$(python3 "$tools/eqcheck_observe_report.py" diodes in/gold.v in/revised.v)
+if ! [[ $counts =~ ^[0-9]+\ [0-9]+$ ]]; then
+    echo "$counts"
+    echo "CHECK FAILED: observe equivalence: no diode counts from the netlists"
+    exit 1
+fi
+read -r gold_diodes new_diodes <<< "$counts"
+
 # PROOF
 status=0
 eqcheck --config job.yaml > run.log 2>&1 || status=$?
@@ -70,5 +81,6 @@ if [ "$status" -ne 0 ]; then
     echo "CHECK FAILED: observe equivalence: eqcheck ended with $status (0 is a proof, 1 a difference, 2 no answer)"
     exit 1
 fi
-python3 "$tools/eqcheck_observe_report.py" proof report.json --status "$status"
+python3 "$tools/eqcheck_observe_report.py" proof report.json --status "$status" \
+    --gold-diodes "$gold_diodes" --new-diodes "$new_diodes"
 echo "OBSERVE EQUIVALENCE PASSED: the revised lane equals the 1.0 lane at every port but scan_out and at every SRAM pin, with scan_en low"
