@@ -65,13 +65,22 @@ python3 "$tools/eqcheck_observe_report.py" survey pairing.json --status "$status
 # DIODES
 # The antenna diodes are compared at their pins like the SRAMs; the ECO's own
 # diodes load a net of the revised lane alone.
-counts=$(python3 "$tools/eqcheck_observe_report.py" diodes in/gold.v in/revised.v)
+counts=$(python3 "$tools/eqcheck_observe_report.py" diodes in/gold.v in/revised.v) || { echo "$counts"; exit 1; }
 if ! [[ $counts =~ ^[0-9]+\ [0-9]+$ ]]; then
     echo "$counts"
     echo "CHECK FAILED: observe equivalence: no diode counts from the netlists"
     exit 1
 fi
 read -r gold_diodes new_diodes <<< "$counts"
+# The count must fail on a revised lane whose first diode has another name.
+perl -0pe 's/^(\s*sg13g2_antennanp\s+)\S+/${1}stray_diode/m' in/revised.v > in/revised_stray_diode.v
+if python3 "$tools/eqcheck_observe_report.py" diodes in/gold.v in/revised_stray_diode.v > stray_diode.log 2>&1 ||
+    ! grep -q "CHECK FAILED" stray_diode.log; then
+    echo "CHECK FAILED: observe equivalence: the diode count passed a revised lane with a renamed diode"
+    exit 1
+fi
+echo "diode count: $gold_diodes in the 1.0 lane, $new_diodes added by the ECO; a renamed diode fails it"
+rm in/revised_stray_diode.v
 
 # PROOF
 status=0
