@@ -493,8 +493,9 @@ top's views and checks are built on them.
   inside the block only a higher metal may join it, so the chip's wires on
   the top's pins meet the same question: the layout antenna check
   (``scripts/antenna_gds.sh``) measures the top's GDS with the lanes and
-  SRAMs drawn in and passes (``runs/antenna-gds.rst``); the layouts built
-  with these diodes are not yet signed off in a whole run.
+  SRAMs drawn in and passes (``runs/antenna-gds.rst``). The layouts built
+  with these diodes are signed off in whole runs (the 1.1 top open on its
+  frozen tool item alone), and no release has yet been cut from them.
 - Liberty views at the slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
   (1.32 V, -40 C) corners.
 - The final netlist, with fill cells left out.

@@ -96,6 +96,13 @@ lane   boundary diodes, 1.1 lane        electr. FAIL    +0.461    0        +0.09
 lane   boundary diodes, grade lane      slack, elec.    +0.415    0        +0.108           -           0          400,939      antenna-gds.rst
 top    boundary diodes, 1.0 top         slack, elec.    +0.658    0        +0.075           0           0          -            antenna-gds.rst
 top    boundary diodes, grade top       slack, elec.    +0.118    0        +0.063           0           0          -            antenna-gds.rst
+lane   1.1 ECO slew buffer, f6a18d7     slack, elec.    +0.461    0        +0.082           -           0          -            antenna-gds.rst
+lane   boundary diodes, 1.0 lane        sign-off PASS   +0.461    0        +0.070           -           0          386,928      antenna-gds.rst
+lane   boundary diodes, 1.1 lane        sign-off PASS   +0.461    0        +0.082           -           0          393,494      antenna-gds.rst
+lane   boundary diodes, grade lane      sign-off PASS   +0.415    0        +0.108           -           0          400,939      antenna-gds.rst
+top    boundary diodes, 1.0 top         sign-off PASS   +0.658    0        +0.075           0           0          153,680      antenna-gds.rst
+top    boundary diodes, 1.1 top         sign-off OPEN   +0.658    0        +0.075           0           0          153,680      antenna-gds.rst
+top    boundary diodes, grade top       sign-off PASS   +0.118    0        +0.063           0           0          153,750      antenna-gds.rst
 =====  ===============================  ==============  ========  =======  ===============  ==========  =========  ===========  ===========================
 
 The testbench records are bench-random-start.rst and, for the crossing

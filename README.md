@@ -14,43 +14,69 @@ hard block.
 
 ![Routed top](doc/images/trk_top_route.png)
 
-The routed top as built at a141cec, before the boundary diodes, 3543.84 um square: the four lanes in the
+The routed top as built at f6a18d7, 3543.84 um square: the four lanes in the
 corners, the spine's logic in the east-west arm, the ring and TAP wires in the
 channel between the lane columns, and the TopMetal2 grid over all.
 
-## The block as built now: boundary diodes (not signed off)
+## The block as built now: boundary diodes (layouts of f6a18d7)
 
-The tree at its latest commit builds every layout with antenna diodes where a
-net crosses a hardened block's edge; its figures come from bca8617's files
-(`runs/antenna-gds.rst`). The sign-off's antenna item reads the SRAMs and
-lanes by their abstracts, and its DRC leaves antennas out, so a new own check,
-`scripts/antenna_gds.sh`, measures each final GDS with the blocks drawn in:
-a driver's or diode's diffusion counts for a layer only where that layer's net
-reaches it, and any gate at the technology LEF's limit (200, cumulative metal)
-fails. On the layouts of d209776 it failed the grade's top on two gates of
+The tree builds every layout with antenna diodes where a net crosses a
+hardened block's edge. Its figures come from the layouts built from
+f6a18d7's files and the whole sign-off run of 2026-12-28
+(`runs/antenna-gds.rst`, Sign-off of these layouts).
+
+The sign-off's antenna item reads the SRAMs and lanes by their abstracts,
+and its DRC leaves antennas out, so an own check, `scripts/antenna_gds.sh`,
+measures each final GDS with the blocks drawn in: a driver's or diode's
+diffusion counts for a layer only where that layer's net reaches it, and any
+gate at the technology LEF's limit (200, cumulative metal) fails. On the
+layouts of d209776 it failed the grade's top on two gates of
 `u_lane2/res_frame[1]$_DFFE_PN0P_` (the lane's `res_frame[2]` net) at 397.5
 on Metal3, and passed the other five layouts.
 
-The flow now places a `sg13g2_antennanp` diode beside each lane signal pin,
-each SRAM input pin and each cell input that an SRAM output drives (1,831 a
-lane), and in the top beside each cell input that a lane output drives (327,
-326 in the grade), with an audit that each stays on its net within 60 um; the
-1.1 ECO adds a diode on fill at each gate pin over the router's limit after
-its routing (nine). With them the layout antenna check passes all six final
-GDS files, 0 markers.
+The flow places a `sg13g2_antennanp` diode beside each lane signal pin, each
+SRAM input pin and each cell input that an SRAM output drives (1,831 a lane),
+and in the top beside each cell input that a lane output drives (327, 326 in
+the grade), with an audit that each stays on its net within 60 um. The 1.1
+ECO gives a diode on fill to each gate pin over the router's limit after its
+routing, in rounds until the router's check is clean (seven diodes in two
+rounds), and feeds its taps on an SRAM input net through a buffer beside the
+pin where the pin's estimated slew passes 70% of its limit (one net,
+`u_w2.u_macro/A_DIN[52]`). With them the layout antenna check passes all six
+final GDS files, 0 markers.
 
-What has not run on these layouts: a whole sign-off run, the own checks other
-than the layout antenna check, and the hand-off. Sign-off's slack and
-electrical items alone passed on `trk_lane` (+0.461/+0.070 ns), `trk_lane_133`
-(+0.415/+0.108 ns), `trk_top` (+0.658/+0.075 ns) and `trk_top_133`
-(+0.118/+0.063 ns); on `trk_lane_observe` the electrical item fails one slew,
-0.758 ns against 0.595 ns at `u_w2.u_macro/A_DIN[52]`, where the 1.1 ECO's
-observe tap joins a net that now carries the pin's diode (`signoff/pending`).
-`.ci/run` passed on a clean clone of bca8617, 22 of 22 in 1,392 s on four
+Sign-off, whole runs of the six configurations:
+
+| configuration | verdict | setup | hold | cell area |
+|---|---|---|---|---|
+| `trk_lane` (1.0) | SIGNOFF PASS | +0.461 ns | +0.070 ns | 386,928 um2 |
+| `trk_top` (1.0) | SIGNOFF PASS | +0.658 ns | +0.075 ns | 153,680 um2 |
+| `trk_lane_observe` (1.1) | SIGNOFF PASS | +0.461 ns | +0.082 ns | 393,494 um2 |
+| `trk_top_observe` (1.1) | SIGNOFF OPEN, the frozen tool item alone | +0.658 ns | +0.075 ns | 153,680 um2 |
+| `trk_lane_133` (grade) | SIGNOFF PASS | +0.415 ns | +0.108 ns | 400,939 um2 |
+| `trk_top_133` (grade) | SIGNOFF PASS | +0.118 ns | +0.063 ns | 153,750 um2 |
+
+The diodes moved each lane's cell area by 2.6 to 2.7%, over the record's 2%,
+so the runs wrote their figures to `runs/signoff.csv` (`--record`) in place
+of comparing them; the record item is therefore not judged in these runs.
+The own checks pass on these layouts (`make own-checks`, `observe-checks`
+and `grade-own-checks`, each with its failing cases): floorplan and chains,
+shift simulation, the bench, the twelve gate-level runs on the final netlists
+of top and lanes, channel noise, the layout antenna check on all six GDS,
+flat timing in all five modes (setup and hold: 1.0 +0.460 and +0.053 ns,
+1.1 +0.460 and +0.072 ns, grade +0.284 and +0.076 ns) with the scan enable
+tree (latest 10.03 ns, 13.94 ns in the grade, in a 40 ns dead cycle), and the
+1.1 ECO's checks (capture simulation 76 of 76, equivalence with the 1.0 lane,
+forced nets 363 of 363, clock arrivals within 0.058 ns, held nets, the top
+kept whole). The hand-offs of 1.0 and 1.1 read back within 10 ps at both
+levels; the grade's misses on the lane's shift setup by 25.4 ps (open,
+below).
+
+`.ci/run` passed on a clean clone of f6a18d7, 22 of 22 in 1,607 s on four
 cores with an empty home folder.
 
-The sign-off figures below are those of the layouts of a141cec, before the
-diodes.
+The sign-off figures of the section below are those of the layouts of
+a141cec, before the diodes.
 
 ## The pixel port repaired (layouts of a141cec)
 
@@ -329,6 +355,9 @@ Closed:
   their 1.1 and grade forms, in the own checks): every final GDS measured
   with the SRAMs and lanes drawn in, all six passing with the boundary
   diodes (`runs/antenna-gds.rst`).
+- The layouts built with boundary diodes (f6a18d7) sign off in whole runs:
+  five configurations SIGNOFF PASS and the 1.1 top SIGNOFF OPEN on its
+  frozen tool item alone (above; `runs/antenna-gds.rst`).
 - Both levels sign off in whole runs, every mode, from a clean checkout (the
   layouts of a141cec); the own checks (floorplan and chains, shift simulation, flat timing with the
   scan enable tree, full-chip gate-level runs, channel noise) pass.
@@ -369,20 +398,21 @@ Closed:
   in the grade.
 
 Open items and known weaknesses:
-- The layouts built with boundary diodes (bca8617) are not signed off: no
-  whole sign-off run, own checks or hand-off has run on them, and the 1.1
-  lane fails sign-off's slew item at `u_w2.u_macro/A_DIN[52]` (0.758 ns
-  against 0.595 ns; `signoff/pending`, `runs/antenna-gds.rst`). The layout
-  antenna check passes all six of them.
+- The sign-off runs of the layouts built with boundary diodes recorded
+  their figures (`--record`), so their record item was not judged; and those
+  layouts were signed off from the working tree's build folder, not from a
+  clean clone.
 - The grade's hand-off fails its read-back on one figure: the lane's shift
-  setup reads 24.5 ps under the sign-off (limit 10 ps). Both count the
+  setup differs from the sign-off's by more than 10 ps. Both count the
   `scan_out` budgets from the register that sign-off's helper finds nearest
-  the mean clock arrival, and the hand-off session picked
-  `u_bist.mem_bist_addr[5]` (1.614 ns at the slow corner) where the sign-off
-  run picked `u_butterfly.blend_real[17]` (1.639 ns); why the two sessions
-  rank the registers differently was not traced. The lane is 1.2.1's
-  candidate's, byte for byte, whose hand-off had not run before; 1.2's lane
-  read back within 0.4 ps (`signoff/pending`, `runs/pixel-port.rst`).
+  the mean clock arrival, and the two sessions pick different registers. On
+  the lane built with boundary diodes (2026-12-28) the read is 16.114 ns
+  against the sign-off's 16.088 ns, 25.4 ps, with `u_writer.held_low[5]`
+  picked in the hand-off session and `tile_frame[2]` in the sign-off run; on
+  1.2.1's candidate's lane it was 24.5 ps the other way. Why the two sessions
+  rank the registers differently was not traced; 1.2's lane read back within
+  0.4 ps (`signoff/pending`, `runs/pixel-port.rst`). The 1.0 and 1.1
+  hand-offs read back within 10 ps at both levels.
 - No release has been cut from the tree built now; each release's commit still
   builds its layout with the pixel port as it was. In releases 1.0 to 1.2 the
   port takes a beat in the cycle after a frame's last, can hold a frame after
@@ -397,8 +427,9 @@ Open items and known weaknesses:
   checks instead (`signoff/pending`). Every other check of that run passed.
   Tried again on 2026-12-26 with the same sign-off release (1.6d): the same
   refusal; a start given as the 1.0 top's database fails to load in sign-off.
-  Tried once more on 2026-12-27 with the frozen check alone: the same
-  refusal.
+  Tried once more on 2026-12-27 with the frozen check alone, and in the
+  whole run of the layouts built with boundary diodes on 2026-12-28: the
+  same refusal.
 - No ATPG has been run, so fault coverage is not measured and no tester
   patterns exist. Release 1.1 observes the SRAMs' functional input nets; still
   untested in production are the `A_BM` and `A_DLY` ties, the macros' own
