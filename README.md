@@ -72,7 +72,7 @@ kept whole). The hand-offs of 1.0 and 1.1 read back within 10 ps at both
 levels; the grade's misses on the lane's shift setup by 25.4 ps (open,
 below).
 
-`.ci/run` passed on a clean clone of f6a18d7, 22 of 22 in 1,607 s on four
+`.ci/run` passed on a clean clone of 2bb891c, 22 of 22 in 1,296 s on four
 cores with an empty home folder.
 
 The sign-off figures of the section below are those of the layouts of
